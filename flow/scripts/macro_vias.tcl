@@ -2,31 +2,47 @@ set block [ord::get_db_block]
 source $::env(FLOW_SCRIPTS)/pdn_procs.tcl
 
 # Over the SRAMs only M5 to M7 carry signals, and a stack at every M4 supply pin under every
-# strap takes one track in twelve on M6. One stack in four along each strap is kept, which
-# leaves each macro over fifty a net, plenty for 3 mW.
+# strap takes one track in twelve on M6, so the stacks over the wide macros are thinned to one
+# in four along each strap. The kept rows are staggered from one strap to the next, and a net
+# with fewer straps across the macro keeps more, so that every pin strip keeps a stack. The
+# narrow macros are joined by their own M8 straps (narrow_macro_grid.tcl).
 set keep_every 4
-set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] getType] eq "BLOCK" ? [$inst getBBox] : [continue]}}]
+set narrow [narrow_macros]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK" && $inst ni $narrow} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
 set removed 0
 set kept 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
+
+  # stacks by macro, then by column
+  set macros {}
   foreach swire [$net getSWires] {
-    set columns {}
     dict for {place boxes} [power_stacks $swire] {
       lassign $place x y
       foreach box $macro_boxes {
         if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-          dict lappend columns $x [list $y $boxes]
+          dict set macros $box $x $y $boxes
           break
         }
       }
     }
-    dict for {x stacks} $columns {
+  }
+
+  dict for {box columns} $macros {
+    set step [expr {min($keep_every, [dict size $columns])}]
+    set column 0
+    foreach x [lsort -integer [dict keys $columns]] {
+      set stacks [dict get $columns $x]
       set index 0
-      foreach stack [lsort -integer -index 0 $stacks] {
-        if {$index % $keep_every} {
-          foreach box [lindex $stack 1] {
-            odb::dbSBox_destroy $box
+      foreach y [lsort -integer [dict keys $stacks]] {
+        if {($index + $column) % $step} {
+          foreach shape [dict get $stacks $y] {
+            odb::dbSBox_destroy $shape
           }
           incr removed
         } else {
@@ -34,6 +50,7 @@ foreach net [$block getNets] {
         }
         incr index
       }
+      incr column
     }
   }
 }

@@ -51,10 +51,13 @@ add_pdn_stripe -grid mesh -layer M8 -width $mesh_width -spacing $mesh_spacing -p
   -offset $mesh_offset -starts_with POWER
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
 
+# the narrow macros get M8 straps over their pin strips after the grid (narrow_macro_grid.tcl)
+source $::env(FLOW_SCRIPTS)/pdn_procs.tcl
+set narrow_masters [lsort -unique [lmap inst [narrow_macros] {[$inst getMaster] getName}]]
 set macro_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "BLOCK" && [$master getName] ni $macro_masters} {
+  if {[$master getType] eq "BLOCK" && [$master getName] ni [concat $macro_masters $narrow_masters]} {
     lappend macro_masters [$master getName]
   }
 }

@@ -28,3 +28,18 @@ proc power_stacks {swire} {
   }
   return $stacks
 }
+
+# macros narrower than two M9 strap pitches, which one strap of each net crosses at most
+proc narrow_macros {} {
+  set block [ord::get_db_block]
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set tracks [[$block findTrackGrid $m7] getGridX]
+  set strap_pitch [expr {2 * 51 * ([lindex $tracks 1] - [lindex $tracks 0])}]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK" && [[$inst getMaster] getWidth] < 2 * $strap_pitch} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
