@@ -84,9 +84,23 @@ foreach {pattern count orientation} $planned {
 }
 result macro_count [expr {$matched == [llength $macros] && $matched == 19}] "$matched planned of [llength $macros] macros"
 
-set south_row [lmap inst $macros {expr {[regexp {u_hot_w[012]_(lo|hi)[./]u_ram$} [$inst getName]] ? $inst : [continue]}}]
-set flush [lmap inst $south_row {expr {[[$inst getBBox] yMin] == [$core yMin] ? [continue] : [$inst getName]}}]
-result data_block_south [expr {[llength $south_row] == 6 && [llength $flush] == 0}] "south row flush with the core edge, off: [join $flush {, }]"
+# the south row holds hot ways 0 and 2 and victim way 0, 4.32 um above the core edge, and the
+# north row the other way of each column, 4.56 um above it
+set south_row [lmap inst $macros {expr {[regexp {u_(hot_w[02]|vic_w0)_(lo|hi)[./]u_ram$} [$inst getName]] ? $inst : [continue]}}]
+set north_row [lmap inst $macros {expr {[regexp {u_(hot_w[13]|vic_w1)_(lo|hi)[./]u_ram$} [$inst getName]] ? $inst : [continue]}}]
+set south_y [expr {[$core yMin] + [ord::microns_to_dbu 4.32]}]
+set north_y [expr {$south_y + [ord::microns_to_dbu [expr {84.0 + 4.56}]]}]
+set off [lmap inst $south_row {expr {[[$inst getBBox] yMin] == $south_y ? [continue] : [$inst getName]}}]
+lappend off {*}[lmap inst $north_row {expr {[[$inst getBBox] yMin] == $north_y ? [continue] : [$inst getName]}}]
+foreach {south north} {hot_w0 hot_w1 hot_w2 hot_w3 vic_w0 vic_w1} {
+  set below [$block findInst "u_banks.u_${south}_lo.u_ram"]
+  set above [$block findInst "u_banks.u_${north}_lo.u_ram"]
+  if {$below eq "NULL" || $above eq "NULL" || [[$below getBBox] xMin] != [[$above getBBox] xMin]} {
+    lappend off "$south and $north not in one column"
+  }
+}
+result data_block_rows [expr {[llength $south_row] == 6 && [llength $north_row] == 6 && [llength $off] == 0}] \
+  "south row 4.32 um and north row 92.88 um above the core edge, ways paired in columns, off: [join $off {, }]"
 
 set halo_x [ord::microns_to_dbu [dict get $settings MACRO_ROWS_HALO_X]]
 set halo_y [ord::microns_to_dbu [dict get $settings MACRO_ROWS_HALO_Y]]
@@ -214,7 +228,7 @@ proc scan_successors {net depth} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI"} {
       lappend found [list inst $inst]
-    } elseif {$depth < 8 && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    } elseif {$depth < 40 && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend found {*}[scan_successors $output [expr {$depth + 1}]]

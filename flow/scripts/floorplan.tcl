@@ -40,8 +40,17 @@ set core_x1 [um [$core xMax]]
 set channel 15.0
 set back_gap [expr {2 * $::env(MACRO_ROWS_HALO_X)}]
 set row_gap 4.0
-set south_ways {hot_w0 hot_w1 hot_w2}
-set north_ways {hot_w3 vic_w0 vic_w1}
+
+# The south row's read pins lie in its lowest 37 um. With the row flush on the core edge, the
+# record gather crossed the macros there on M6 alone, and global routing overflowed at the
+# pin edges of the middle way-pair. A channel below the row gives those routes M2 and M4.
+set south_channel 4.32
+
+# The gather ORs the read data of ways 0 and 1, of ways 2 and 3 and of the two victim ways
+# first, so each such pair shares a column, and a column sends one 256-bit result along the
+# rows instead of the read data of two ways.
+set south_ways {hot_w0 hot_w2 vic_w0}
+set north_ways {hot_w1 hot_w3 vic_w1}
 set low_halves [macros_matching {u_(hot|vic)_w\d_lo[./]u_ram$}]
 set high_halves [macros_matching {u_(hot|vic)_w\d_hi[./]u_ram$}]
 if {[llength $low_halves] != 6 || [llength $high_halves] != 6} {
@@ -51,8 +60,8 @@ lassign [macro_size [lindex $low_halves 0]] data_width data_height
 set pair_width [expr {2 * $data_width + $channel}]
 set block_width [expr {3 * $pair_width + 2 * $back_gap}]
 set block_x0 [snap [expr {$core_x0 + ($core_x1 - $core_x0 - $block_width) / 2}] 0.054]
-set row_y(south) $core_y0
-set row_y(north) [snap [expr {$core_y0 + $data_height + $row_gap}] $y_grid]
+set row_y(south) [snap [expr {$core_y0 + $south_channel}] $y_grid]
+set row_y(north) [snap [expr {$row_y(south) + $data_height + $row_gap}] $y_grid]
 set block_y1 [expr {$row_y(north) + $data_height}]
 
 foreach row {south north} ways [list $south_ways $north_ways] {
