@@ -19,7 +19,9 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # the platform assigns this list after the design's settings, so it takes override;
 # RVT is read only for the divider's clock gate and the port drivers of the constraints
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* *_ASAP7_75t_R
+# registers and clock gates stay LVT, as the plan has them
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* *_ASAP7_75t_R \
+	SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/tellin_cpe.v

@@ -38,8 +38,20 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the net that feeds the
-# nearest leaf buffer, so that its 25 fF and wire come at the registers' latency, not after it.
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Each SRAM clock pin gets a buffer of its own beside the pin, so that its 25 fF and wire come
+# at no register's expense. The buffer is fed from the net that feeds the parent of the nearest
+# leaf buffer, one buffer stage ahead of the registers: the macros ask 50 ps of hold at their
+# data inputs at every corner, and their write paths have setup to spare.
+set macro_clock_advance 1
 set db [ord::get_db]
 set hung 0
 foreach entry $::macro_clock_pins {
@@ -58,12 +70,18 @@ foreach entry $::macro_clock_pins {
       set best_distance $distance
     }
   }
+  set source [input_net $best]
+  for {set level 0} {$level < $macro_clock_advance} {incr level} {
+    set parent [driver_of $source]
+    if {$parent eq "NULL" || ![regexp {^(BUF|CLKBUF|HB)} [[[$parent getInst] getMaster] getName]]} break
+    set source [input_net [$parent getInst]]
+  }
   set name "clkbuf_macro_$hung"
   set buffer [odb::dbInst_create $block [$best getMaster] $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   set input [lindex [lmap input [$best getITerms] {expr {[[$input getMTerm] getIoType] eq "INPUT" && [$input getSigType] eq "SIGNAL" ? $input : [continue]}}] 0]
-  [$buffer findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$buffer findITerm [[$input getMTerm] getName]] connect $source
   foreach output [$buffer getITerms] {
     if {[[$output getMTerm] getIoType] eq "OUTPUT"} {
       $output connect $net
@@ -77,7 +95,13 @@ foreach entry $::macro_clock_pins {
   incr hung
 }
 global_connect
-utl::info FLW 971 "$hung macro clock pins on buffers of their own at the register tree's leaf level"
+utl::info FLW 971 "$hung macro clock pins on buffers of their own, $macro_clock_advance stage ahead of the registers"
+
+# the macro buffers load the nets above the leaves, so the tree is evened out again
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+repair_clock_tree -max_skew 30
 
 source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 
