@@ -14,7 +14,7 @@ TYPICAL_LIBS = $(call corner_libs,TT)
 CHECKS_DIR ?= build/checks
 export KIT_LEFS
 
-.PHONY: flow-gates flow-gates-negative place cts grt route final clock-report picture check-floorplan check-floorplan-negative floorplan-size
+.PHONY: flow-gates flow-gates-negative place cts grt route final clock-report picture pictures-final check-floorplan check-floorplan-negative floorplan-size
 
 # the stock flow is told to take these two as old, so a new copy restarts it by hand
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
@@ -72,29 +72,45 @@ grt: cts
 route: grt
 	$(FLOW_MAKE) SDC_FILE=$(abspath $(FLOW_SDC)) route
 
+# The stock final stage deletes every routing blockage before it writes its DEF, so the DEF
+# that sign-off and the checks read is written again from the final database, with the
+# reserved M7 tracks. The GDS has no blockage layer, so it is the same for either.
+FINAL_DEF = $(FLOW_RESULTS)/6_final_reserved.def
+
 final: route
 	$(FLOW_MAKE) SDC_FILE=$(abspath $(FLOW_SDC)) finish
+	$(MAKE) --no-print-directory PLACED_ODB=$(FLOW_RESULTS)/6_final.odb PLACED_DEF=$(FINAL_DEF) \
+		PLACED_NETLIST=$(FLOW_RESULTS)/6_final_reserved.v $(FINAL_DEF)
 
-# clock insertion and skew, one corner a session
+# clock insertion and skew at the three corners, one corner a session
 CLOCK_ODB ?= $(FLOW_RESULTS)/4_cts.odb
 
 clock-report: $(CLOCK_ODB)
 	mkdir -p $(CHECKS_DIR)
-	for corner in slow fast; do \
-		libs="$(SLOW_LIBS)"; test $$corner = fast && libs="$(FAST_LIBS)"; \
+	for corner in slow typical fast; do \
+		case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
 		CORNER=$$corner CORNER_LIBS="$$libs" LAYOUT_ODB=$< CLOCK_SDC=$(FLOW_SDC) PLATFORM_DIR=$(KIT_DIR) \
 		FLOW_SCRIPTS=flow/scripts CLOCK_REPORT=$(CHECKS_DIR)/clock_tree_$$corner.txt \
 		$(LAYOUT_TOOL) -exit flow/checks/clock_tree.tcl > $(CHECKS_DIR)/clock_tree_$$corner.log 2>&1 || exit 1; \
 	done
-	cat $(CHECKS_DIR)/clock_tree_slow.txt; tail -n +2 $(CHECKS_DIR)/clock_tree_fast.txt
+	cat $(CHECKS_DIR)/clock_tree_slow.txt; tail -n +2 $(CHECKS_DIR)/clock_tree_typical.txt; tail -n +2 $(CHECKS_DIR)/clock_tree_fast.txt
 
 picture: $(PLACED_DEF)
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$(CURDIR)/doc/images/placed.png \
 		openroad -no_init -exit flow/scripts/picture.tcl
 
-# The final DEF is written by the flow's last stage and is never rebuilt from the placed database.
-FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+# pictures of the final layout: the routed block, the global-route overflow and the sign-off drop map
+MAPS_DIR ?= doc/images
+
+pictures-final:
+	mkdir -p $(MAPS_DIR)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(abspath $(MAPS_DIR))/routed.png \
+		openroad -no_init -exit flow/scripts/picture.tcl
+	python3 flow/scripts/layout_maps.py congestion $(FLOW_REPORTS)/congestion.rpt $(FINAL_DEF) $(MAPS_DIR)/congestion.png
+	python3 flow/scripts/layout_maps.py ir build/signoff/tellin_cpe/ir/VDD.voltage.csv 0.7 $(FINAL_DEF) $(MAPS_DIR)/ir_vdd.png
+	python3 flow/scripts/layout_maps.py ir build/signoff/tellin_cpe/ir/VSS.voltage.csv 0 $(FINAL_DEF) $(MAPS_DIR)/ir_vss.png
+
 FLOORPLAN_DEF ?= $(PLACED_DEF)
 FLOORPLAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 FLOORPLAN_CHECK = LAYOUT_DEF=$(FLOORPLAN_DEF) FLOW_CONFIG=flow/config.mk UTILIZATION_LIMIT=60 \
@@ -159,3 +175,4 @@ signoff:
 	done
 	@echo "sign-off summary"; cat $(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+

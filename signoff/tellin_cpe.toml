@@ -6,7 +6,7 @@ patience = 2
 
 [files]
 synth = "build/synth/tellin_cpe.v"
-def = "build/flow/results/asap7/tellin_cpe/base/6_final.def"
+def = "build/flow/results/asap7/tellin_cpe/base/6_final_reserved.def"
 gds = "build/flow/results/asap7/tellin_cpe/base/6_final.gds"
 
 [[mode]]
