@@ -521,8 +521,15 @@ whose test enable is ``scan_en``. The divider's clock gate takes
 ``test_mode`` as its test enable, so ``clk_reg`` runs as ``clk`` in both test
 modes.
 
+The SRAM clock pins join the register tree after it is built, one buffer
+stage above the registers' leaves, so that the macros are clocked near the
+registers' earliest arrival. The macros ask 50 ps of hold at their inputs at
+every corner, and their write paths have setup to spare. Registers and clock
+gates are LVT cells. SLVT serves only logic on slow paths.
+
 Full scan has 16 chains of about 1,000 flip-flops, stitched by placement
-after the first global placement. No chain ends on the first stage of a
+after the first global placement and regrouped by clock leaf after the tree
+is built. No chain ends on the first stage of a
 synchronizer.
 
 Floorplan
@@ -571,12 +578,18 @@ M1 to M4. The macro views are typical only, so all figures that rest on
 them are estimates, and they take a 10% derate. Both clocks of the register
 file macros are tied to ``clk``.
 
-- The 12 data macros form one block in the middle, flush with the south core
-  edge, in two rows of three way pairs. A pair is the low half of one way
-  (mirrored, pins east) and its high half (unrotated, pins west), facing each
-  other across a 15 um channel that holds the read gating and write taps of
-  that way. The south row holds hot ways 0 to 2, and the north row hot way 3
-  and victim ways 0 and 1.
+- The 12 data macros form one block in the middle, in two rows of three way
+  pairs. A pair is the low half of one way (mirrored, pins east) and its high
+  half (unrotated, pins west), facing each other across a 15 um channel that
+  holds the read gating and write taps of that way. The read gather ORs hot
+  ways 0 and 1, hot ways 2 and 3 and the two victim ways first, so each of
+  these pairs of ways shares a column: the south row holds hot ways 0 and 2
+  and victim way 0, the north row hot ways 1 and 3 and victim way 1. Each
+  column then sends one 256-bit result along the rows instead of the read data
+  of two ways.
+- The read pins of a data macro lie in its lowest 37 um. The south row stands
+  4.32 um above the south core edge, so that a channel with M2 and M4 runs
+  under its read pins, and the rows are 4.56 um apart.
 - West band (about 68 um): port registers, request pipeline, tag SRAMs, line
   flags, tracker match and the parked-queue macro. The response buffer sits
   at mid-height at the macro block's west edge.
@@ -592,7 +605,17 @@ file macros are tied to ``clk``.
   40% density, with a pool of spare gates.
 
 Signals use M1 to M7 and power uses M8 and M9, tied down to the M1 and M2
-rails and the macros' M4 pins by via stacks. One M7 track in three is kept
+rails and the macros' M4 pins by via stacks. Every M4 pin strip of every
+macro has a stack of its own net. Over the wide macros the stacks under each
+M9 strap are thinned to one in four, staggered from strap to strap so that
+each strip keeps at least one. The register files and the 256x32 macro are
+narrower than two M9 strap pitches, so one strap of a net crosses them and a
+thin strip fed at one point would drop about 18 mV along its own length.
+Each of their pin strips carries an M8 strap of its net right above it, tied
+down every 0.96 um by single-cut V4 to V7 stacks on free M7 tracks and joined
+to the M9 straps it crosses. The M8 mesh is cut back around these six macros.
+The kit's single-cut vias have an M7 pad one track wide, so no power shape
+reaches a reserved track. One M7 track in three is kept
 free over the whole outline for the chip's packet bus, by M7 routing
 blockages and with no power via on those tracks. Over the macros only M5 to
 M7 carry signals, so the record buses run east and west on M6 and north and
