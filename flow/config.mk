@@ -50,6 +50,12 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Repair keeps slew and capacitance 20% under their limits. The hot write bus crosses both
+# rows of the data block, and one such net read 363 ps of slew after extraction against the
+# 320 ps limit, 13% over the estimate that repair had met.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
