@@ -1,0 +1,20 @@
+name,figure,value
+tellin_cpe,bench_fetches_per_us,17.66
+tellin_cpe,bench_hit_latency_cycles,5
+tellin_cpe,bench_hit_stream_end_ns,23431.5
+tellin_cpe,bench_hit_stream_start_ns,9882.9
+tellin_cpe,bench_lookup_mps,450.04
+tellin_cpe,bench_update_mps,450.05
+tellin_cpe,cell_area_um2,10681.4
+tellin_cpe,core_area_um2,54777
+tellin_cpe,die_area_um2,56900.6
+tellin_cpe,excepted_endpoints,4298
+tellin_cpe,exceptions,9
+tellin_cpe,hold_slack_ns,0.008547
+tellin_cpe,max_delays_ns,13.333
+tellin_cpe,period_ns,1.111
+tellin_cpe,power_mw,114.912
+tellin_cpe,setup_slack_ns,0.089416
+tellin_cpe,synth_cells,50681
+tellin_cpe,timed_endpoints,64892
+tellin_cpe,wire_length_um,1.07231e+06
