@@ -91,3 +91,63 @@ Figures that rest on the macros' typical-only views are estimates.
      - 0 router violations, 28 M7.W.5 markers
      - 10,900 (sign-off)
      - ``ir_grid.rst``
+   * - 8
+     - working tree after 5f32281
+     - GDS
+     - +32.5 (tree)
+     - 0
+     - +10.1 (tree)
+     - 470 tracks
+     - 0 router violations
+     - not read
+     - ``closure.rst``
+   * - 9
+     - working tree after 5f32281
+     - GDS
+     - +52.2 (tree)
+     - 0
+     - +9.9 (tree)
+     - 151 tracks
+     - 0 router violations
+     - not read
+     - ``closure.rst``
+   * - 10
+     - working tree after 5f32281
+     - GDS
+     - +68.4 (tree)
+     - 0
+     - +10.0 (tree)
+     - 155 tracks
+     - 0 router violations
+     - not read
+     - ``closure.rst``
+   * - 11
+     - working tree after 5f32281
+     - GDS and whole sign-off
+     - +69.3 (sign-off)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 188 tracks
+     - 0 router violations, 0 DRC
+     - 10,778 (sign-off)
+     - ``closure.rst``
+   * - 12
+     - working tree after 5f32281
+     - GDS and whole sign-off
+     - +98.2 (sign-off)
+     - 0
+     - +6.0 (sign-off, FF)
+     - 200 tracks
+     - 0 router violations, 0 DRC
+     - 10,772 (sign-off)
+     - ``closure.rst``
+   * - 13
+     - df88b91
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +89.4 (sign-off)
+     - 0
+     - +8.5 (sign-off, FF)
+     - 152 tracks
+     - 0 router violations, 0 DRC
+     - 10,681 (sign-off)
+     - ``closure.rst``, ``signoff.csv``
