@@ -116,7 +116,7 @@ the core edge. Detailed routing ended with no violation in every run;
 detailed routing started with this overflow, which is open.
 
 ``doc/images/congestion_before.png`` and ``doc/images/congestion_after.png``
-are the maps of runs 6 and 12: red marks horizontal and blue vertical
+are the maps of runs 6 and 13: red marks horizontal and blue vertical
 overflow, per gcell edge. The router reports it by direction only, so the
 maps do not split the layers.
 
