@@ -6,13 +6,18 @@ const
   VICTIM_WAYS: 1;
   ENTRIES: 2;
   DESCRIPTORS: 2;
-  WB_ENTRIES: 2;
+  WB_ENTRIES: 3;
   PORT_DEPTH: 1;
   UPDATES: 2;
   QUEUE_DEPTH: 2;
 
+  -- set to true for tellin_cpe_eco, which forwards a held write-back to a double miss
+  LATE_CHANGE: false;
+
   -- set to false to give every write-back its own AXI ID
   SINGLE_AWID: true;
+  -- set to false to take the highest matching write-back index without the tail mask
+  YOUNGEST_BY_TAIL: true;
   READ_ERRORS: true;
 
 type
@@ -27,6 +32,7 @@ type
   queue_count_t: 0..QUEUE_DEPTH;
   list_count_t: 0..DESCRIPTORS;
   wb_count_t: 0..WB_ENTRIES;
+  slot_t: 0..WB_ENTRIES-1;
 
   record_t: record
     handle: handle_t;
@@ -103,8 +109,10 @@ var
   swap_handle: handle_t;
   swap_way: victim_way_t;
 
+  -- wb[0] is the oldest entry, held in ring slot wb_head
   wb: array [0..WB_ENTRIES-1] of wb_entry_t;
   wb_count: wb_count_t;
+  wb_head: slot_t;
   write_responses: wb_count_t;
 
   host: array [handle_t] of version_t;
@@ -164,6 +172,53 @@ begin
     if i < wb_count & wb[i].data.handle = h then return true; endif;
   endfor;
   return false;
+end;
+
+-- the record that host memory holds once the held write-backs are written
+function host_after_writes(h: handle_t): version_t;
+var version: version_t;
+begin
+  version := host[h];
+  for i := 0 to WB_ENTRIES - 1 do
+    if i < wb_count & wb[i].data.handle = h then version := wb[i].data.version; endif;
+  endfor;
+  return version;
+end;
+
+function slot_entry(p: slot_t): 0..WB_ENTRIES-1;
+begin
+  return (p + WB_ENTRIES - wb_head) % WB_ENTRIES;
+end;
+
+-- youngest matching entry by ring slot: the highest slot below the tail, else the highest slot
+function youngest_slot(h: handle_t): slot_t;
+var tail: slot_t;
+var below: boolean;
+var found: boolean;
+var slot: slot_t;
+begin
+  tail := (wb_head + wb_count) % WB_ENTRIES;
+  below := false;
+  found := false;
+  for p: slot_t do
+    if slot_entry(p) < wb_count & wb[slot_entry(p)].data.handle = h then
+      if YOUNGEST_BY_TAIL & p < tail then
+        slot := p;
+        below := true;
+      elsif !below then
+        slot := p;
+      endif;
+      found := true;
+    endif;
+  endfor;
+  assert found "forward without a matching write-back";
+  return slot;
+end;
+
+function resident(h: handle_t): boolean;
+begin
+  return (exists w: hot_way_t do hot_tag[w].valid & hot_tag[w].handle = h endexists)
+    | (exists v: victim_way_t do victim_tag[v].valid & victim_tag[v].handle = h endexists);
 end;
 
 -- the youngest write-back of a handle is the one whose response a fetch waits for
@@ -557,7 +612,15 @@ ruleset e: entry_t do
   ==>
   var h: hot_way_t;
   var v: victim_way_t;
+  var forward: boolean;
+  var data: record_t;
   begin
+    -- forward read at W3, ahead of the eviction at W4
+    forward := LATE_CHANGE & tracker[e].kind = KIND_FETCH & wb_holds(tracker[e].handle);
+    if forward then
+      data := wb[slot_entry(youngest_slot(tracker[e].handle))].data;
+    endif;
+
     choose_hot_way(h);
     if hot_tag[h].valid then
       choose_victim_way(v);
@@ -573,6 +636,11 @@ ruleset e: entry_t do
     if tracker[e].kind = KIND_UPDATE then
       hot_data[h] := tracker[e].buffer;
       hot_dirty[h] := true;
+      tracker[e].state := REPLAY;
+    elsif forward then
+      hot_data[h] := data;
+      hot_dirty[h] := false;
+      tracker[e].record_valid := true;
       tracker[e].state := REPLAY;
     else
       undefine hot_data[h];
@@ -700,10 +768,13 @@ ruleset i: 0..WB_ENTRIES-1 do
       endfor;
       undefine wb[WB_ENTRIES - 1];
       wb_count := wb_count - 1;
+      if LATE_CHANGE then wb_head := (wb_head + 1) % WB_ENTRIES; endif;
     endwhile;
   endrule;
 endruleset;
 
+-- the ring may start at any slot, as after earlier traffic
+ruleset p: slot_t do
 startstate "reset"
 begin
   for w: hot_way_t do
@@ -735,6 +806,7 @@ begin
   undefine swap_way;
   undefine wb;
   wb_count := 0;
+  if LATE_CHANGE then wb_head := p; else wb_head := 0; endif;
   write_responses := 0;
   for h: handle_t do
     host[h] := 0;
@@ -744,6 +816,7 @@ begin
   watch := IDLE;
   undefine watch_handle;
 end;
+endruleset;
 
 -- ownership
 
@@ -792,26 +865,34 @@ invariant "a settled slot holds the newest record"
        endforall))
   endforall;
 
-invariant "a clean slot matches host memory"
+-- a forwarded copy is clean while its write-back is still held
+invariant "a clean slot matches host memory after the held writes"
   forall h: handle_t do
     live_entry(h)
     | ((forall w: hot_way_t do
          !(hot_tag[w].valid & hot_tag[w].handle = h & !hot_dirty[w])
-         | (!wb_holds(h) & hot_data[w].version = host[h])
+         | ((LATE_CHANGE | !wb_holds(h)) & hot_data[w].version = host_after_writes(h))
        endforall)
       & (forall v: victim_way_t do
          !(victim_tag[v].valid & victim_tag[v].handle = h & !victim_dirty[v])
-         | (!wb_holds(h) & victim_data[v].version = host[h])
+         | ((LATE_CHANGE | !wb_holds(h)) & victim_data[v].version = host_after_writes(h))
        endforall))
   endforall;
 
 invariant "host memory holds the newest record of an absent handle"
   forall h: handle_t do
-    update_pending(h) | live_entry(h) | wb_holds(h)
-    | (exists w: hot_way_t do hot_tag[w].valid & hot_tag[w].handle = h endexists)
-    | (exists v: victim_way_t do victim_tag[v].valid & victim_tag[v].handle = h endexists)
+    update_pending(h) | live_entry(h) | wb_holds(h) | resident(h)
     | host[h] = latest[h]
   endforall;
+
+invariant "the youngest write-back of an absent handle is its newest record"
+  forall h: handle_t do
+    update_pending(h) | live_entry(h) | !wb_holds(h) | resident(h)
+    | host_after_writes(h) = latest[h]
+  endforall;
+
+invariant "no entry waits for a write-back with the late change"
+  !LATE_CHANGE | forall e: entry_t do tracker[e].state != WB_WAIT endforall;
 
 -- progress
 

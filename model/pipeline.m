@@ -1,12 +1,17 @@
 -- Tellin-CPE request pipeline, cycle by cycle
 
 const
+  -- set to true for tellin_cpe_eco, which forwards a held write-back to a double miss
+  LATE_CHANGE: false;
+  -- the run with the late change leaves the swap out to stay under five minutes
+  VICTIM_SWAP: !LATE_CHANGE;
+
   HANDLES: 3;
   HOT_WAYS: 1;
   VICTIM_WAYS: 1;
   ENTRIES: 2;
   DESCRIPTORS: 2;
-  WB_ENTRIES: 2;
+  WB_ENTRIES: LATE_CHANGE ? 3 : 2;
   RESPONSE_DEPTH: 2;
   UPDATES: 2;
   STEAL_THRESHOLD: 1;
@@ -19,6 +24,8 @@ const
   UPDATE_WAITS_FOR_REGISTER: true;
   -- set to false to let an update issue behind a port update in stage 1
   UPDATE_WAITS_FOR_STAGE1: true;
+  -- set to false to let a hand-off follow the forward read on the shared read port
+  FORWARD_HOLDS_HANDOFF: true;
 
 type
   handle_t: scalarset(HANDLES);
@@ -28,7 +35,10 @@ type
   entry_t: 0..ENTRIES-1;
   list_count_t: 0..DESCRIPTORS;
   wb_count_t: 0..WB_ENTRIES;
+  slot_t: 0..WB_ENTRIES-1;
   response_count_t: 0..RESPONSE_DEPTH;
+  -- 1 when the DMA master takes a hand-off, which it always does without the late change
+  ready_t: (LATE_CHANGE ? 0 : 1)..1;
 
   mark_t: enum { PLAIN, FIRST, SECOND };
   watch_t: enum { IDLE, FIRST_OPEN, BOTH_OPEN, SECOND_OPEN };
@@ -88,7 +98,8 @@ type
     count: list_count_t;
   end;
 
-  window_state_t: enum { NO_WINDOW, WAITING, DRAINING };
+  -- an allocation with a forward stays open for W3 and W4
+  window_state_t: enum { NO_WINDOW, WAITING, DRAINING, FORWARD_READ, FORWARD_WRITE };
 
 var
   hot_tag: hot_word_t;
@@ -125,8 +136,18 @@ var
   window: window_state_t;
   window_wait: 0..STEAL_THRESHOLD;
 
-  wb: array [0..WB_ENTRIES-1] of record_t;
+  forward_entry: entry_t;
+  forward_way: hot_way_t;
+  forward_slot: slot_t;
+  forward_data: record_t;
+
+  -- ring slots from wb_head, of which the oldest wb_sent are handed to the DMA master
+  wb: array [slot_t] of record_t;
+  wb_head: slot_t;
   wb_count: wb_count_t;
+  wb_sent: wb_count_t;
+  handoff_valid: boolean;
+  handoff_data: record_t;
 
   response_count: response_count_t;
 
@@ -203,12 +224,75 @@ begin
   return exists w: hot_way_t do !pinned(w) endexists;
 end;
 
+function wb_slot(i: 0..WB_ENTRIES): slot_t;
+begin
+  return (wb_head + i) % WB_ENTRIES;
+end;
+
+function occupied(p: slot_t): boolean;
+begin
+  return (p + WB_ENTRIES - wb_head) % WB_ENTRIES < wb_count;
+end;
+
 function wb_holds(h: handle_t): boolean;
 begin
   for i := 0 to WB_ENTRIES - 1 do
-    if i < wb_count & wb[i].handle = h then return true; endif;
+    if i < wb_count & wb[wb_slot(i)].handle = h then return true; endif;
   endfor;
   return false;
+end;
+
+-- the record that host memory holds once the held write-backs are written
+function host_after_writes(h: handle_t): version_t;
+var version: version_t;
+begin
+  version := host[h];
+  for i := 0 to WB_ENTRIES - 1 do
+    if i < wb_count & wb[wb_slot(i)].handle = h then version := wb[wb_slot(i)].version; endif;
+  endfor;
+  return version;
+end;
+
+-- youngest matching entry: the highest slot below the tail, else the highest slot
+function youngest_slot(h: handle_t): slot_t;
+var tail: slot_t;
+var below: boolean;
+var found: boolean;
+var slot: slot_t;
+begin
+  tail := wb_slot(wb_count);
+  below := false;
+  found := false;
+  for p: slot_t do
+    if occupied(p) & wb[p].handle = h then
+      if p < tail then
+        slot := p;
+        below := true;
+      elsif !below then
+        slot := p;
+      endif;
+      found := true;
+    endif;
+  endfor;
+  assert found "forward without a matching write-back";
+  return slot;
+end;
+
+function write_outstanding(): boolean;
+begin
+  if LATE_CHANGE then return wb_sent > 0; endif;
+  return wb_count > 0;
+end;
+
+function window_open(): boolean;
+begin
+  return window = DRAINING | window = FORWARD_READ | window = FORWARD_WRITE;
+end;
+
+function resident(h: handle_t): boolean;
+begin
+  return (exists w: hot_way_t do hot_tag[w].valid & hot_tag[w].handle = h endexists)
+    | (exists v: victim_way_t do victim_tag[v].valid & victim_tag[v].handle = h endexists);
 end;
 
 function live_entry(h: handle_t): boolean;
@@ -385,17 +469,53 @@ procedure evict(v: victim_way_t);
 begin
   if victim_tag[v].valid & victim_dirty[v] then
     assert wb_count < WB_ENTRIES "write-back buffer overflow";
-    wb[wb_count] := victim_data[v];
+    wb[wb_slot(wb_count)] := victim_data[v];
     wb_count := wb_count + 1;
   endif;
 end;
 
 -- windows
 
+-- W4 and W5 of an allocation into hot way h
+procedure allocate(e: entry_t; h: hot_way_t; forward: boolean);
+var v: victim_way_t;
+begin
+  if hot_tag[h].valid then
+    choose_victim_way(v);
+    evict(v);
+    victim_tag[v] := hot_tag[h];
+    victim_data[v] := hot_data[h];
+    victim_dirty[v] := hot_dirty[h];
+  endif;
+  hot_tag[h].valid := true;
+  hot_tag[h].handle := tracker[e].handle;
+  set_reference(h);
+  tracker[e].way := h;
+  if tracker[e].kind = KIND_UPDATE then
+    hot_data[h] := tracker[e].buffer;
+    hot_dirty[h] := true;
+    tracker[e].state := REPLAY;
+  elsif forward then
+    hot_data[h] := forward_data;
+    hot_dirty[h] := false;
+    tracker[e].state := REPLAY;
+  else
+    undefine hot_data[h];
+    hot_dirty[h] := false;
+    if wb_holds(tracker[e].handle) then
+      tracker[e].state := WB_WAIT;
+    else
+      tracker[e].state := FETCH;
+      read_outstanding[e] := true;
+    endif;
+  endif;
+  undefine tracker[e].kind;
+  undefine tracker[e].buffer;
+end;
+
 procedure run_window();
 var done: boolean;
 var h: hot_way_t;
-var v: victim_way_t;
 var tag: tag_t;
 var data: record_t;
 var dirty: boolean;
@@ -418,33 +538,15 @@ begin
   for e: entry_t do
     if !done & tracker[e].state = ALLOCATE & any_unpinned() & wb_count < WB_ENTRIES then
       choose_hot_way(h);
-      if hot_tag[h].valid then
-        choose_victim_way(v);
-        evict(v);
-        victim_tag[v] := hot_tag[h];
-        victim_data[v] := hot_data[h];
-        victim_dirty[v] := hot_dirty[h];
-      endif;
-      hot_tag[h].valid := true;
-      hot_tag[h].handle := tracker[e].handle;
-      set_reference(h);
-      tracker[e].way := h;
-      if tracker[e].kind = KIND_UPDATE then
-        hot_data[h] := tracker[e].buffer;
-        hot_dirty[h] := true;
-        tracker[e].state := REPLAY;
+      if LATE_CHANGE & tracker[e].kind = KIND_FETCH & wb_holds(tracker[e].handle) then
+        -- W2 registers the match and the youngest slot, W3 reads it, W4 writes
+        forward_entry := e;
+        forward_way := h;
+        forward_slot := youngest_slot(tracker[e].handle);
+        window := FORWARD_READ;
       else
-        undefine hot_data[h];
-        hot_dirty[h] := false;
-        if wb_holds(tracker[e].handle) then
-          tracker[e].state := WB_WAIT;
-        else
-          tracker[e].state := FETCH;
-          read_outstanding[e] := true;
-        endif;
+        allocate(e, h, false);
       endif;
-      undefine tracker[e].kind;
-      undefine tracker[e].buffer;
       done := true;
     endif;
   endfor;
@@ -490,6 +592,28 @@ begin
   drain_cycles := 0;
 end;
 
+-- the write response frees the oldest write-back
+procedure free_write_back();
+begin
+  host[wb[wb_head].handle] := wb[wb_head].version;
+  if LATE_CHANGE then
+    -- a freed slot keeps its record until the tail reaches it, so a forward
+    -- read registered at this edge still finds it
+    if !(window = FORWARD_READ & forward_slot = wb_head) then
+      undefine wb[wb_head];
+    endif;
+    wb_head := (wb_head + 1) % WB_ENTRIES;
+    wb_sent := wb_sent - 1;
+    wb_count := wb_count - 1;
+  else
+    for i := 0 to WB_ENTRIES - 2 do
+      if i + 1 < wb_count then wb[i] := wb[i + 1]; endif;
+    endfor;
+    wb_count := wb_count - 1;
+    undefine wb[wb_count];
+  endif;
+end;
+
 function first_read(): 0..ENTRIES;
 begin
   for e: entry_t do
@@ -500,7 +624,8 @@ end;
 
 procedure clock(lookup_valid: boolean; var lookup_handle: handle_t; lookup_mark: mark_t;
                 update_valid: boolean; var update_handle: handle_t;
-                read_choice: 0..ENTRIES; write_done: boolean; response_ready: boolean);
+                read_choice: 0..ENTRIES; write_done: boolean; response_ready: boolean;
+                handoff_ready: ready_t);
 var issue: stage_t;
 var next2: stage_t;
 var next3_lookup: boolean;
@@ -518,6 +643,9 @@ var port_waiting: boolean;
 var issued_lookup: boolean;
 var issued_update: boolean;
 var retire_ok: boolean;
+var handoff_taken: boolean;
+var handoff_next: boolean;
+var read_data: record_t;
 begin
   clear_stage(issue);
   clear_stage(next2);
@@ -528,6 +656,29 @@ begin
   window_wanted := window_ready();
   port_waiting := lookup_buffer.valid | update_buffer.valid;
   room := RESPONSE_DEPTH - response_count > lookups_in_flight();
+
+  -- write-back read port: the forward read in W3, else the send pointer
+  if LATE_CHANGE then
+    handoff_taken := handoff_valid & handoff_ready = 1;
+    if handoff_taken then
+      assert handoff_data.handle = wb[wb_slot(wb_sent)].handle
+        & handoff_data.version = wb[wb_slot(wb_sent)].version
+        "write-back handed off with another entry's record";
+    endif;
+    handoff_next := false;
+    if window = FORWARD_READ then
+      forward_data := wb[forward_slot];
+      read_data := forward_data;
+      if !occupied(forward_slot) then undefine wb[forward_slot]; endif;
+      handoff_next := !FORWARD_HOLDS_HANDOFF & wb_sent < wb_count & !handoff_taken;
+    elsif wb_sent < wb_count then
+      read_data := wb[wb_slot(wb_sent)];
+      handoff_next := !handoff_taken;
+    endif;
+    if handoff_taken then wb_sent := wb_sent + 1; endif;
+    handoff_valid := handoff_next;
+    if handoff_next then handoff_data := read_data; else undefine handoff_data; endif;
+  endif;
 
   -- entry that a double miss in stage 2 takes at this edge
   allocated := false;
@@ -543,7 +694,7 @@ begin
 
   -- issue: replay first, then the older port request
   replay_found := false;
-  if window != DRAINING then
+  if !window_open() then
     for i: entry_t do
       if !replay_found & tracker[i].state = REPLAY & tracker[i].count > 0
          & (tracker[i].list[0].kind = MARKER | room) then
@@ -569,7 +720,7 @@ begin
     endif;
     pop_descriptor(replay_entry);
   elsif port_waiting
-        & window != DRAINING & !(window = WAITING & window_wait >= STEAL_THRESHOLD) then
+        & !window_open() & !(window = WAITING & window_wait >= STEAL_THRESHOLD) then
     take_lookup := lookup_buffer.valid & (!update_buffer.valid | lookup_older);
     if take_lookup then head := lookup_buffer; else head := update_buffer; endif;
     if free_entries() > port_in_flight()
@@ -642,7 +793,7 @@ begin
       if stage2.kind = PORT_LOOKUP then
         answer(stage2, victim_data[stage2.way - HOT_WAYS]);
         next3_lookup := true;
-        if !swap_valid then
+        if VICTIM_SWAP & !swap_valid then
           swap_valid := true;
           swap_handle := stage2.handle;
           swap_way := stage2.way - HOT_WAYS;
@@ -768,19 +919,25 @@ begin
     read_register_data.version := host[tracker[read_choice].handle];
   endif;
 
-  -- write response frees the oldest write-back
-  if write_done then
-    host[wb[0].handle] := wb[0].version;
-    for i := 0 to WB_ENTRIES - 2 do
-      if i + 1 < wb_count then wb[i] := wb[i + 1]; endif;
-    endfor;
-    wb_count := wb_count - 1;
-    undefine wb[wb_count];
+  if write_done & !LATE_CHANGE then
+    free_write_back();
   endif;
 
   -- migration window
   if window_cycle then
     run_window();
+    if window = DRAINING then
+      window := NO_WINDOW;
+      window_wait := 0;
+    endif;
+  elsif window = FORWARD_READ then
+    window := FORWARD_WRITE;
+  elsif window = FORWARD_WRITE then
+    allocate(forward_entry, forward_way, true);
+    undefine forward_entry;
+    undefine forward_way;
+    undefine forward_slot;
+    undefine forward_data;
     window := NO_WINDOW;
     window_wait := 0;
   elsif window = NO_WINDOW & window_wanted then
@@ -793,6 +950,11 @@ begin
     else
       window_wait := window_wait + 1;
     endif;
+  endif;
+
+  -- the W2 match still sees an entry in the cycle of its write response
+  if write_done & LATE_CHANGE then
+    free_write_back();
   endif;
 
   -- advance the stages
@@ -859,14 +1021,16 @@ begin
   endif;
 end;
 
-function host_ok(read_choice: 0..ENTRIES; write_done: boolean; response_ready: boolean): boolean;
+function host_ok(read_choice: 0..ENTRIES; write_done: boolean; response_ready: boolean;
+                 handoff_ready: ready_t): boolean;
 begin
   return (read_choice = ENTRIES | read_outstanding[read_choice])
-    & (!write_done | wb_count > 0)
+    & (!write_done | write_outstanding())
     & (!response_ready | response_count > 0)
+    & (handoff_ready = 1 | handoff_valid)
     & (!draining
-       | (read_choice = first_read() & write_done = (wb_count > 0)
-          & response_ready = (response_count > 0)));
+       | (read_choice = first_read() & write_done = write_outstanding()
+          & response_ready = (response_count > 0) & handoff_ready = 1));
 end;
 
 function lookup_ok(h: handle_t; mark: mark_t): boolean;
@@ -882,49 +1046,49 @@ begin
 end;
 
 -- one rule per combination of port inputs, so an idle port is not fired once per handle
-ruleset read_choice: 0..ENTRIES; write_done: boolean; response_ready: boolean do
+ruleset read_choice: 0..ENTRIES; write_done: boolean; response_ready: boolean; handoff_ready: ready_t do
   rule "clock, no request"
-    host_ok(read_choice, write_done, response_ready)
+    host_ok(read_choice, write_done, response_ready, handoff_ready)
   ==>
   var none: handle_t;
   begin
-    clock(false, none, PLAIN, false, none, read_choice, write_done, response_ready);
+    clock(false, none, PLAIN, false, none, read_choice, write_done, response_ready, handoff_ready);
   endrule;
 
   ruleset h: handle_t; mark: mark_t do
     rule "clock, lookup"
-      host_ok(read_choice, write_done, response_ready) & lookup_ok(h, mark)
+      host_ok(read_choice, write_done, response_ready, handoff_ready) & lookup_ok(h, mark)
     ==>
     var lookup_handle: handle_t;
     var none: handle_t;
     begin
       lookup_handle := h;
-      clock(true, lookup_handle, mark, false, none, read_choice, write_done, response_ready);
+      clock(true, lookup_handle, mark, false, none, read_choice, write_done, response_ready, handoff_ready);
     endrule;
 
     ruleset u: handle_t do
       rule "clock, lookup and update"
-        host_ok(read_choice, write_done, response_ready) & lookup_ok(h, mark) & update_ok()
+        host_ok(read_choice, write_done, response_ready, handoff_ready) & lookup_ok(h, mark) & update_ok()
       ==>
       var lookup_handle: handle_t;
       var update_handle: handle_t;
       begin
         lookup_handle := h;
         update_handle := u;
-        clock(true, lookup_handle, mark, true, update_handle, read_choice, write_done, response_ready);
+        clock(true, lookup_handle, mark, true, update_handle, read_choice, write_done, response_ready, handoff_ready);
       endrule;
     endruleset;
   endruleset;
 
   ruleset u: handle_t do
     rule "clock, update"
-      host_ok(read_choice, write_done, response_ready) & update_ok()
+      host_ok(read_choice, write_done, response_ready, handoff_ready) & update_ok()
     ==>
     var update_handle: handle_t;
     var none: handle_t;
     begin
       update_handle := u;
-      clock(false, none, PLAIN, true, update_handle, read_choice, write_done, response_ready);
+      clock(false, none, PLAIN, true, update_handle, read_choice, write_done, response_ready, handoff_ready);
     endrule;
   endruleset;
 endruleset;
@@ -967,8 +1131,17 @@ begin
   undefine swap_way;
   window := NO_WINDOW;
   window_wait := 0;
+  undefine forward_entry;
+  undefine forward_way;
+  undefine forward_slot;
+  undefine forward_data;
   undefine wb;
+  -- the ring starts at its last slot, so the two write-backs of a run wrap past slot 0
+  if LATE_CHANGE then wb_head := WB_ENTRIES - 1; else wb_head := 0; endif;
   wb_count := 0;
+  wb_sent := 0;
+  handoff_valid := false;
+  undefine handoff_data;
   response_count := 0;
   for h: handle_t do
     host[h] := 0;
@@ -1045,23 +1218,31 @@ invariant "a settled slot holds the newest record"
        endforall))
   endforall;
 
-invariant "a clean slot matches host memory"
+-- a forwarded copy is clean while its write-back is still held
+invariant "a clean slot matches host memory after the held writes"
   forall h: handle_t do
     live_entry(h)
     | ((forall w: hot_way_t do
          !(hot_tag[w].valid & hot_tag[w].handle = h & !hot_dirty[w])
-         | (!wb_holds(h) & hot_data[w].version = host[h])
+         | ((LATE_CHANGE | !wb_holds(h)) & hot_data[w].version = host_after_writes(h))
        endforall)
       & (forall v: victim_way_t do
          !(victim_tag[v].valid & victim_tag[v].handle = h & !victim_dirty[v])
-         | (!wb_holds(h) & victim_data[v].version = host[h])
+         | ((LATE_CHANGE | !wb_holds(h)) & victim_data[v].version = host_after_writes(h))
        endforall))
   endforall;
 
 invariant "host memory holds the newest record of an absent handle"
   forall h: handle_t do
-    update_pending(h) | live_entry(h) | wb_holds(h)
-    | (exists w: hot_way_t do hot_tag[w].valid & hot_tag[w].handle = h endexists)
-    | (exists v: victim_way_t do victim_tag[v].valid & victim_tag[v].handle = h endexists)
+    update_pending(h) | live_entry(h) | wb_holds(h) | resident(h)
     | host[h] = latest[h]
   endforall;
+
+invariant "the youngest write-back of an absent handle is its newest record"
+  forall h: handle_t do
+    update_pending(h) | live_entry(h) | !wb_holds(h) | resident(h)
+    | host_after_writes(h) = latest[h]
+  endforall;
+
+invariant "no entry waits for a write-back with the late change"
+  !LATE_CHANGE | forall e: entry_t do tracker[e].state != WB_WAIT endforall;
