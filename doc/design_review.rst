@@ -267,3 +267,151 @@ are ``model/messages.m`` and ``model/pipeline.m``.
      - The buffer holds 5 entries. A descriptor is read no earlier than the
        cycle after it is written.
      - ``test=full``, ``test=mixed``
+
+Late change
+-----------
+
+The late change was reviewed in the same way, by reading the requirements,
+the specification and the interface document alone, with the change in their
+sections Late change and Misses against a held write-back. No RTL, testbench
+or model was read. The review worked its cases edge by edge from the
+specification's quiet-case latency table, and recomputed the forward latency
+and the instance estimate. It showed the faults below and no other wrong
+record, lost or reordered response, hang or broken AXI rule. The change as
+specified keeps no write-back index per tracker entry, which row 30 expected.
+
+Rows 39 and 40 come from layout trials of the change, not from the reading.
+Row 39 moved the forward from the hot write bus to the DMA master's read data
+register, and row 40 gave the youngest-entry finder a cycle of its own. Each
+new design was checked against rows 32 to 38, the AXI4 rules for RREADY and a
+core reset in each cycle of a forward, and rows 33, 36 and 38 were revised for
+it. Neither has yet been reviewed by readers who had no part in it.
+
+The changed design is tested by a patched copy of the bench, and its cases
+are named below by run and case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Finding and failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 32
+     - The write-back match handle register had no stated owner from W0 to
+       W2, and the write-back wait poll was kept unchanged. Lookups of X (set
+       0x10) and Y (set 0x20), one cycle apart, each met a held write-back.
+       If the poll loaded Y at the end of W1 of X's window, W2 registered the
+       match of Y, and X got Y's record until its next update.
+     - serious
+     - The specification states the frozen rule for both levels. While a
+       window is open the register takes the window's handle at every edge,
+       and the poll releases an entry only from a compare that it loaded
+       itself, outside windows. No handle register is added.
+     - ``test=forward`` case: two double misses one cycle apart in different
+       sets, each with a held write-back, each lookup checked against its
+       own record
+   * - 33
+     - The rules for a held write-back contradicted each other. A B taken 4
+       cycles after the lookup handshake freed the entry before W2, so the
+       entry fetched (an AR, FETCHES one, the response at 27 + L), while three
+       rows and the Order table promised no AR, no fetch and 19 cycles.
+     - minor
+     - One rule: either no AR and the held record, or the B first and then
+       one AR, and never an AR when the B follows the response. In the quiet
+       case a B at 8 cycles or later gives the forward, answered in 24 cycles
+       since row 40, and one at 7 or earlier an AR and 27 + L. The other rows
+       follow it.
+     - ``test=forward`` case: B of the held write-back swept from 1 to 20
+       cycles after the lookup handshake, with AR, FETCHES, record and
+       latency checked at each offset
+   * - 34
+     - The frozen latency for a write-back held at W2 was one cycle high for
+       a B 8 cycles after the lookup (28 + L against 27 + L), because
+       ``tellin_cpe`` chooses write-back wait from the match of W4.
+     - minor
+     - The frozen rows are conditioned on the W4 match (a B at 10 cycles or
+       later). The floor becomes 30 + L, because the poll loads the handle
+       register only after the window, and the poll's wait of up to
+       ``TRACKER_ENTRIES`` - 1 cycles is given as a range.
+     - ``test=forward`` case: the same sweep on ``tellin_cpe`` against the
+       frozen rows
+   * - 35
+     - A write error before W2 gave an outcome that the interface did not
+       allow. No forward was made and the fetch returned the host's undefined
+       record of H, while the error row allowed only the held record.
+     - minor
+     - The error row gives both outcomes, the held record with the error bit
+       clear, or what the host returns after the B and an AR.
+       DMA_WRITE_ERRORS counts one in both.
+     - ``test=forward`` case: SLVERR on the held write-back before W2, and
+       after the lookup's response
+   * - 36
+     - The two new single-cycle paths, the finder in W2 and the forward data
+       in W4, had no timing budget, and the split of the compare between W1
+       and W2 was not stated. The repair margin rests on both.
+     - minor
+     - The paths are given in the specification with their arrival in the
+       synthesized netlist. Since row 39 the forward data ends at the DMA
+       master's read data register beside the write-back macros (265 ps).
+       Since row 40 the compare ends at a register in W2 (484 ps) and the
+       finder runs alone in W3 (764 ps), the tightest path of the change.
+     - setup sign-off of ``tellin_cpe_eco`` at the slow corner
+   * - 37
+     - The pointer that feeds the DMA master had two names, and "the W4 edge
+       that writes it" left the start of occupancy open by one edge.
+     - minor
+     - One name, the issue pointer. An entry is occupied from the edge that
+       ends W4 and is free one edge after its write response.
+     - ``test=forward`` case: lookup start swept around the AW of the held
+       write-back, so that W3 meets the hand-off of its entry
+   * - 38
+     - The instance estimate had no line for loading X into the match handle
+       register at W0 and holding it against the poll.
+     - minor
+     - The line is added at no cost, because the frozen register already
+       takes the window's handle in every window cycle. With the design of
+       row 40 the total is 1,156, which leaves 344 for repair.
+     - changed-instance count of the ``tellin_cpe_eco`` sign-off run
+   * - 39
+     - The forward onto the hot write bus could not be placed beside the
+       write-back macros. In the frozen layout the roots of the hot write bus
+       (the last gates before the buffer trees into the write data pins of
+       the eight hot macros) lie all over the data block, at x 95 to 198 um
+       in every row, while the write-back macros and the ECO region are at x
+       220 to 246 um. A trial with the 261 selects in the ECO region needed
+       2,589 repair buffers, missed setup by 180 ps and left 3,700 router
+       violations, against a limit of 1,500 changed instances.
+     - serious
+     - The forward goes through the DMA master's read data register, which
+       sits beside the write-back macros at x 237 to 285 um. The register
+       takes the forward read data at the end of W4 with the window's entry
+       and error bit 0, ``dma_rready`` is low for that one cycle, and the
+       entry completes through the fill path without an AR. The hot write
+       bus is left as frozen. The forward is answered in 23 cycles instead of
+       19, and the estimate is 1,007 instances added or changed.
+     - changed-instance count and setup of the ``tellin_cpe_eco`` sign-off
+       run, ``test=forward`` cases with ``dma_rready`` low in exactly one
+       cycle per forward
+   * - 40
+     - The compare and the finder did not fit in one cycle in the layout. A
+       trial of the design of row 39 missed setup by 270 ps on the path from
+       ``u_migrate.writeback_match_handle``, placed in the middle of the
+       block, through the 64 handle compares of the write-back buffer in the
+       east band, about 130 um away, and the finder into
+       ``u_wb.forward_slot``. Repair spent 1,887 cells on it without closing
+       it, against a limit of 1,500 changed instances.
+     - serious
+     - The 64 match bits and a copy of the tail pointer are registered at
+       the end of W2 beside the comparators. The finder runs from them in W3
+       and loads ``forward_slot``, the forward read moves to W4, and the read
+       data register takes the forward at the end of W5 with ``dma_rready``
+       low in W5. A window with a forward gets a W6, so that its release meets
+       the fill and no AR is issued. The B cutoff stays at 8 cycles, the
+       forward is answered in 24 cycles instead of 23, and the estimate is
+       1,156 instances. Synthesis estimates 78 ps left on the finder.
+     - changed-instance count and setup of the ``tellin_cpe_eco`` sign-off
+       run, ``test=forward`` cases with a response at 24 cycles and
+       ``dma_rready`` low from 11 to 12 cycles after the lookup handshake

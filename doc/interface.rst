@@ -9,6 +9,12 @@ the behaviour at the ports and registers, fully enough to verify the block
 from it. The structure of the block is described in Tellin-CPE
 specification.
 
+The document covers two levels of the block. ``tellin_cpe`` is the frozen
+design, and ``tellin_cpe_eco`` adds the late change, which answers a miss
+from a record still waiting for its write to host memory. Ports, formats and
+registers are the same in both. Where the behaviour differs, the rule names
+the level (see Misses against a held write-back).
+
 Ports
 -----
 
@@ -305,9 +311,11 @@ below orders them, the order is free.
    * - Write-backs of one handle
      - Issued in eviction order on one AXI ID, so the host completes them in
        that order and keeps the newest record.
-   * - Fetch of H while a write-back of H is outstanding
-     - The read is issued only after the write response of the youngest
-       write-back of H.
+   * - Miss of H while a write-back of H is outstanding
+     - A read of H for the miss is issued only after the write response of
+       the youngest write-back of H. ``tellin_cpe`` always issues it.
+       ``tellin_cpe_eco`` can instead answer the lookup from that write-back
+       with no read. See Misses against a held write-back.
 
 A lookup returns, for its handle H, the record given by the latest update of H
 accepted before it (by the rules above), or the host memory record of H read
@@ -315,7 +323,102 @@ by the engine if no update of H was accepted since the block left reset. The
 host record is read when H is first needed and again on each later miss of
 H.
 Because the engine writes a dirty record back before it can miss on it again,
-host memory then holds the newest record.
+host memory then holds the newest record. In ``tellin_cpe_eco`` a miss that
+meets a held write-back of H can take that write-back's record instead of
+reading host memory (see Misses against a held write-back).
+
+Misses against a held write-back
+--------------------------------
+
+A write-back of H is held from the migration that evicts the dirty record of
+H until its write response (B handshake) is taken. Its write is the same in
+both levels: one AW and one W of H on AWID 0, in eviction order with the
+other write-backs, and one B. A lookup of H that misses both tiers while a
+write-back of H is held is handled as follows. The held record is that of the
+youngest held write-back of H, which is the newest record of H.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``tellin_cpe``
+     - ``tellin_cpe_eco``
+   * - Lookup of H, a write-back of H held
+     - AR of H after the B of the youngest held write-back of H. The lookup
+       gets the record read.
+     - One of two outcomes. Either no AR of H is issued for this miss and the
+       lookup gets the held record, or the B of the youngest held write-back
+       of H is taken first, one AR of H follows and the lookup gets the
+       record read. Which one is free, except that there is no AR when that B
+       is taken after the lookup's response handshake. After an OKAY response
+       both give the same record, because host memory then holds it.
+   * - The same, with no other request, replay or migration in flight and
+       ``tcp_rsp_ready`` and ``dma_arready`` high. The B of the youngest held
+       write-back of H is taken b cycles after the lookup handshake, and L is
+       the number of cycles from the AR handshake to the R handshake.
+     - For b of 10 or more, the response handshake is at least max(b + 18,
+       30) + L cycles after the lookup handshake, and at most
+       ``TRACKER_ENTRIES`` - 1 cycles later than that. For b of 9 or less, it
+       is 27 + L cycles after.
+     - For b of 8 or more, no AR, and the response handshake is 24 cycles
+       after the lookup handshake. For b of 7 or less, an AR, and the
+       response handshake is 27 + L cycles after.
+   * - Response fields
+     - Source 2. Error bit as the read response gives it.
+     - Source 2. Error bit clear without an AR, otherwise as the read
+       response gives it.
+   * - ``dma_rready``
+     - High.
+     - Low in exactly one cycle for each such miss answered without an AR,
+       and never in two cycles in a row. In the quiet case with b of 8 or
+       more, it is low from 11 to 12 cycles after the lookup handshake. An R
+       beat presented in that cycle is taken in a later one.
+   * - Counters
+     - MISSES, WRITEBACKS and FETCHES count one each.
+     - MISSES and WRITEBACKS count one each. FETCHES counts one if an AR was
+       issued, otherwise none.
+   * - B of the youngest held write-back of H with an error response
+     - DMA_WRITE_ERRORS counts one. The lookup gets what the host returns
+       for H, which is undefined.
+     - DMA_WRITE_ERRORS counts one. Without an AR the lookup gets the held
+       record with the error bit clear. With an AR, which follows the B, it
+       gets what the host returns for H. Host memory of H stays undefined,
+       and a later miss of H after its copy has left the block reads it.
+   * - Two write-backs of H held
+     - AR after the B of the younger one.
+     - The held record is that of the younger one, and an AR can follow only
+       its B. Both writes reach the host in eviction order.
+   * - More lookups of H, in the next cycles or later, before the first is
+       answered
+     - All are answered in acceptance order with the record read. One AR.
+     - All are answered in acceptance order with the record that the first
+       gets. At most one AR.
+   * - Lookup and update of H in the same cycle
+     - The lookup is ordered first and gets the record read. Later lookups
+       see the update.
+     - The lookup is ordered first and gets the record given by the first
+       row. Later lookups see the update. At most one AR.
+   * - Lookup of H, update of H in the next cycle
+     - As in the same cycle.
+     - As in the same cycle.
+   * - Update of H, lookup of H in the next cycle
+     - The update replaces the whole record and the lookup gets it. No AR.
+       The held write still reaches the host, and the update follows in a
+       later write-back.
+     - As in ``tellin_cpe``.
+   * - Lookups of different handles, each with a held write-back, in the
+       same or consecutive cycles
+     - Each lookup gets the record read for its own handle. Response order
+       is free.
+     - Each lookup gets the record of its own handle by the first row.
+       Response order is free.
+   * - Write-backs while a lookup is answered from a held write-back
+     - Not applicable.
+     - An AW and W can be issued one cycle later than otherwise. The order
+       and data of all writes are unchanged.
+
+A lookup of H accepted after the B of every write-back of H, or in the cycle
+of the last B, is a plain miss in both levels and reads H.
 
 Errors
 ------
@@ -341,8 +444,10 @@ Each read and write is one 32-byte beat at table base + handle x 32. Reads
 carry the tracker entry as ARID, so at most ``TRACKER_ENTRIES`` reads are
 outstanding, each ID at most once. Writes all carry AWID 0. AW and W of one
 write may be issued in either order or together. The host may answer reads
-out of order across IDs and with any latency. ``dma_rready`` and
-``dma_bready`` are high whenever the block is out of chip reset.
+out of order across IDs and with any latency. ``dma_bready`` is high whenever
+the block is out of chip reset. So is ``dma_rready``, except that in
+``tellin_cpe_eco`` it is low for one cycle for each miss answered from a held
+write-back (see Misses against a held write-back).
 
 Registers
 ---------
@@ -508,7 +613,9 @@ handshake has happened is completed: its missing AW or W is still sent, with
 the address and data that it was issued with. AW is at most one write ahead
 of W. ``dma_rready`` and ``dma_bready`` stay high, and each R and B for a
 transfer issued before the reset is taken and dropped. None of them reaches
-the new core state.
+the new core state. In ``tellin_cpe_eco`` a miss that was being answered from
+a held write-back as the reset took effect can still hold ``dma_rready`` low
+for one cycle within the first 3 cycles after ``rst_n`` falls.
 
 During ``csr_rst_n`` the ``csr_*`` readies and valids are low. A transfer in
 progress at the reset is dropped. An access presented in the first

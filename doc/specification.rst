@@ -6,7 +6,9 @@ NIC. The chip has one instance per port. Each instance keeps 256-bit
 connection records, keyed by a 20-bit handle, in two on-chip tiers and pages
 the rest to and from a table in host memory. It is one level, ``tellin_cpe``,
 with 19 SRAM macros and about 50,000 standard cells placed flat, in ASAP7 at
-900 MHz. The ports and registers are specified in Tellin-CPE interface.
+900 MHz. The late change is a second level, ``tellin_cpe_eco``, made on the
+frozen database (see Late change). The ports and registers are specified in
+Tellin-CPE interface.
 This document describes the structure behind them, the floorplan and the
 clocking.
 
@@ -41,7 +43,9 @@ Records and tiers
 A handle is valid in at most one way of the two tiers. A record is held in
 one place at a time (a hot slot, a victim slot, a tracker record buffer, the
 migration buffers during a window, the write-back buffer or host memory), and
-only the newest copy is returned.
+only the newest copy is returned. In ``tellin_cpe_eco`` a record forwarded
+from the write-back buffer is also held there, unchanged, until its write
+response.
 
 Units
 -----
@@ -265,7 +269,7 @@ stops and the three stages drain. Issue stops at once in a cycle in which no
 port request could issue, because none is waiting or admission holds it.
 Otherwise it stops after ``STEAL_THRESHOLD`` cycles of waiting. The
 controller then has the tag SRAMs, the data macros and the flag port for up
-to six cycles.
+to six cycles (seven for an allocation with a forward in ``tellin_cpe_eco``).
 
 No request is in flight during a window and only windows write tags. A tag
 write is therefore built from a tag word read inside the same window, a tag
@@ -355,9 +359,10 @@ Tracker
      - allocate, at a double miss
    * - allocate
      - waits for its allocation window (no slot yet, pins nothing)
-     - write-back wait, fetch or replay
+     - write-back wait, fetch or replay (fill after a forward in
+       ``tellin_cpe_eco``)
    * - write-back wait
-     - a write-back of X is outstanding, pins h
+     - a write-back of X is outstanding, pins h (``tellin_cpe`` only)
      - fetch, when the write-back buffer no longer holds X
    * - fetch
      - read issued or queued for the DMA master, pins h
@@ -377,10 +382,15 @@ on it. An entry in allocate whose set has no unpinned way waits. Each pin is
 held by an entry that progresses without an allocation, because host reads,
 fill windows and replays do not wait for one, and the set therefore unpins.
 
-A double miss whose handle matches an entry of the write-back buffer waits in
-write-back wait until the youngest matching entry's write response has
-arrived. Because write-backs complete in order on one ID, that is the moment
-the buffer no longer holds the handle.
+In ``tellin_cpe`` a double miss whose handle matches an entry of the
+write-back buffer waits in write-back wait until the youngest matching entry's
+write response has arrived. Because write-backs complete in order on one ID,
+that is the moment the buffer no longer holds the handle. A poll that
+compares one tracker entry a cycle releases the wait, and it shares the
+buffer's handle match with the allocation windows (see Write-back match
+under Late change). In ``tellin_cpe_eco`` such a miss takes its record from
+the buffer instead, if the matching entry is still occupied in W2 of its
+window (see Late change).
 
 Parked queue and update register
 --------------------------------
@@ -439,13 +449,544 @@ handshake of a transfer, and its event counters move two ``clk`` cycles after
 their event.
 
 The frozen design waits for the write response of a matching write-back
-before it fetches. The write-back buffer's read data and the fill path into
-the record buffers are placed side by side in the east band for the late
-change, which forwards the record from the buffer instead. That change
-touches more than the fill mux and the write-back wait state. It also needs
-the write-back buffer's read port shared between the DMA master and the fill
-path, the youngest matching write-back index kept per tracker entry, and the
-interface rule for a fetch against an outstanding write-back.
+before it fetches. The late change forwards the record from the buffer
+instead, as described in Late change.
+
+Late change
+-----------
+
+The late change forwards a record from the write-back buffer to a double
+miss of its handle. It is made as a second level, ``tellin_cpe_eco``, on the
+routed database of ``tellin_cpe``. The frozen RTL is not edited. The changed
+RTL is a patch applied to a copy, and the outline, pins and macro placement
+stay as frozen. Every other section describes both levels unless it names
+one of them.
+
+In ``tellin_cpe`` a double miss of handle X that matches a write-back entry
+waits in write-back wait for the write response of the youngest matching
+entry and then reads X from host memory. In ``tellin_cpe_eco`` the
+allocation window of that miss reads the youngest matching entry from the
+write-back buffer into the DMA master's read data register, as if the host
+had returned the record. The entry then completes through the fill path of a
+host read (record buffer, fill window, replay), and no host read is made for
+the miss.
+
+Forward
+~~~~~~~
+
+A forward is made in the allocation window of a fetch entry of handle X when
+X matches a write-back entry that is occupied in W2. An entry is occupied
+from the edge that ends the W4 in which it is written until one edge after
+its write response handshake, so an entry whose response is taken at edge b
+is free from edge b + 1. Its progress does not matter. It can be written and
+not yet sent, being handed to the DMA master, or sent and waiting for its
+response, and a forward can take it in each of these.
+
+.. list-table:: Allocation window of entry E (set S, handle X) in ``tellin_cpe_eco``
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - W0
+     - As in ``tellin_cpe``. The write-back match handle register takes X at
+       the edge that ends W0 (see Write-back match).
+   * - W1
+     - As in ``tellin_cpe``. A window that ends here, because S has no
+       unpinned hot way, makes no forward.
+   * - W2
+     - The match of X against the entries occupied in W2 is registered bit
+       by bit at the edge that ends W2, together with a copy of the tail
+       pointer.
+   * - W3
+     - The youngest-entry finder works on the registered match, and its
+       index is registered at the edge that ends W3.
+   * - W4
+     - As in ``tellin_cpe`` for a fetch. h takes the tag of X, dirty bit 0
+       and reference bit 1, and its data is not written. If E is of kind
+       fetch and X matched in W2, the write-back buffer also reads the
+       registered index. This is the forward read. ``dma_rready`` is loaded
+       low at the edge that ends W4.
+   * - W5
+     - ``dma_rready`` is low. At the edge that ends W5 the read data register
+       takes the read data, with entry E and error bit 0, and ``fill_valid``
+       rises as for an R beat. A window without a forward ends here with
+       the release, as in ``tellin_cpe``.
+   * - W6
+     - Only after a forward read. Release. The forward fill reaches the
+       tracker at the edge that ends W6, together with the release, and E
+       goes to fill with its record buffer written and its record valid.
+
+The fill window of E then writes the record buffer into h and E goes to
+replay, as after a host read. An allocation of kind update makes no forward,
+because the update replaces the whole record.
+
+W6 is needed because the forward fill reaches the tracker one edge after W5.
+A release at the end of W5 would put E in fetch, or in write-back wait when X
+still matched in W4. An entry in fetch is taken into the fetch request
+register at the next edge, before the fill arrives, and an AR of X would
+follow. W6 has no action but the release and adds one cycle of stopped issue
+to each forward.
+
+The forward is clean, because the write-back entry still carries the same
+record to the host. The write-back entry is not changed by the forward. It is
+sent, answered and freed in ring order as in ``tellin_cpe``.
+
+Read data register
+~~~~~~~~~~~~~~~~~~
+
+The forward enters the DMA master's read data register (``fill_data``,
+``fill_entry``, ``fill_error``) through a select at its D inputs. The
+register is loaded in one of two ways.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - R beat
+     - Forward
+   * - Loaded at
+     - the R handshake
+     - the edge that ends W5, marked by the flag ``forward_fill``
+   * - ``fill_data``
+     - ``dma_rdata``
+     - read data of the write-back buffer
+   * - ``fill_entry``
+     - ``dma_rid``
+     - E
+   * - ``fill_error``
+     - set for SLVERR and DECERR
+     - 0
+   * - ``fill_valid`` in the next cycle
+     - set unless the core is in reset or responses are stale
+     - the same
+
+``dma_rready`` is a register, high out of chip reset in ``tellin_cpe``. In
+``tellin_cpe_eco`` it is loaded low from the forward read, so it is low in W5
+alone, and no R handshake can fall into the cycle in which the register takes
+the forward. A master may hold RREADY low in any cycle, and an R beat that the
+host presents in W5 stays valid until it is taken in a later cycle, as AXI4
+requires of a valid. An R beat taken at the edge that ends W4 is written into
+its record buffer at the edge that ends W5, from the value that the register
+holds before the forward replaces it. One taken at the edge that ends W6 or
+later follows the forward, so the register never has to hold two records.
+The forward issues no AR and takes no R. The read count, the stale test and
+the idle flag follow ARs and R handshakes only, and FETCHES counts R
+handshakes, so none of them sees the forward.
+
+The forward fill and the release of the window reach the tracker at the same
+edge, the one that ends W6. The entry logic of ``tellin_cpe`` already gives a
+fill precedence over the release, so E goes from allocate straight to fill
+and is never in fetch or write-back wait. The fetch queue never sees E, and
+the tracker is not changed.
+
+The select is placed at the register and not on the hot write bus, because
+only the register lies beside the write-back macros. In the frozen layout the
+roots of the hot write bus, the last gates before the buffer trees into the
+write data pins of the eight hot macros, are spread over the whole data block
+(x 95 to 198 um, all rows), while the write-back macros and the ECO region
+are in the east band (x 220 to 246 um). The 256 flip-flops of the read data
+register sit at x 237 to 285 um. A forward onto the hot write bus, with its
+261 selects in the ECO region, needed 2,589 repair buffers, missed setup by
+180 ps and left 3,700 router violations (Design review, Late change, row 39).
+Through the register the forward costs one cycle of ``dma_rready``, the W6
+of its window and the 4 cycles of a fill window.
+
+Write-back match
+~~~~~~~~~~~~~~~~
+
+The write-back buffer has one 64-entry handle match, whose handle comes from
+one 20-bit register in the migration controller
+(``writeback_match_handle``). The allocation window and the write-back wait
+poll share it. The poll steps through the tracker entries one a cycle. The
+register is loaded by these rules, which are those of the frozen RTL and hold
+in both levels:
+
+- While a migration window is open, the register takes the window's handle at
+  every edge. It holds X from the edge that ends W0 until the window closes,
+  so the matches registered at the ends of W2, W4 and W5 are those of X.
+- Outside windows the register takes the handle of the tracker entry that
+  the poll has reached.
+- The poll releases an entry only from the compare of a handle that it loaded
+  itself, and never while a window is open. Any other poll result is dropped,
+  and the poll comes back to that entry on its next round.
+
+The window therefore owns the register from the edge that ends W0 until the
+first edge after the window, and the forward needs no handle register of its
+own. The per-entry match registered at the end of W2, and the youngest index
+found from it, are therefore always those of X.
+
+Youngest entry
+~~~~~~~~~~~~~~
+
+All write-backs use AWID 0 and complete in order, so the newest record of X
+in the buffer is the matching entry nearest the tail. With M the match vector
+over the 64 entries, the youngest entry is the highest index of M below the
+tail pointer if there is one, and otherwise the highest index of M. This
+holds when the occupied entries wrap past entry 63. The frozen RTL computes
+the index by rotating M by the head pointer, and synthesis removed that logic
+because nothing reads it in ``tellin_cpe``. ``tellin_cpe_eco`` replaces it
+with the tail mask, which costs about 375 cells against about 1,050.
+
+The finder works on registers beside the write-back comparators, all loaded
+in every cycle and read in one window cycle only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Loaded from
+     - Read in
+   * - ``forward_match``
+     - 64
+     - the per-entry match of the handle register, with the occupied bit
+     - W3
+   * - ``forward_tail``
+     - 6
+     - the tail pointer
+     - W3
+   * - ``forward_slot``
+     - 6
+     - the finder
+     - W4
+
+In W3 the first two hold the match of X in W2 and the tail of W2. The tail
+does not move between W2 and the edge that ends W4, because the buffer is
+written only at the end of W4 of an allocation and windows run one at a
+time, so the finder in W3 gives the index that it would give in W2. The copy
+of the tail keeps the finder off the fan-out of the write pointer, which
+drives the write address of the four macros and the clock gates of the 64
+handle registers. No index is kept per tracker entry, because the forward
+read is made in the window that made the match and no younger write-back of X
+can enter the buffer before that. The only write into the buffer in the
+window is the victim occupant B at W4, and B is not X, because X missed both
+tiers. From the window until its entry retires, X is pinned in h, and a
+write-back of X can come only from a later eviction of X from the victim
+tier.
+
+A later demotion and eviction of X writes a younger entry, which the next miss
+of X takes. This needs an update of X first, because the forwarded copy is
+clean and a clean victim is dropped. One write-back entry can be forwarded
+more than once. An example is a forwarded copy that is demoted and then
+dropped from the victim tier while its write is still held, followed by
+another miss of X.
+
+Read port of the write-back buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four register files have one read port, shared by the forward read and
+the hand-off to the DMA master, which is fed from the issue pointer (``send``
+in the RTL). The forward read has priority and never waits. An entry is unsent
+from the edge that ends the W4 in which it is written until its hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Read address
+     - Hand-off valid in the next cycle
+   * - W4 of a window with a forward
+     - registered youngest index
+     - low
+   * - any other cycle with an unsent entry
+     - issue pointer
+     - high, unless a hand-off takes place in this cycle
+
+The data of the forward read is on the read data lines in W5, where the read
+data register takes it. The hand-off valid is low then, so the DMA master's
+write data register does not. The hand-off loses one read for each forward
+and is delayed by at most one cycle. At most one forward is made in an
+allocation window. A hand-off in W4 itself takes the data read in W3 and
+completes, even where the forward reads the same entry. The forward read and
+the write of B at the end of W4 meet different entries, because the tail
+entry was free in W2 and the forwarded entry was occupied. The order and the
+data of the writes do not change, because an entry is never written again
+while it is occupied.
+
+Special cases
+~~~~~~~~~~~~~
+
+Write response during the forward
+  The forward needs the youngest matching entry to be occupied in W2 only. A
+  write response that frees it afterwards, up to the read in W4, does not
+  stop the forward, and there is no fall-back to a host read. A freed entry
+  keeps its data until the tail reaches it again. The only write into the
+  buffer from W2 to the read is the one at the end of W4 of this window,
+  into the tail entry, which was free in W2 and is therefore not the
+  forwarded entry. The next write after it comes from a later window, after
+  the read. If the response of the youngest matching
+  entry is taken at the edge that ends W0 or earlier, no entry of X is
+  occupied in W2. No forward is made, and the entry fetches as in
+  ``tellin_cpe``. After an OKAY response host memory holds the same record.
+
+Write error
+  A write response other than OKAY frees its entry and counts in
+  DMA_WRITE_ERRORS, as in ``tellin_cpe``. A forward from that entry still
+  returns the buffered record, without the error bit. An error response taken
+  at the edge that ends W0 or earlier leaves no entry to forward from, so the
+  entry fetches and its lookups get what the host returns for X, with the
+  error bit of the read response. Host memory of X stays undefined, and a miss
+  of X after its clean copy has left the block reads that undefined record, as
+  in ``tellin_cpe``.
+
+Update of X
+  No request issues during a window. An update of X accepted after the
+  lookup that missed, before the window or while it runs, matches the live
+  entry of X and parks its marker behind the lookups already parked. The
+  replay answers those lookups with the forwarded record and then writes the
+  update, so later lookups see it. An update of X that reaches the pipeline
+  before any lookup of X takes an entry of kind update, which makes no
+  forward.
+
+Write-back wait
+  In ``tellin_cpe_eco`` no entry enters write-back wait. The state and its
+  poll are kept unchanged. A window without a forward chooses write-back
+  wait from the match of X registered at the edge that ends W4, and one with
+  a forward from the match registered at the edge that ends W5. A match
+  there implies a match in W2, because the only write into the buffer between
+  them is the victim occupant B, which is not X. Without a match in W2 no
+  entry is chosen for write-back wait. With a forward, the fill reaches the
+  tracker at the edge of that choice and takes precedence.
+
+Core reset
+  ``rst_n`` clears the window, the tracker and the write-back buffer. While
+  the core reset is asserted no forward read is taken, and ``fill_valid`` is
+  not set, as for an R beat. A forward read made in the last cycle before
+  the synchronized reset rises still holds ``dma_rready`` low in the first
+  cycle of the reset, and its data is dropped. The registers of the finder
+  and the two flags of the forward in the migration controller have no
+  reset. They are loaded in every cycle and read only in a window, which the
+  reset closes. The DMA master's counts never
+  include a forward, so its handling of the transfers issued before the reset
+  is unchanged. A W beat that it still owes is sent from its own write data
+  register, which the forward does not load.
+
+Latency
+~~~~~~~
+
+The tables give a lookup of X with no other request, replay or window in
+flight, and with ``tcp_rsp_ready`` and ``dma_arready`` high. Edges count from
+the lookup handshake.
+
+.. list-table:: Forward, by clock edge (``tellin_cpe_eco``)
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - Lookup handshake.
+   * - 2
+     - Stage 2 register: double miss.
+   * - 3
+     - Entry E taken in allocate. The lookup parks on it.
+   * - 6
+     - Window open (W0 is the cycle from edge 6 to edge 7).
+   * - 7
+     - End of W0: write-back match handle register holds X.
+   * - 9
+     - End of W2: match and tail copy registered.
+   * - 10
+     - End of W3: youngest index registered.
+   * - 11
+     - End of W4: forward read. ``dma_rready`` low until edge 12.
+   * - 12
+     - End of W5: read data register takes the record.
+   * - 13
+     - End of W6: E in fill, record buffer written.
+   * - 17
+     - End of the fill window (W0 from edge 16 to edge 17): record in h, E
+       in replay.
+   * - 20
+     - Replay of the lookup issues.
+   * - 24
+     - Response handshake at the earliest.
+
+Here b is the edge of the write response handshake of the youngest write-back
+entry of X, and L is the number of cycles from the AR handshake to the R
+handshake. The entry is occupied in W2 (edge 8 to 9) when b is 8 or more, and
+in W4 (edge 10 to 11) when b is 10 or more. An entry that goes to fetch at
+edge f has its response handshake at f + 15 + L, and an allocation that
+chooses fetch puts its entry there at edge 12. The forward loads its record at
+edge 12, and the response follows 12 cycles later, as after any R handshake.
+
+In ``tellin_cpe`` the poll first loads the handle register at edge 13, after
+the window, and a release takes two more edges. An entry therefore leaves
+write-back wait at edge max(b + 3, 15) + p, where p is the wait for the poll
+to come round to the entry. p is 0 to ``TRACKER_ENTRIES`` - 1 cycles, and
+more while windows run.
+
+.. list-table:: Response handshake, cycles after the lookup handshake
+   :header-rows: 1
+
+   * - Case
+     - Cycles
+   * - ``tellin_cpe_eco``, b of 8 or more (forward)
+     - 24
+   * - ``tellin_cpe_eco``, b of 7 or less, or no write-back of X held
+     - 27 + L
+   * - ``tellin_cpe``, b of 10 or more (write-back wait)
+     - max(b + 18, 30) + L + p
+   * - ``tellin_cpe``, b of 9 or less, or no write-back of X held
+     - 27 + L
+
+The forward thus takes 22 cycles from the miss decision at edge 2. Under
+traffic the window can wait up to ``STEAL_THRESHOLD`` cycles and the replay
+can wait behind other windows and replays, in both levels.
+
+Timing
+~~~~~~
+
+The change adds four paths that must close in one cycle: the compare into
+the match register in W2, the finder in W3, the forward read in W4, and the
+forward data with its select in W5. The table gives their arrival in the
+synthesized netlist of the changed RTL, timed at the slow corner with ideal
+clocks and no wires, and the estimate of synthesis itself, which adds its own
+wire and buffer model. The available time is 1,078 ps less setup, about 1,061
+ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycle
+     - Synthesized
+     - Synthesis estimate
+   * - Compare: ``writeback_match_handle`` fanned out to 64 comparators,
+       20-bit compare with the occupied bit, ``forward_match``
+     - W2
+     - 484 ps
+     - 629 ps
+   * - Finder: ``forward_tail`` and ``forward_match``, tail mask, two 64-to-6
+       priority encoders, select, ``forward_slot``
+     - W3
+     - 764 ps
+     - 993 ps
+   * - Forward read: decode from window flip-flops, the read address
+       multiplexer and read enable of the four register files, and the D
+       inputs of ``dma_rready`` and ``forward_fill``
+     - W4
+     - 577 ps (read address)
+     -
+   * - Forward data: register file clock to output (240 ps with the
+       derate), a short run across the east band, select at the D input of
+       ``fill_data``
+     - W5
+     - 265 ps
+     -
+   * - Select of ``fill_data``: ``forward_fill`` to 256 selects through a
+       buffer tree
+     - W5
+     - 314 ps
+     -
+
+A layout trial of the earlier design, which ran the compare and the finder
+together in W2, missed setup by 270 ps on the path from
+``u_migrate.writeback_match_handle`` through the compares and the finder into
+``u_wb.forward_slot``. The handle register sits in the middle of the block,
+about 130 um from the comparators in the east band, and repair spent 1,887
+cells on the path without closing it (Design review, Late change, row 40).
+The W2 path now ends at flip-flops that must be placed beside the
+comparators. It is the frozen match path into ``match_hit`` without the
+64-input OR and the run back to the migration controller, and that path
+meets timing in the frozen layout.
+
+The finder is now the tightest path of the change, with 78 ps left in the
+estimate of synthesis. Its inputs, gates and output all lie in the east band,
+and the only long wires are the fan-out of the six ``forward_tail`` bits. With
+the live tail pointer in place of the copy, the estimate was 95 ps short,
+because the pointer already drives the write addresses and the handle clock
+gates. The DMA read data port passes the select before ``fill_data``, one gate
+level (about 25 ps) inside the 523 ps of DMA port paths. The figures rest on
+typical-only macro views and are estimates. Placed figures come from the
+layout of the change.
+
+Instance estimate
+~~~~~~~~~~~~~~~~~
+
+The estimate is taken from the synthesized netlist of the frozen RTL (50,681
+standard cells and 19 macros). The 64-entry handle match of the write-back
+buffer is reused as it is (about 2,000 cells), with its handle register and
+that register's select between the window and the poll. For 46 of the 64
+entries the netlist merges the entry's compare into the OR tree, so those
+entries need one new cell each for their match bit. A changed instance is an
+existing cell or macro whose connections or type change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Added
+     - Changed
+   * - Youngest-entry finder (64 compares with the tail pointer, two 64-to-6
+       priority encoders, select)
+     - 375
+     - 0
+   * - Match bits of 46 entries
+     - 46
+     - 0
+   * - Write-back match handle register: X from the end of W0, held against
+       the poll
+     - 0
+     - 0
+   * - Flip-flops: youngest index (6) and ``forward_fill`` (1), with the
+       decode of the forward read
+     - 12
+     - 0
+   * - Flip-flops of the W3 finder: ``forward_match`` (64) and
+       ``forward_tail`` (6)
+     - 70
+     - 0
+   * - Flags ``forward_hit`` and ``forward_made`` in the migration
+       controller, and the release moved to W6 after a forward
+     - 5
+     - 2
+   * - Read-port arbiter: address multiplexer (6 bits), read enable,
+       hand-off valid, read address pins of the four macros
+     - 8
+     - 6
+   * - Select at the D inputs of ``fill_data`` (256 bits), with its buffers
+     - 276
+     - 256
+   * - Selects of ``fill_entry`` (6 bits) and ``fill_error``
+     - 7
+     - 7
+   * - ``dma_rready`` low after a forward read
+     - 2
+     - 1
+   * - ``fill_valid`` on a forward
+     - 1
+     - 1
+   * - Enable of the read data clock gate
+     - 1
+     - 1
+   * - Tracker
+     - 0
+     - 0
+   * - Scan chain links of the 79 new flip-flops
+     - 0
+     - 79
+   * - Total
+     - 803
+     - 353
+
+The handle register line costs nothing, because the frozen register already
+takes the window's handle in every window cycle and the poll already drops
+its results there. The tracker line costs nothing, because the frozen entry
+logic already lets the fill win over the release. The change adds or changes
+1,156 instances, against the limit of 1,500. That leaves 344 for the buffers
+and resizing of the timing repair after the change. The synthesized netlist
+of the changed RTL has 51,344 cells, 663 more than the frozen one, and 79 more
+registers. The estimate assumes that the comparators are tapped rather than
+synthesized again.
+
+Both protocol models take the forward under a switch (``LATE_CHANGE``), so
+they check ``tellin_cpe`` and ``tellin_cpe_eco``. The pipeline model of the
+change leaves out the victim-hit swap, which never touches the write-back
+buffer, to stay under five minutes; write errors, the core reset during a
+forward, the counters and the latency are not modelled. The models follow
+the first form of the change, in which the forwarded record was written into
+the hot slot inside the window. They do not follow the read-data register,
+the fill path or the pipelined finder of the present form.
 
 Reference aging
 ---------------
