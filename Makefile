@@ -13,6 +13,7 @@ include flow/flow.mk
 include tb/tb.mk
 include model/model.mk
 include flow/checks/checks.mk
+include eco/eco.mk
 
 # continuous integration: function checks, resets from random and unknown
 # start states, the flow through global placement

@@ -1,0 +1,40 @@
+# late change: rtl/ and tb/ with the patches of eco/ applied, in a copy
+
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_STAGE := $(ECO_DIR)/stage
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources eco-lint eco-sim eco-synth
+
+# The copy is made again on every call and then synchronized by content, so a file keeps its
+# date unless a patch or the frozen source changed it, and the builds that read it stay valid.
+eco-sources:
+	rm -rf $(ECO_STAGE)
+	mkdir -p $(ECO_STAGE) $(ECO_SRC)
+	cp -r rtl tb $(ECO_STAGE)/
+	for file in $(ECO_PATCHES); do \
+	  patch -p1 --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch -s -d $(ECO_STAGE) < $$file \
+	  || { echo "$$file does not apply"; exit 1; }; \
+	done
+	rsync -r --checksum --delete $(ECO_STAGE)/ $(ECO_SRC)/
+	rm -rf $(ECO_STAGE)
+
+# patched sources, listed only once the copy exists
+eco_rtl_files = $$(echo $(ECO_SRC)/rtl/*.sv)
+
+eco-lint: eco-sources
+	verilator --lint-only -Wall --top-module tellin_cpe $(addprefix $(ECO_SRC)/,$(TB_MODELS)) $(eco_rtl_files)
+
+# The bench predicts the changed design only with this define. The file list is overridden for
+# the bench list alone, because a define among the prerequisites would be taken for a file.
+ECO_TB_DEFINES := +define+CPE_FORWARD
+$(ECO_DIR)/sim/bench.f: eco/eco.mk
+$(ECO_DIR)/sim/bench.f: override TB_FILES := $(ECO_TB_DEFINES) $(TB_FILES)
+
+eco-sim: eco-sources
+	$(MAKE) --no-print-directory sim SIM_DIR=$(ECO_DIR)/sim RTL_FILES="$(eco_rtl_files)" \
+	TB_FILES="$(addprefix $(ECO_SRC)/,$(TB_FILES))" TB_MODELS="$(addprefix $(ECO_SRC)/,$(TB_MODELS))"
+
+eco-synth: eco-sources
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(eco_rtl_files)"
