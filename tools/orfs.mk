@@ -10,22 +10,31 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-# hand-off views of the final layout; the timing models are written from an SDC
-# without the driving cells, which write_timing_model would count into every arc
+# hand-off views of the released block, the layout after the late change; the timing models are
+# written from an SDC without the driving cells, which write_timing_model would count into every arc.
+# The kit has one set of extraction rules, so the three SPEF files carry the same parasitics.
 HANDOFF_DIR = build/handoff
+HANDOFF_RESULTS ?= $(FLOW_WORK)/results/asap7/tellin_cpe/eco
+HANDOFF_ODB = $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_DEF = $(HANDOFF_RESULTS)/6_final_reserved.def
 
-handoff: $(FLOW_RESULTS)/6_final.odb
+handoff: $(HANDOFF_ODB)
+	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/tellin_cpe.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/tellin_cpe.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/tellin_cpe.spef
-	grep -v set_driving_cell $(FLOW_SDC) > $(HANDOFF_DIR)/tellin_cpe.sdc
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/tellin_cpe.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_DIR)/tellin_cpe.v
+	for corner in slow typical fast; do cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_DIR)/tellin_cpe_$$corner.spef; done
+	for mode in func shift; do \
+		{ echo "# written by make handoff: flow/constraints/$$mode.sdc without its driving cells"; \
+		grep -v set_driving_cell flow/constraints/$$mode.sdc; } > $(HANDOFF_DIR)/tellin_cpe_$$mode.sdc; done
 	for corner in slow typical fast; do \
 		case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
-		CORNER=$$corner CORNER_LIBS="$$libs" FINAL_ODB=$< FINAL_SPEF=$(FLOW_RESULTS)/6_final.spef \
-		VIEW_SDC=$(HANDOFF_DIR)/tellin_cpe.sdc VIEW_LIB=$(HANDOFF_DIR)/tellin_cpe_$$corner.lib \
+		CORNER=$$corner CORNER_LIBS="$$libs" FINAL_ODB=$< FINAL_SPEF=$(HANDOFF_DIR)/tellin_cpe_$$corner.spef \
+		VIEW_SDC=$(HANDOFF_DIR)/tellin_cpe_func.sdc VIEW_LIB=$(HANDOFF_DIR)/tellin_cpe_$$corner.lib \
 		VIEW_LEF=$(HANDOFF_DIR)/tellin_cpe.lef \
 		$(LAYPNR) -exit flow/scripts/handoff_views.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
 		|| { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
 	done
+	sed -i '1s|^# generated-by: .*|# written by make handoff from the final layout of the released block|' $(HANDOFF_DIR)/tellin_cpe.lef
+	sed -i '1s|^/\* generated-by: .*|/* written by make handoff from the final layout of the released block */|' $(HANDOFF_DIR)/tellin_cpe_*.lib
 	ls -l $(HANDOFF_DIR)
