@@ -116,12 +116,12 @@ FLOORPLAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 FLOORPLAN_CHECK = LAYOUT_DEF=$(FLOORPLAN_DEF) FLOW_CONFIG=flow/config.mk UTILIZATION_LIMIT=60 \
 	SCAN_CHAINS=$(FLOORPLAN_CHAINS) openroad -no_init -exit flow/checks/floorplan_targets.tcl
 
-check-floorplan: $(filter-out $(FINAL_DEF),$(FLOORPLAN_DEF)) $(FLOORPLAN_CHAINS)
+check-floorplan: $(filter-out $(FINAL_DEF) $(ECO_FINAL_DEF),$(FLOORPLAN_DEF)) $(FLOORPLAN_CHAINS)
 	mkdir -p $(CHECKS_DIR)
 	CHECK_REPORT=$(CHECKS_DIR)/floorplan_targets.txt $(FLOORPLAN_CHECK)
 
 # a macro flipped on purpose must fail the check
-check-floorplan-negative: $(filter-out $(FINAL_DEF),$(FLOORPLAN_DEF))
+check-floorplan-negative: $(filter-out $(FINAL_DEF) $(ECO_FINAL_DEF),$(FLOORPLAN_DEF))
 	mkdir -p $(CHECKS_DIR)
 	if CHECK_REPORT=$(CHECKS_DIR)/floorplan_flipped.txt CHECK_MUTATION=tests/cases/floorplan_flipped_macro.tcl \
 		$(FLOORPLAN_CHECK) > $(CHECKS_DIR)/floorplan_flipped.log 2>&1; then \
@@ -162,17 +162,67 @@ signoff-command:
 	grep -q '"verdict": "PASS"' build/signoff/tellin_cpe/report.json
 
 # every check runs even after a failure, and the summary fails if any did
+define run_checks
+	@for check in $(2); do \
+		echo "running $$check ($(1))"; \
+		if $(MAKE) --no-print-directory $$check $(3) > $(CHECKS_DIR)/$(1)_$$check.log 2>&1; \
+		then result=PASS; else result=FAIL; fi; \
+		echo "$$result $(1) $$check" >> $(SIGNOFF_SUMMARY); \
+		grep -E '^(PASS|FAIL|SIGNOFF)' $(CHECKS_DIR)/$(1)_$$check.log | tail -n 12; \
+	done
+endef
+
+# the frozen block, then the late change on its layout, the hand-off views of the released block
+# and their checks
 signoff:
 	$(MAKE) --no-print-directory final
 	mkdir -p $(CHECKS_DIR)
 	rm -f $(SIGNOFF_SUMMARY)
-	@for check in $(SIGNOFF_CHECKS); do \
-		echo "running $$check"; \
-		if $(MAKE) --no-print-directory $$check $(FINAL_VIEWS) > $(CHECKS_DIR)/$$check.log 2>&1; \
-		then result=PASS; else result=FAIL; fi; \
-		echo "$$result $$check" >> $(SIGNOFF_SUMMARY); \
-		grep -E '^(PASS|FAIL|SIGNOFF)' $(CHECKS_DIR)/$$check.log | tail -n 12; \
-	done
+	$(call run_checks,tellin_cpe,$(SIGNOFF_CHECKS),$(FINAL_VIEWS))
+	$(MAKE) --no-print-directory eco-layout
+	$(call run_checks,tellin_cpe_eco,$(ECO_SIGNOFF_CHECKS),$(ECO_VIEWS))
 	@echo "sign-off summary"; cat $(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+# late change as an ECO on the signed-off layout: the changed RTL is synthesized, brought to the
+# frozen scan form, and the frozen final database takes it on in the eco region
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/tellin_cpe/eco
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/tellin_cpe/eco
+ECO_TARGET = build/eco/target/tellin_cpe.v
+ECO_FINAL_DEF = $(ECO_RESULTS)/6_final_reserved.def
 
+.PHONY: eco-target eco-layout
+
+eco-target: eco-synth $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(dir $(ECO_TARGET))
+	CORNER_LIBS="$(SLOW_LIBS)" ECO_SYNTH_NETLIST=build/eco/synth/tellin_cpe.v \
+		FROZEN_CHAINS=$(FLOW_RESULTS)/scan_chains_cts.txt ECO_TARGET_NETLIST=$(ECO_TARGET) \
+		ECO_CHAINS=$(dir $(ECO_TARGET))scan_chains.txt \
+		$(LAYOUT_TOOL) -exit flow/scripts/eco_target.tcl > $(dir $(ECO_TARGET))/target.log 2>&1 \
+		|| { tail -20 $(dir $(ECO_TARGET))/target.log; exit 1; }
+	grep FLW-0980 $(dir $(ECO_TARGET))/target.log
+
+eco-layout: eco-target
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(dir $(ECO_TARGET))scan_chains.txt $(ECO_RESULTS)/scan_chains_eco.txt
+	$(FLOW_MAKE) FLOW_VARIANT=eco SDC_FILE=$(abspath $(FLOW_SDC)) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_stage.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco ECO_TARGET_NETLIST=$(abspath $(ECO_TARGET)) run
+	grep -E "FLW-098[34]|ECO-002" $(ECO_LOGS)/6_0_eco.log
+	$(FLOW_MAKE) FLOW_VARIANT=eco SDC_FILE=$(abspath $(FLOW_SDC)) do-6_final.sdc do-6_report do-gds
+	$(MAKE) --no-print-directory PLACED_ODB=$(ECO_RESULTS)/6_final.odb PLACED_DEF=$(ECO_FINAL_DEF) \
+		PLACED_NETLIST=$(ECO_RESULTS)/6_final_reserved.v $(ECO_FINAL_DEF)
+
+# sign-off of the changed design and the project's checks on its layout
+ECO_VIEWS = SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_RESULTS)/scan_chains_eco.txt \
+	FLOORPLAN_CHAINS=$(ECO_RESULTS)/scan_chains_eco.txt VT_DEF=$(ECO_FINAL_DEF) FLOORPLAN_DEF=$(ECO_FINAL_DEF) \
+	CLOCK_ODB=$(ECO_RESULTS)/6_final.odb RTL_FILES="$$(echo build/eco/src/rtl/*.sv)" CHECKS_DIR=$(CHECKS_DIR)/eco
+ECO_SIGNOFF_CHECKS = signoff-command-eco check-scan check-xreset check-vt clock-report check-floorplan \
+	check-eco-count check-eco-count-negative handoff check-lef check-lef-negative check-liberty
+
+.PHONY: signoff-command-eco
+
+signoff-command-eco:
+	signoff run signoff/tellin_cpe_eco.toml -j 8 $(SIGNOFF_FLAGS)
+	grep -q '"verdict": "PASS"' build/signoff/tellin_cpe_eco/report.json

@@ -23,3 +23,59 @@ check-vt-negative:
 	@if grep -q '^FAIL slvt_share' $(CHECKS_DIR)/vt_mix_slvt.txt; then \
 		echo "PASS slvt_share_negative: $$(sed -n 's/^FAIL slvt_share //p' $(CHECKS_DIR)/vt_mix_slvt.txt)"; \
 	else echo "FAIL slvt_share_negative: no share failure, see $(CHECKS_DIR)/vt_mix_slvt.log"; exit 1; fi
+
+# instances that the late change added or changed, between the frozen and the changed final netlists
+ECO_START_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+ECO_FINAL_NETLIST ?= $(ECO_RESULTS)/6_final.v
+ECO_COUNT_DEF ?= $(ECO_FINAL_DEF)
+
+.PHONY: check-eco-count check-eco-count-negative
+
+check-eco-count:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 flow/checks/eco_count.py $(ECO_START_NETLIST) $(ECO_FINAL_NETLIST) $(ECO_COUNT_DEF) $(CHECKS_DIR)/eco_count.txt
+
+# the start netlist with 1,501 buffers more must fail the count
+check-eco-count-negative:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 tests/cases/eco_count_padding.py $(ECO_START_NETLIST) 1501 > $(CHECKS_DIR)/eco_count_padded.v
+	@if python3 flow/checks/eco_count.py $(ECO_START_NETLIST) $(CHECKS_DIR)/eco_count_padded.v $(ECO_COUNT_DEF) \
+		$(CHECKS_DIR)/eco_count_padded.txt > $(CHECKS_DIR)/eco_count_padded.log 2>&1; then \
+		echo "FAIL eco_count_negative: 1,501 added buffers passed the count"; exit 1; fi
+	@if grep -q '^FAIL eco_count: 1501 instances' $(CHECKS_DIR)/eco_count_padded.log; then \
+		echo "PASS eco_count_negative: $$(sed -n 's/^FAIL eco_count: //p' $(CHECKS_DIR)/eco_count_padded.log)"; \
+	else echo "FAIL eco_count_negative: no count failure, see $(CHECKS_DIR)/eco_count_padded.log"; exit 1; fi
+
+# the hand-off abstract against the final layout: size, pins, obstructions, the reserved M7 tracks
+LEF_VIEW ?= $(HANDOFF_DIR)/tellin_cpe.lef
+LEF_DEF ?= $(HANDOFF_DEF)
+
+.PHONY: check-lef check-lef-negative check-liberty
+
+check-lef:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 flow/checks/lef_abstract.py $(LEF_VIEW) $(LEF_DEF) $(CHECKS_DIR)/lef_abstract.txt
+
+# an abstract with M7 blocked over the reserved tracks and a moved clock pin must fail
+check-lef-negative:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 tests/cases/lef_blocked_track.py $(LEF_VIEW) > $(CHECKS_DIR)/lef_blocked.lef
+	@if python3 flow/checks/lef_abstract.py $(CHECKS_DIR)/lef_blocked.lef $(LEF_DEF) $(CHECKS_DIR)/lef_blocked.txt \
+		> $(CHECKS_DIR)/lef_blocked.log 2>&1; then echo "FAIL lef_abstract_negative: the blocked abstract passed"; exit 1; fi
+	@if grep -q '^FAIL m7_reserved' $(CHECKS_DIR)/lef_blocked.txt && grep -q '^FAIL pin_shapes' $(CHECKS_DIR)/lef_blocked.txt; then \
+		echo "PASS lef_abstract_negative: reserved tracks and the moved pin both failed"; \
+	else echo "FAIL lef_abstract_negative: see $(CHECKS_DIR)/lef_blocked.txt"; exit 1; fi
+
+# each timing model against the layout's own timing of a few port paths, a corner a session
+check-liberty:
+	@mkdir -p $(CHECKS_DIR)/liberty
+	@for corner in slow typical fast; do \
+		case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+		CORNER_LIBS="$$libs" VIEW=layout FINAL_ODB=$(HANDOFF_ODB) FINAL_SPEF=$(HANDOFF_DIR)/tellin_cpe_$$corner.spef \
+		SLACK_FILE=$(CHECKS_DIR)/liberty/layout_$$corner.txt WRAPPER=$(CHECKS_DIR)/liberty/wrapper.v \
+		$(LAYOUT_TOOL) -exit flow/checks/liberty_ports.tcl > $(CHECKS_DIR)/liberty/layout_$$corner.log 2>&1 || exit 1; \
+		CORNER_LIBS="" VIEW=model VIEW_LIB=$(HANDOFF_DIR)/tellin_cpe_$$corner.lib \
+		SLACK_FILE=$(CHECKS_DIR)/liberty/model_$$corner.txt WRAPPER=$(CHECKS_DIR)/liberty/wrapper.v \
+		$(LAYOUT_TOOL) -exit flow/checks/liberty_ports.tcl > $(CHECKS_DIR)/liberty/model_$$corner.log 2>&1 || exit 1; \
+	done
+	@python3 flow/checks/liberty_compare.py $(CHECKS_DIR)/liberty | tee $(CHECKS_DIR)/liberty_ports.txt

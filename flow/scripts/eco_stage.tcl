@@ -1,0 +1,316 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/netlist_procs.tcl
+source $::env(FLOW_SCRIPTS)/dont_use.tcl
+source $::env(FLOW_SCRIPTS)/global_route_layers.tcl
+
+set frozen {}
+foreach inst [$block getInsts] {
+  dict set frozen [$inst getName] 1
+}
+
+# the place that the netlist update gave a new cell, drawn into the eco region
+proc eco_place {inst} {
+  global region group
+  lassign [$inst getLocation] x y
+  set x [expr {min(max($x, [$region xMin]), [$region xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max($y, [$region yMin]), [$region yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $group addInst $inst
+}
+
+set region NULL
+foreach candidate [$block getRegions] {
+  if {[$candidate getName] eq "eco_region"} {
+    set region [lindex [$candidate getBoundaries] 0]
+  }
+}
+if {$region eq "NULL"} {
+  utl::error FLW 982 "no eco region"
+}
+set group [lindex [lmap candidate [$block getGroups] {expr {[$candidate getName] eq "eco_spares" ? $candidate : [continue]}}] 0]
+
+# The forward loads the write-back buffer's read data into the DMA master's read-data register.
+# Left to the netlist update, the 256 selects take the read data straight from the ports and
+# leave the hold buffers of those port paths dead, so each select is put in by hand at its
+# register's data pin, behind the hold buffers, under the changed netlist's forward register.
+proc fill_select {polarity} {
+  global block db
+  set flop [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_L] {u_dma.forward_fill$_SDFF_PP0_}]
+  # clock from a register of the DMA master on a leaf of the free-running tree, not behind a gate
+  foreach inst [$block getInsts] {
+    if {![string match u_dma.* [$inst getName]] || ![regexp {^SDF} [[$inst getMaster] getName]]} continue
+    set clock [[$inst findITerm CLK] getNet]
+    set driver [driver_of $clock]
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set neighbour $inst
+      break
+    }
+  }
+  [$flop findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
+  [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
+  set stored [odb::dbNet_create $block eco_forward_fill_qn]
+  [$flop findITerm QN] connect $stored
+  eco_place $flop
+  set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_L] eco_forward_fill_inv]
+  set inverted [odb::dbNet_create $block eco_forward_fill_qn_inv]
+  [$inverter findITerm A] connect $stored
+  [$inverter findITerm Y] connect $inverted
+  eco_place $inverter
+  lassign [expr {$polarity ? [list $inverted $stored] : [list $stored $inverted]}] selected other
+  set ::select_net [$selected getName]
+
+  set mux_master [$db findMaster AO22x1_ASAP7_75t_L]
+  for {set bit 0} {$bit < 256} {incr bit} {
+    set register [$block findInst "u_dma.fill_data\\\[$bit\\\]\$_DFF_P_"]
+    if {$register eq "NULL"} {
+      utl::error FLW 986 "no read-data register for bit $bit"
+    }
+    set data [$register findITerm D]
+    set old [$data getNet]
+    set word [expr {$bit / 64}]
+    set source [[[$block findInst "u_wb.u_data${word}.u_ram"] findITerm "rdata_out\[[expr {$bit % 64}]\]"] getNet]
+    set mux [odb::dbInst_create $block $mux_master "eco_fill_select_$bit"]
+    set selected_net [odb::dbNet_create $block "eco_fill_data_$bit"]
+    $data disconnect
+    $data connect $selected_net
+    [$mux findITerm A1] connect $selected
+    [$mux findITerm A2] connect $source
+    [$mux findITerm B1] connect $other
+    [$mux findITerm B2] connect $old
+    [$mux findITerm Y] connect $selected_net
+    lassign [$register getLocation] x y
+    $mux setLocation $x $y
+    $mux setPlacementStatus PLACED
+  }
+}
+
+# the frozen layout takes on the changed netlist, which has its scan form (eco_target.tcl);
+# the forward register's polarity is the one under which the update changes least
+remove_fillers
+global_route -start_incremental
+# selects that still drive their register and still take the select as it was put in
+proc selects_kept {} {
+  global block
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {![string match eco_fill_select_* [$inst getName]]} continue
+    if {[[[$inst findITerm A1] getNet] getName] ne $::select_net} continue
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        incr kept
+      }
+    }
+  }
+  return $kept
+}
+
+set changes {}
+foreach polarity {0 1} {
+  begin_trial
+  fill_select $polarity
+  update_netlist $::env(ECO_TARGET_NETLIST)
+  lappend changes [selects_kept]
+  end_trial -undo
+}
+set polarity [expr {[lindex $changes 1] > [lindex $changes 0] ? 1 : 0}]
+fill_select $polarity
+update_netlist $::env(ECO_TARGET_NETLIST)
+utl::info FLW 985 "eco: 256 read-data selects behind the port hold buffers, forward register polarity $polarity (selects kept [join $changes { and }], now [selects_kept])"
+
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $frozen [$inst getName]]} {
+    lappend added $inst
+  }
+}
+
+# The update hangs an added flop on any net of the clock; each goes to the nearest leaf
+# buffer of the free-running tree instead, so that it is clocked with its neighbours.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+set rehung 0
+foreach inst $added {
+  if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set best NULL
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set clock [$inst findITerm CLK]
+  $clock disconnect
+  $clock connect [[$best findITerm Y] getNet]
+  incr rehung
+}
+utl::info FLW 988 "eco: $rehung added flops on the nearest clock leaf"
+
+# A new gate of a kind that the spare pool holds takes a spare's place and name instead.
+set spares {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[A-Z]} [$inst getName]]} {
+    dict lappend spares [[$inst getMaster] getName] $inst
+  }
+}
+set reused 0
+set placed {}
+foreach inst $added {
+  set master [[$inst getMaster] getName]
+  if {![string match eco_fill_select_* [$inst getName]] && [dict exists $spares $master] && [llength [dict get $spares $master]]} {
+    set pool [dict get $spares $master]
+    set spare [lindex $pool 0]
+    dict set spares $master [lrange $pool 1 end]
+    $spare setDoNotTouch 0
+    foreach iterm [$spare getITerms] {
+      set tie_net [$iterm getNet]
+      if {$tie_net ne "NULL" && [$tie_net isDoNotTouch]} {
+        $tie_net setDoNotTouch 0
+        $iterm disconnect
+        $tie_net setDoNotTouch 1
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
+      set net [$iterm getNet]
+      set pin [$spare findITerm [[$iterm getMTerm] getName]]
+      if {[$pin getNet] ne "NULL"} {
+        $pin disconnect
+      }
+      if {$net ne "NULL"} {
+        $pin connect $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr reused
+  } else {
+    lappend placed $inst
+  }
+}
+
+# New cells stay where the netlist update put them, beside the cells they connect, if that is
+# in the east band with the write-back macros; the others go to the eco region. The read-data
+# selects sit at their registers. Only new cells move.
+set east_band [expr {[$region xMin] - [ord::microns_to_dbu 20.0]}]
+set drawn 0
+foreach inst $placed {
+  if {[string match eco_fill_select_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  if {$x < $east_band} {
+    eco_place $inst
+    incr drawn
+  } else {
+    $inst setPlacementStatus PLACED
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $placed} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 983 "eco: [llength $added] new cells, $reused of them on spare gates, $drawn drawn into the eco region"
+
+# Timing at both corners. Repair may buffer any net and size the new cells, but leaves every
+# frozen cell as it is, so that the change stays within the new cells and their wires.
+set frozen_cells [lmap inst $held {expr {[$inst isDoNotTouch] ? [continue] : $inst}}]
+foreach inst $frozen_cells {
+  $inst setDoNotTouch 1
+}
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0
+foreach inst $frozen_cells {
+  $inst setDoNotTouch 0
+}
+
+# Hold is mended only at the registers that the change added and at those whose scan input
+# now follows an added one. The frozen paths met hold at sign-off on extracted wires, and the
+# estimate of this session would buffer hundreds of them that the change does not touch.
+set hold_pins {}
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+    foreach load [loads_of [$iterm getNet]] {
+      set master [[$load getInst] getMaster]
+      if {[$master getType] eq "BLOCK" || [regexp {^SDF} [$master getName]]} {
+        lappend hold_pins $load
+      }
+    }
+  }
+  if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+  lappend hold_pins [$inst findITerm D] [$inst findITerm SI]
+  foreach load [loads_of [[$inst findITerm QN] getNet]] {
+    if {[[$load getMTerm] getName] eq "SI"} {
+      lappend hold_pins $load
+    }
+  }
+}
+set hold_names {}
+foreach iterm $hold_pins {
+  dict set hold_names [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
+}
+set hold_buffers 0
+for {set round 0} {$round < 8} {incr round} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 \
+      -slack_max $::env(HOLD_SLACK_MARGIN)] {
+    set endpoint [get_property $path endpoint]
+    if {[dict exists $hold_names [string map {\\ {}} [get_full_name $endpoint]]]} {
+      lappend endpoints $endpoint
+    }
+  }
+  if {![llength $endpoints]} break
+  foreach endpoint $endpoints {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $endpoint \
+      -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+    incr hold_buffers
+  }
+  estimate_parasitics -global_routing
+}
+utl::info FLW 987 "eco: $hold_buffers hold buffers at [dict size $hold_names] register and macro inputs of the change"
+set repaired {}
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  } elseif {[[$inst getMaster] getType] eq "CORE" && [lsearch -exact $placed $inst] < 0} {
+    lappend repaired $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+utl::info FLW 984 "eco: [llength $repaired] cells from repair outside the eco region"
