@@ -18,7 +18,8 @@ include eco/eco.mk
 # continuous integration: function checks, resets from random and unknown
 # start states, the flow through global placement
 # with its gates, then detailed placement, equivalence of the placed netlist,
-# early sign-off on the placed DEF and the floorplan and scan targets
+# early sign-off on the placed DEF and the floorplan and scan targets; for the
+# late change, its function checks and early sign-off on its synthesized netlist
 SIGNOFF_JOBS ?= 8
 
 ci:
@@ -29,6 +30,9 @@ ci:
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) --no-print-directory early EARLY_DEF=$(PLACED_DEF)
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-negative check-vt check-vt-negative
+	$(MAKE) --no-print-directory eco-synth
+	signoff run signoff/tellin_cpe_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/eco_function
+	signoff run signoff/tellin_cpe_eco.toml --early build/eco/synth/tellin_cpe.v
 
 clean:
 	rm -rf build/*
