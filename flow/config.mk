@@ -4,6 +4,7 @@ export DESIGN_NICKNAME = tellin_cpe
 
 PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
 export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+export TOOL_SCRIPTS = $(PROJECT_DIR)/tools
 
 # libraries
 export CORNER = WC

@@ -101,7 +101,7 @@ utl::info FLW 971 "$hung macro clock pins on buffers of their own, $macro_clock_
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
-repair_clock_tree -max_skew 30
+source $::env(TOOL_SCRIPTS)/tree_balance.tcl
 
 source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 

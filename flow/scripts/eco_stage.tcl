@@ -6,6 +6,7 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_SCRIPTS)/netlist_procs.tcl
 source $::env(FLOW_SCRIPTS)/dont_use.tcl
 source $::env(FLOW_SCRIPTS)/global_route_layers.tcl
+source $::env(TOOL_SCRIPTS)/netlist_update.tcl
 
 set frozen {}
 foreach inst [$block getInsts] {
@@ -111,15 +112,15 @@ proc selects_kept {} {
 
 set changes {}
 foreach polarity {0 1} {
-  begin_trial
+  open_trial
   fill_select $polarity
-  update_netlist $::env(ECO_TARGET_NETLIST)
+  take_changed_netlist $::env(ECO_TARGET_NETLIST)
   lappend changes [selects_kept]
-  end_trial -undo
+  undo_trial
 }
 set polarity [expr {[lindex $changes 1] > [lindex $changes 0] ? 1 : 0}]
 fill_select $polarity
-update_netlist $::env(ECO_TARGET_NETLIST)
+take_changed_netlist $::env(ECO_TARGET_NETLIST)
 utl::info FLW 985 "eco: 256 read-data selects behind the port hold buffers, forward register polarity $polarity (selects kept [join $changes { and }], now [selects_kept])"
 
 set added {}
