@@ -130,17 +130,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The update hangs an added flop on any net of the clock; each goes to the nearest leaf
-# buffer of the free-running tree instead, so that it is clocked with its neighbours.
+# The update hangs each added flop on some net of the clock near it; each goes instead to the
+# nearest leaf buffer of the free-running tree, which needed the fewest repair cells. A leaf
+# behind a clock gate would clock the flop only when that gate is open.
+
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_* [$inst getName]]} {
+  if {[regexp {^clkbuf_leaf_\d+_clk$} [$inst getName]]} {
     lappend leaves $inst
   }
 }
 set rehung 0
 foreach inst $added {
   if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm CLK]
   lassign [$inst getLocation] x y
   set best NULL
   set best_distance 1e18
@@ -152,12 +155,11 @@ foreach inst $added {
       set best_distance $distance
     }
   }
-  set clock [$inst findITerm CLK]
   $clock disconnect
   $clock connect [[$best findITerm Y] getNet]
   incr rehung
 }
-utl::info FLW 988 "eco: $rehung added flops on the nearest clock leaf"
+utl::info FLW 988 "eco: $rehung added flops on the nearest free-running clock leaf"
 
 # A new gate of a kind that the spare pool holds takes a spare's place and name instead.
 set spares {}
@@ -244,7 +246,10 @@ foreach inst $frozen_cells {
 
 # Hold is mended only at the registers that the change added and at those whose scan input
 # now follows an added one. The frozen paths met hold at sign-off on extracted wires, and the
-# estimate of this session would buffer hundreds of them that the change does not touch.
+# estimate of this session would buffer hundreds of them that the change does not touch. The
+# margin is half the flow's: sign-off read the frozen layout's hold 4 ps better than the
+# flow's own estimate (run 13), and every buffer here counts against the change's limit.
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) / 2.0}]
 set hold_pins {}
 foreach inst [$block getInsts] {
   if {[dict exists $frozen [$inst getName]]} continue
@@ -269,30 +274,38 @@ set hold_names {}
 foreach iterm $hold_pins {
   dict set hold_names [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
 }
-set hold_buffers 0
-for {set round 0} {$round < 8} {incr round} {
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 \
-      -slack_max $::env(HOLD_SLACK_MARGIN)] {
-    set endpoint [get_property $path endpoint]
-    if {[dict exists $hold_names [string map {\\ {}} [get_full_name $endpoint]]]} {
-      lappend endpoints $endpoint
+set ::hold_buffers 0
+proc mend_hold {hold_names margin parasitics} {
+  for {set round 0} {$round < 8} {incr round} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 \
+        -slack_max $margin] {
+      set endpoint [get_property $path endpoint]
+      if {[dict exists $hold_names [string map {\\ {}} [get_full_name $endpoint]]]} {
+        lappend endpoints $endpoint
+      }
+    }
+    if {![llength $endpoints]} break
+    foreach endpoint $endpoints {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $endpoint \
+        -buffer_name eco_hold_$::hold_buffers -net_name eco_hold_net_$::hold_buffers
+      incr ::hold_buffers
+    }
+    if {$parasitics eq "estimate"} {
+      estimate_parasitics -global_routing
+    } else {
+      return
     }
   }
-  if {![llength $endpoints]} break
-  foreach endpoint $endpoints {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $endpoint \
-      -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
-    incr hold_buffers
-  }
-  estimate_parasitics -global_routing
 }
+mend_hold $hold_names $hold_margin estimate
+set hold_buffers $::hold_buffers
 utl::info FLW 987 "eco: $hold_buffers hold buffers at [dict size $hold_names] register and macro inputs of the change"
 set repaired {}
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $frozen [$inst getName]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] in {PLACED LOCKED}} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -306,6 +319,26 @@ foreach inst $held {
 }
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# the hold of the change's inputs once more on extracted wires, which read up to 10 ps worse
+# than the estimate, and the few new buffers routed in
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set before $::hold_buffers
+global_route -start_incremental
+mend_hold $hold_names $hold_margin extract
+if {$::hold_buffers > $before} {
+  foreach inst $held {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+utl::info FLW 989 "eco: [expr {$::hold_buffers - $before}] hold buffers more on extracted wires"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
