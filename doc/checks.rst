@@ -148,12 +148,39 @@ is enforced by the floorplan check.
 ``make check-vt-negative`` moves every LVT and RVT cell to its SLVT twin
 (``tests/cases/vt_slvt_swap.tcl``) and passes only when the share fails.
 
+Late change: instance count
+---------------------------
+
+``flow/checks/eco_count.py`` compares the frozen block's final netlist with
+the changed block's. A cell whose name is new is added, one whose name is
+gone is removed, one that keeps its name with another cell kind is resized,
+and one whose pins sit on other nets is rewired. A net that was only renamed,
+with the same pins of kept cells, changes nothing. The total of the four must
+be at most 1,500. From the final DEF it also gives each added cell's distance
+from the nearest write-back macro. ``make check-eco-count-negative`` adds
+1,501 buffers to the frozen netlist and must see the count fail.
+
+Hand-off views
+--------------
+
+``flow/checks/lef_abstract.py`` holds the LEF abstract to the final DEF: the
+size, every pin's layer and shape to the database unit (the supply pins by
+their layers), an obstruction on each of M1 to M7, and no M7 obstruction on
+a reserved track. ``make check-lef-negative`` blocks M7 over the whole
+abstract and moves the clock pin by one track, and both items must fail.
+``make check-liberty`` times six input and six output port paths under one
+plain constraint set, on the layout with its SPEF and through each corner's
+timing model, one corner a session, and prints how far the slacks agree. It
+fails only when a path is missing in one view.
+
 Whole sign-off
 --------------
 
-``make signoff`` builds the design from the RTL to GDS (``make final``) and
-then runs the following steps on the final layout, each one even when an
-earlier step has failed:
+``make signoff`` builds the frozen design from the RTL to GDS (``make
+final``), runs the steps below on its final layout, then builds the late
+change on that layout (``make eco-layout``) and runs them again on the
+changed layout, with the instance count and the hand-off views. Each step
+runs even when an earlier step has failed:
 
 .. list-table::
    :header-rows: 1
@@ -161,29 +188,36 @@ earlier step has failed:
    * - Step
      - Input
    * - Sign-off command, every check, 8 cores
-     - ``signoff/tellin_cpe.toml``
+     - ``signoff/tellin_cpe.toml``, then ``signoff/tellin_cpe_eco.toml``
    * - Scan shift
      - Routed netlist (``6_final.v``) and the chain list written after the
-       clock tree regrouped the chains (``scan_chains_cts.txt``)
+       clock tree regrouped the chains, or the changed design's list
    * - Reset
-     - RTL
+     - RTL, frozen and changed
    * - Threshold mix
      - Final DEF
-   * - Clock report, insertion and skew at the slow and fast corners
+   * - Clock report, insertion and skew at the slow, typical and fast corners
      - Final database
    * - Floorplan and scan targets
-     - Final DEF and the same chain list
+     - Final DEF with the reserved M7 tracks, and the same chain list
+   * - Instance count and its negative case
+     - Both final netlists, changed DEF
+   * - Hand-off views, abstract check and its negative case, model check
+     - Changed final database
 
-Each step writes ``build/checks/STEP.log``, and
+Each step writes ``build/checks/LEVEL_STEP.log``, and
 ``build/checks/signoff_summary.txt`` holds one ``PASS`` or ``FAIL`` line per
-step. The sign-off step passes only on ``SIGNOFF PASS``, so an open item fails
-it. The rule fails when any step fails. The sign-off command's report is
-``build/signoff/tellin_cpe/report.json``.
+step. The sign-off steps pass only on ``SIGNOFF PASS``, so an open item fails
+them. The rule fails when any step fails. The sign-off command's reports are
+``build/signoff/tellin_cpe/report.json`` and
+``build/signoff/tellin_cpe_eco/report.json``.
 
 Results
 -------
 
-The results below were measured on the placed database (``3_place``).
+The results below were measured on the placed database (``3_place``) when
+the checks were first written. ``runs/closure.rst`` and ``runs/eco.rst`` give
+those of the final layouts.
 
 .. list-table::
    :header-rows: 1

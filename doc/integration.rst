@@ -2,9 +2,42 @@ Integration notes
 =================
 
 Tellin-CPE is delivered as one hardened block, ``tellin_cpe``, placed twice
-on the chip, once per NIC port. Ports, formats and registers are specified
-in Tellin-CPE interface, and the structure is described in Tellin-CPE
+on the chip, once per NIC port. The released block is the design after the
+late change (``tellin_cpe_eco`` in the sign-off configurations). Its cell and
+port names are those of ``tellin_cpe``. Ports, formats and registers are
+specified in Tellin-CPE interface, and the structure in Tellin-CPE
 specification.
+
+Outline and pins
+----------------
+
+The die is 291.32 x 195.32 um with the core 2.16 um inside it on each side.
+Pins are spread over their edges and stay where the frozen layout put them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - West
+     - ``tcp_*``, 646
+     - M4 and M6
+   * - East
+     - ``dma_*``, 738
+     - M4 and M6
+   * - North
+     - ``csr_*``, ``clk``, ``clk_reg_en``, ``rst_n``, ``csr_rst_n``,
+       ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``, 144
+     - M5
+   * - Supplies
+     - ``VDD`` and ``VSS``, straps over the whole core
+     - M9
+
+The block may be placed unrotated or mirrored about its vertical axis, so
+that each instance faces its TCP engine. The tracks that the chip's packet
+bus uses on M7 then stay on the chip's track grid only if the mirrored copy
+is placed on an M7 track, as ``place_macro`` does.
 
 Clocks
 ------
@@ -16,7 +49,9 @@ cycle, from a flip-flop on ``clk``, and the AXI4-Lite master of the register
 bus must be clocked by ``clk`` gated with the same enable, so that master and
 block share the ``clk_reg`` edges. Because the block keeps no phase
 flip-flop, both instances and the register bus share one phase by
-construction.
+construction. Inside the block the clock reaches the registers 349 ps after
+the ``clk`` pin at SS (mean, run 13), and the timing models carry that
+latency.
 
 In scan shift, ``clk`` carries the 100 MHz shift clock and ``test_mode`` and
 ``scan_en`` are high. All clock gates are then open and the register clock
@@ -32,7 +67,35 @@ side of the DMA port (the top-level pipeline flip-flops and the host
 interface), because the DMA bookkeeping of the block is cleared with it. Two
 resets that overlap must overlap by that time. ``rst_n`` alone can be used at
 any time, because the block then finishes or drops its outstanding AXI
-transfers itself.
+transfers itself. At power-up ``clk`` runs and ``clk_reg_en`` toggles while
+both resets are held low together for the chip reset time. They may then be
+released in either order.
+
+Port budgets
+------------
+
+Input and output delays are counted from the mean clock arrival at the
+block's port registers, as the sign-off command times them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block
+     - What the neighbour must do
+   * - ``tcp_*``
+     - 445 ps of the 1,111 ps period, in and out
+     - the TCP engines sit next to the block and register their side
+   * - ``dma_*``
+     - 555 ps, in and out
+     - the host interface sits across the die behind top-level pipeline
+       flip-flops, which must be placed to meet the rest
+   * - ``csr_*``
+     - 1,000 ps of the 2,222 ps register period
+     - the register bus master is clocked by ``clk_reg``'s edges
+   * - ``clk_reg_en``
+     - 555 ps on ``clk``
+     - driven from a flip-flop of the chip's clock controller
 
 Handshake rules
 ---------------
@@ -40,39 +103,64 @@ Handshake rules
 - ``tcp_rsp_ready`` must not wait for ``tcp_upd_ready`` or ``tcp_lkp_ready``.
   Requests issue in acceptance order, so an update can wait behind a lookup
   that waits for room in the response buffer.
-- ``dma_rready`` and ``dma_bready`` are high outside the chip reset. The host
-  may answer reads out of order across IDs and must keep write responses in
-  order (one ID).
+- ``dma_bready`` is high outside the chip reset. ``dma_rready`` is high
+  outside the chip reset except for one cycle at each forward from the
+  write-back buffer, in which the block takes the forwarded record into its
+  read-data register. The host may answer reads out of order across IDs and
+  must keep write responses in order (one ID).
 
-Constant and unused pins
-------------------------
+Scan
+----
 
-The following outputs are constant and tied inside the block: ``dma_awid``,
-``dma_awlen``, ``dma_awsize``, ``dma_awburst``, ``dma_arlen``, ``dma_arsize``,
-``dma_arburst``, ``dma_wstrb``, ``dma_wlast``, ``dma_awaddr[4:0]``,
-``dma_araddr[4:0]``, ``csr_bresp`` and ``csr_rresp``. The following inputs are
-not read: ``dma_bid``, ``dma_rlast``, ``csr_awaddr[1:0]``,
-``csr_araddr[1:0]``, ``tcp_lkp_data[63:44]`` and ``tcp_upd_data[287:276]``.
-``scan_out`` is low until the chains are stitched in the layout.
+Full scan has 16 chains, ``scan_in[k]`` to ``scan_out[k]``, of 912 to 989
+flip-flops (the late change added 79 flip-flops to one chain). ``scan_en``
+and ``test_mode`` are high in shift mode and low in function. Every chain is
+shifted through by the project's scan check on the routed netlist. Chains
+start on ``clk_reg`` flip-flops where a chain holds both clocks, so the one
+crossing in a chain launches on the later clock.
 
-Floorplan and routing
----------------------
+Power
+-----
 
-``tcp_*`` pins are on the west edge, ``dma_*`` on the east, and the register,
-clock, reset, test and scan pins on the north, each spread over its edge.
-Signals use M1 to M7 and the block's supplies are on M8 and M9. One M7 track
-in three is free over the whole block for the chip's packet bus, and the LEF
-abstract shows those tracks free. The static IR drop inside the block is at
-most 3% of the supply at the block's M9 pins, and the chip's share of the
-drop comes on top.
+``VDD`` and ``VSS`` are M9 straps 1.6 um wide across the core, alternating
+every 3.264 um, with an M8 mesh below them. The static IR drop inside the
+block is at most 3% of the supply with the block fed at its M9 pins, and
+0.91% was measured (run 13), so the chip's share of the drop comes on top.
+The chip's grid must feed the M9 straps from above on every strap.
+
+Reserved M7 tracks
+------------------
+
+One M7 track in three, starting with the second track of the M7 grid, is
+free over the whole block for the chip's MAC-to-host packet bus (1,517
+tracks). The block has routing blockages on them and no power via on them,
+and the LEF abstract obstructs M7 between them and leaves them free. The
+chip may route straight over the block on those tracks.
 
 Views
 -----
 
-``make handoff`` writes the hand-off views of the final layout to
-``build/handoff/``: the GDS, the netlist, the SPEF, the SDC without its
-driving cells, a Liberty timing model for each of the slow, typical and fast
-corners, and the LEF abstract. Each timing model is written in a session with
-only its corner loaded, from the SDC without driving cells, so that the fast
-model keeps the fast clock-to-output. In the LEF abstract M7 is obstructed
-between the reserved tracks and free on them.
+``make handoff`` writes the views of the released block to
+``build/handoff/``: the GDS, the routed netlist, the SPEF for each corner,
+the SDC of both modes without driving cells, a Liberty timing model for each
+of the slow, typical and fast corners, and the LEF abstract. The LEF, the
+Liberty models and the SDC are also committed in ``views/``, and sign-off
+compares them with the rebuilt ones. Each timing model is written in a
+session with only its corner loaded, from the SDC without driving cells, so
+that the fast model keeps the fast clock-to-output. The kit has one set of
+extraction rules, so the three SPEF files carry the same parasitics. On a
+few port paths the models agree with the block's own timing within 0.5 ps at
+the outputs and are 13 to 38 ps pessimistic at the inputs, in both setup and
+hold (``make check-liberty``).
+
+Not modelled
+------------
+
+- The SRAM and register-file macros have typical-only views. Their timing at
+  the slow and fast corners, and every figure that rests on it, is an
+  estimate.
+- DRC is judged on the windows that the sign-off command samples, not on the
+  whole block.
+- The IR drop is computed with the block fed at its M9 pins, not at the
+  chip's bumps.
+- Crosstalk is not analysed.

@@ -151,3 +151,13 @@ Figures that rest on the macros' typical-only views are estimates.
      - 0 router violations, 0 DRC
      - 10,681 (sign-off)
      - ``closure.rst``, ``signoff.csv``
+   * - 14
+     - b320444 (late change)
+     - ECO and whole sign-off, FAIL on clock slew
+     - +72.3 (sign-off)
+     - 0
+     - +3.6 (sign-off, FF)
+     - not run (incremental)
+     - 0 DRC
+     - 10,816 (sign-off)
+     - ``eco.rst``, ``signoff.csv``

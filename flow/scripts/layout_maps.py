@@ -127,9 +127,37 @@ def ir_map(voltages, nominal, def_path, out):
     print(f"worst drop {worst * 1000:.2f} mV over {len(points)} points, white 0 to red {worst * 1000:.2f} mV")
 
 
+def new_cells(report, def_path, out):
+    die, macros = read_def(def_path)
+    canvas = Canvas(die)
+    canvas.macros(macros, fill=(225, 225, 225))
+    with open(report) as handle:
+        lines = handle.read().split("\nadded\n", 1)[1].split("\nremoved\n", 1)[0].split("\n")
+    names = {line.strip() for line in lines if line.strip()}
+    with open(def_path) as handle:
+        text = handle.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    region = re.search(r"- eco_region \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if region:
+        x0, y0, x1, y1 = (int(value) / units for value in region.groups())
+        canvas.box(x0, y0, x1, y1, (120, 120, 255), outline=True)
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    found = 0
+    for name, x, y in re.findall(r"- (\S+) \S+ (?:\+ (?:SOURCE|WEIGHT|REGION) \S+ )*\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)",
+                                 components):
+        if name.replace("\\", "") in names:
+            canvas.box(int(x) / units - 0.4, int(y) / units - 0.4, int(x) / units + 0.4, int(y) / units + 0.4, (220, 0, 0))
+            found += 1
+    canvas.macros(macros)
+    canvas.save(out)
+    print(f"{found} of {len(names)} new cells drawn")
+
+
 if __name__ == "__main__":
     if len(sys.argv) == 5 and sys.argv[1] == "congestion":
         congestion(sys.argv[2], sys.argv[3], sys.argv[4])
+    elif len(sys.argv) == 5 and sys.argv[1] == "cells":
+        new_cells(sys.argv[2], sys.argv[3], sys.argv[4])
     elif len(sys.argv) == 6 and sys.argv[1] == "ir":
         ir_map(sys.argv[2], float(sys.argv[3]), sys.argv[4], sys.argv[5])
     else:
