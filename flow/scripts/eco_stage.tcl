@@ -301,6 +301,74 @@ proc mend_hold {hold_names margin parasitics} {
 mend_hold $hold_names $hold_margin estimate
 set hold_buffers $::hold_buffers
 utl::info FLW 987 "eco: $hold_buffers hold buffers at [dict size $hold_names] register and macro inputs of the change"
+
+# A flop drawn into the eco region after its leaf was chosen can stand far from that leaf: in
+# run 14 three clock wires of 58 to 95 um broke the clock slew limit at TT. Each clock wire
+# longer than 40 um gets a clock buffer halfway, so that each half carries a quarter of its
+# delay; the flop keeps its leaf, and the hold of its paths is checked again on extracted wires.
+set clock_buffers 0
+foreach inst $added {
+  if {[catch {$inst getName}] || ![regexp {^SDF} [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm CLK]
+  set driver [driver_of [$clock getNet]]
+  if {$driver eq "NULL"} {
+    utl::warn FLW 992 "eco: clock of [$inst getName] on [[$clock getNet] getName] has no driver"
+    continue
+  }
+  set leaf [$driver getInst]
+  lassign [$inst getLocation] x y
+  lassign [$leaf getLocation] lx ly
+  if {abs($lx - $x) + abs($ly - $y) <= [ord::microns_to_dbu 40.0]} continue
+  set pin [string map {\\ {}} "[$inst getName]/CLK"]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $pin] \
+    -buffer_name eco_clock_$clock_buffers -net_name eco_clock_net_$clock_buffers
+  set buffer [[driver_of [$clock getNet]] getInst]
+  if {$buffer eq $leaf} {
+    utl::error FLW 993 "eco: no clock buffer went in at [$inst getName]"
+  }
+  $buffer setLocation [expr {($x + $lx) / 2}] [expr {($y + $ly) / 2}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 991 "eco: clock buffer [$buffer getName] halfway from [$leaf getName] to [$inst getName], [expr {(abs($lx - $x) + abs($ly - $y)) / 1000.0}] um"
+  incr clock_buffers
+}
+
+# A leaf that takes several added flops can pass the clock slew limit: in run 15 six of them on
+# a BUFx5 leaf read 67 ps at TT against 60, and 95 ps at SS. Added flops whose slow-corner clock
+# slew exceeds 80 ps (about 56 ps at TT by that ratio) leave their leaf for a clock buffer of
+# their own at their centre.
+estimate_parasitics -global_routing
+set crowded {}
+foreach inst $added {
+  if {[catch {$inst getName}] || ![regexp {^SDF} [[$inst getMaster] getName]]} continue
+  set pin [get_pins [string map {\\ {}} "[$inst getName]/CLK"]]
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > 80.0} {
+    dict lappend crowded [[[driver_of [[$inst findITerm CLK] getNet]] getInst] getName] $inst
+  }
+}
+dict for {leaf_name flops} $crowded {
+  set leaf_net [[[$block findInst $leaf_name] findITerm Y] getNet]
+  set pins {}
+  set x 0
+  set y 0
+  foreach inst [lmap pin [$leaf_net getITerms] {expr {[[$pin getInst] getName] eq $leaf_name ? [continue] : [$pin getInst]}}] {
+    if {[dict exists $frozen [$inst getName]] || ![regexp {^SDF} [[$inst getMaster] getName]]} continue
+    lappend pins [get_pins [string map {\\ {}} "[$inst getName]/CLK"]]
+    lassign [$inst getLocation] flop_x flop_y
+    incr x $flop_x
+    incr y $flop_y
+  }
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins \
+    -buffer_name eco_clock_$clock_buffers -net_name eco_clock_net_$clock_buffers
+  set buffer [[driver_of [[lindex [lmap inst [lindex $flops 0] {$inst findITerm CLK}] 0] getNet]] getInst]
+  if {[$buffer getName] eq $leaf_name} {
+    utl::error FLW 994 "eco: no clock buffer went in below $leaf_name"
+  }
+  $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 995 "eco: clock buffer [$buffer getName] for the [llength $pins] added flops on $leaf_name"
+  incr clock_buffers
+}
 set repaired {}
 set held {}
 foreach inst [$block getInsts] {
