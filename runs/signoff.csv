@@ -25,16 +25,16 @@ tellin_cpe_eco,bench_hit_stream_end_ns,23431.5
 tellin_cpe_eco,bench_hit_stream_start_ns,9882.9
 tellin_cpe_eco,bench_lookup_mps,450.04
 tellin_cpe_eco,bench_update_mps,450.05
-tellin_cpe_eco,cell_area_um2,10816.2
+tellin_cpe_eco,cell_area_um2,10816.7
 tellin_cpe_eco,core_area_um2,54777
 tellin_cpe_eco,die_area_um2,56900.6
 tellin_cpe_eco,excepted_endpoints,4300
 tellin_cpe_eco,exceptions,9
-tellin_cpe_eco,hold_slack_ns,0.003611
+tellin_cpe_eco,hold_slack_ns,0.001356
 tellin_cpe_eco,max_delays_ns,13.333
 tellin_cpe_eco,period_ns,1.111
-tellin_cpe_eco,power_mw,115.14
-tellin_cpe_eco,setup_slack_ns,0.072343
+tellin_cpe_eco,power_mw,115.146
+tellin_cpe_eco,setup_slack_ns,0.07334
 tellin_cpe_eco,synth_cells,51344
 tellin_cpe_eco,timed_endpoints,65208
-tellin_cpe_eco,wire_length_um,1.12335e+06
+tellin_cpe_eco,wire_length_um,1.12337e+06
