@@ -49,8 +49,8 @@ cycle, from a flip-flop on ``clk``, and the AXI4-Lite master of the register
 bus must be clocked by ``clk`` gated with the same enable, so that master and
 block share the ``clk_reg`` edges. Because the block keeps no phase
 flip-flop, both instances and the register bus share one phase by
-construction. Inside the block the clock reaches the registers 349 ps after
-the ``clk`` pin at SS (mean, run 13), and the timing models carry that
+construction. Inside the block the clock reaches the registers 352 ps after
+the ``clk`` pin at SS (mean, run 15), and the timing models carry that
 latency.
 
 In scan shift, ``clk`` carries the 100 MHz shift clock and ``test_mode`` and
@@ -125,7 +125,7 @@ Power
 ``VDD`` and ``VSS`` are M9 straps 1.6 um wide across the core, alternating
 every 3.264 um, with an M8 mesh below them. The static IR drop inside the
 block is at most 3% of the supply with the block fed at its M9 pins, and
-0.91% was measured (run 13), so the chip's share of the drop comes on top.
+0.91% was measured (runs 13 and 15), so the chip's share of the drop comes on top.
 The chip's grid must feed the M9 straps from above on every strap.
 
 Reserved M7 tracks
@@ -149,8 +149,8 @@ compares them with the rebuilt ones. Each timing model is written in a
 session with only its corner loaded, from the SDC without driving cells, so
 that the fast model keeps the fast clock-to-output. The kit has one set of
 extraction rules, so the three SPEF files carry the same parasitics. On a
-few port paths the models agree with the block's own timing within 0.5 ps at
-the outputs and are 13 to 38 ps pessimistic at the inputs, in both setup and
+few port paths the models agree with the block's own timing within 1 ps at
+the outputs and are 12 to 29 ps pessimistic at the inputs, in both setup and
 hold (``make check-liberty``).
 
 Not modelled

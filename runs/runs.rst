@@ -161,3 +161,13 @@ Figures that rest on the macros' typical-only views are estimates.
      - 0 DRC
      - 10,816 (sign-off)
      - ``eco.rst``, ``signoff.csv``
+   * - 15
+     - be07633 (late change)
+     - ECO and whole sign-off, every design item passing
+     - +73.3 (sign-off)
+     - 0
+     - +1.4 (sign-off, FF)
+     - not run (incremental)
+     - 0 router violations, 0 DRC
+     - 10,817 (sign-off)
+     - ``eco.rst``, ``signoff.csv``
