@@ -19,7 +19,8 @@ include eco/eco.mk
 # start states, the flow through global placement
 # with its gates, then detailed placement, equivalence of the placed netlist,
 # early sign-off on the placed DEF and the floorplan and scan targets; for the
-# late change, its function checks and early sign-off on its synthesized netlist
+# late change, its function checks, the changed bench on the frozen RTL and
+# early sign-off on its synthesized netlist
 SIGNOFF_JOBS ?= 8
 
 ci:
@@ -32,6 +33,7 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-negative check-vt check-vt-negative
 	$(MAKE) --no-print-directory eco-synth
 	signoff run signoff/tellin_cpe_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/eco_function
+	$(MAKE) --no-print-directory eco-sim-frozen
 	signoff run signoff/tellin_cpe_eco.toml --early build/eco/synth/tellin_cpe.v
 
 clean:

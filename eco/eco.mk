@@ -5,7 +5,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_STAGE := $(ECO_DIR)/stage
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-sources eco-lint eco-sim eco-synth
+.PHONY: eco-sources eco-lint eco-sim eco-sim-frozen eco-synth
 
 # The copy is made again on every call and then synchronized by content, so a file keeps its
 # date unless a patch or the frozen source changed it, and the builds that read it stay valid.
@@ -38,3 +38,10 @@ eco-sim: eco-sources
 
 eco-synth: eco-sources
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(eco_rtl_files)"
+
+# the changed bench on the frozen RTL, without the forward define: every run passes on the frozen
+# design too, and the writeback run gives the frozen stall
+eco-sim-frozen: eco-sources
+	$(MAKE) --no-print-directory sim SIM_DIR=$(ECO_DIR)/sim_frozen \
+	TB_FILES="$(addprefix $(ECO_SRC)/,$(TB_FILES))" TB_MODELS="$(addprefix $(ECO_SRC)/,$(TB_MODELS))"
+	grep -h "FIGURE writeback_stall_cycles" $(ECO_DIR)/sim_frozen/writeback.log
