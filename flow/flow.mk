@@ -218,8 +218,9 @@ eco-layout: eco-target
 ECO_VIEWS = SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_RESULTS)/scan_chains_eco.txt \
 	FLOORPLAN_CHAINS=$(ECO_RESULTS)/scan_chains_eco.txt VT_DEF=$(ECO_FINAL_DEF) FLOORPLAN_DEF=$(ECO_FINAL_DEF) \
 	CLOCK_ODB=$(ECO_RESULTS)/6_final.odb RTL_FILES="$$(echo build/eco/src/rtl/*.sv)" CHECKS_DIR=$(CHECKS_DIR)/eco
-ECO_SIGNOFF_CHECKS = signoff-command-eco check-scan check-xreset check-vt clock-report check-floorplan \
-	check-eco-count check-eco-count-negative handoff check-lef check-lef-negative check-liberty
+# the views first, because sign-off compares the committed ones with them
+ECO_SIGNOFF_CHECKS = handoff signoff-command-eco check-scan check-xreset check-vt clock-report check-floorplan \
+	check-eco-count check-eco-count-negative check-lef check-lef-negative check-liberty
 
 .PHONY: signoff-command-eco
 
