@@ -179,8 +179,10 @@ Whole sign-off
 ``make signoff`` builds the frozen design from the RTL to GDS (``make
 final``), runs the steps below on its final layout, then builds the late
 change on that layout (``make eco-layout``) and runs them again on the
-changed layout, with the instance count and the hand-off views. Each step
-runs even when an earlier step has failed:
+changed layout, with the instance count and the hand-off views. On the
+changed layout the views are built before the sign-off command runs,
+because it compares the committed views with them. Each step runs even when
+an earlier step has failed:
 
 .. list-table::
    :header-rows: 1

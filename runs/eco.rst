@@ -189,6 +189,29 @@ The clock report of the changed layout:
    typical  clk         14682    191.5    292.8    334.4    142.9     12.2 272-297
    fast     clk         14682    157.9    237.5    271.8    113.9     12.1 221-241
 
+Mutants of the changed design
+-----------------------------
+
+Run 15 drew 30 mutants of the changed RTL and caught 28, with one proved
+equivalent. The survivor was in the youngest-copy finder of the write-back
+buffer:
+
+.. code-block:: text
+
+   5,all,survived,,cpe_wb_buffer.sv:188: u_wb.below_tail[49] stuck at 0
+
+The youngest-copy tests placed their copies at entries 4 and 5, 62 and 63,
+63 and 0, and 60 to 62, so no forward had its younger copy at entry 49 with
+an older one below it. The writeback run now also forwards from two copies
+of a handle with the younger one at every ring entry in turn, just below
+the tail. With the mutant put into a copy of the changed RTL by hand, the
+run fails on the first forward that it changes (the older record returned);
+the changed and the frozen design pass it (``make eco-sim``, ``make
+eco-sim-frozen``). The writeback run grows from 65,782 to 114,354 cycles.
+In the release run 17 the mutant is caught by the writeback run, and the
+changed design's mutants stand at 29 of 30 caught with one proved
+equivalent, the same as the frozen design's.
+
 Not checked
 -----------
 

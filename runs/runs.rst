@@ -171,3 +171,25 @@ Figures that rest on the macros' typical-only views are estimates.
      - 0 router violations, 0 DRC
      - 10,817 (sign-off)
      - ``eco.rst``, ``signoff.csv``
+   * - 16
+     - c558eea (both levels, release)
+     - clean checkout, ``make signoff`` at the release bars; frozen SIGNOFF
+       PASS, changed FAIL on the views' comparison (built after it)
+     - +89.4 / +73.3 (sign-off)
+     - 0
+     - +8.5 / +1.4 (sign-off, FF)
+     - 152 tracks (frozen)
+     - 0 router violations, 0 DRC
+     - 10,681 / 10,817 (sign-off)
+     - ``release.rst``
+   * - 17
+     - ba02989 (both levels, release)
+     - clean checkout, ``make signoff`` at the release bars; SIGNOFF PASS
+       on both levels, every project check passing
+     - +89.4 / +73.3 (sign-off)
+     - 0
+     - +8.5 / +1.4 (sign-off, FF)
+     - 152 tracks (frozen)
+     - 0 router violations, 0 DRC
+     - 10,681 / 10,817 (sign-off)
+     - ``release.rst``

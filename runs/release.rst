@@ -1,0 +1,117 @@
+Release runs
+============
+
+A release run is ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+checkout with an empty ``build/``. It synthesizes and lays out the frozen
+block, runs the sign-off command at the release bars and the project's
+checks on it, makes the late change on its final database, builds the
+hand-off views, and does the same for the changed block. Both sign-off runs
+compare their figures with the ones recorded in ``runs/signoff.csv``.
+
+Run 16
+------
+
+Commit c558eea. The frozen block passed and its figures matched the
+recorded ones (run 13):
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tellin_cpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The late change's stage repeated the log lines of run 15 exactly and the
+changed block passed every item but one:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL tellin_cpe_eco (not signed off): 30 passed; failed: rebuilt; not applicable: antenna, levels, faults
+   rebuilt.built: there is no file build/handoff/tellin_cpe.lef
+
+``make signoff`` built the hand-off views after the changed block's
+sign-off run, so the run had nothing to compare the committed views with.
+In the working build they were left from an earlier ``make handoff``, which
+hid the order. The views are now built first. Every project check passed on
+both blocks.
+
+The mutants check of run 15 passed at 28 of 30 caught, with one survivor in
+the changed design's youngest-copy finder. A test for it went in before run
+17 (``runs/eco.rst``, section Mutants of the changed
+design).
+
+Run 17
+------
+
+Commit ba02989, with the views built first and the changed design's new
+youngest-copy test. Both blocks passed at the release bars, every project
+check passed, and both sign-off runs found their figures equal to the
+recorded ones:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tellin_cpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  rebuilt      6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS tellin_cpe_eco: 31 passed; not applicable: antenna, levels, faults
+
+.. code-block:: text
+
+   PASS tellin_cpe signoff-command
+   PASS tellin_cpe check-scan
+   PASS tellin_cpe check-xreset
+   PASS tellin_cpe check-vt
+   PASS tellin_cpe clock-report
+   PASS tellin_cpe check-floorplan
+   PASS tellin_cpe_eco handoff
+   PASS tellin_cpe_eco signoff-command-eco
+   PASS tellin_cpe_eco check-scan
+   PASS tellin_cpe_eco check-xreset
+   PASS tellin_cpe_eco check-vt
+   PASS tellin_cpe_eco clock-report
+   PASS tellin_cpe_eco check-floorplan
+   PASS tellin_cpe_eco check-eco-count
+   PASS tellin_cpe_eco check-eco-count-negative
+   PASS tellin_cpe_eco check-lef
+   PASS tellin_cpe_eco check-lef-negative
+   PASS tellin_cpe_eco check-liberty
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen block
+     - Changed block
+   * - Setup, func SS / TT / FF (ps)
+     - +89.4 / +249.4 / +314.1
+     - +73.3 / +200.7 / +265.3
+   * - Hold, func SS / TT / FF (ps)
+     - +24.9 / +17.1 / +8.5
+     - +24.5 / +11.7 / +1.4
+   * - Clock slew at register pins, TT (ps)
+     - 34.8
+     - 48.3
+   * - Port register skew, clk at SS (ps)
+     - 29.4
+     - 27.6
+   * - Static IR drop VDD / VSS
+     - 0.91% / 0.81%
+     - 0.91% / 0.81%
+   * - Coverage, lines and branches
+     - 99.5% and 98.7%
+     - 99.3% and 98.5%
+   * - Mutants caught, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - Cells, buffers and ties aside
+     - 50,487
+     - 51,183 (synthesized again)
+   * - Instances added or changed by the ECO
+     -
+     - 1,496 (1,125 added, 14 removed, 357 rewired)
+
+The one surviving mutant of each design is the same fault of the
+reference-bit clear register in ``cpe_migrate``, which no port-level test
+reaches. The DRC is judged on the sign-off command's sampled windows, and
+timing and power through the macros rest on their typical-only views.
