@@ -115,3 +115,17 @@ The one surviving mutant of each design is the same fault of the
 reference-bit clear register in ``cpe_migrate``, which no port-level test
 reaches. The DRC is judged on the sign-off command's sampled windows, and
 timing and power through the macros rest on their typical-only views.
+
+Run 18
+------
+
+``make signoff-command-eco SIGNOFF_FLAGS=--record`` at commit ba02989, on
+the working build whose changed layout and netlist are byte for byte those
+of run 17, recorded the changed block's figures with a passing run. The
+figures it wrote are the ones run 15 had recorded, so ``runs/signoff.csv``
+did not change.
+
+.. code-block:: text
+
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tellin_cpe_eco: 30 passed; not applicable: antenna, levels, faults, record

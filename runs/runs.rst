@@ -193,3 +193,14 @@ Figures that rest on the macros' typical-only views are estimates.
      - 0 router violations, 0 DRC
      - 10,681 / 10,817 (sign-off)
      - ``release.rst``
+   * - 18
+     - ba02989 (late change)
+     - ``make signoff-command-eco SIGNOFF_FLAGS=--record`` on the layout of
+       run 15, SIGNOFF PASS, figures written equal to the recorded ones
+     - +73.3 (sign-off)
+     - 0
+     - +1.4 (sign-off, FF)
+     - not run (incremental)
+     - 0 router violations, 0 DRC
+     - 10,817 (sign-off)
+     - ``release.rst``, ``signoff.csv``
