@@ -120,8 +120,8 @@ Run 18
 ------
 
 ``make signoff-command-eco SIGNOFF_FLAGS=--record`` at commit ba02989, on
-the working build whose changed layout and netlist are byte for byte those
-of run 17, recorded the changed block's figures with a passing run. The
+the working build whose changed DEF, SPEF, netlist and testbench are byte
+for byte those of run 17, recorded the changed block's figures with a passing run. The
 figures it wrote are the ones run 15 had recorded, so ``runs/signoff.csv``
 did not change.
 
