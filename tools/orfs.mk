@@ -10,31 +10,48 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-# hand-off views of the released block, the layout after the late change; the timing models are
-# written from an SDC without the driving cells, which write_timing_model would count into every arc.
-# The kit has one set of extraction rules, so the three SPEF files carry the same parasitics.
+# hand-off views of a final layout, $(1) its results folder and $(2) the output folder. The SDC of
+# each mode is written from the layout with its reference pins resolved, and the timing models are
+# written from the functional one, which has no driving cells for write_timing_model to count into
+# every arc. The kit has one set of extraction rules, so the three SPEF files carry the same parasitics.
+define handoff_views
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp $(1)/6_final.gds $(2)/tellin_cpe.gds
+	cp $(1)/6_final.v $(2)/tellin_cpe.v
+	for corner in slow typical fast; do cp $(1)/6_final.spef $(2)/tellin_cpe_$$corner.spef; done
+	for mode in func shift; do \
+		SLOW_LIBS="$(SLOW_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+		FINAL_ODB=$(1)/6_final.odb FINAL_SPEF=$(2)/tellin_cpe_slow.spef SDC_MODE=$$mode \
+		FLOW_SDC=flow/constraints/$$mode.sdc VIEW_SDC=$(2)/tellin_cpe_$$mode.sdc \
+		$(LAYPNR) -exit flow/scripts/handoff_sdc.tcl > $(2)/sdc_$$mode.log 2>&1 \
+		|| { tail -20 $(2)/sdc_$$mode.log; exit 1; }; \
+	done
+	for corner in slow typical fast; do \
+		case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+		CORNER=$$corner CORNER_LIBS="$$libs" FINAL_ODB=$(1)/6_final.odb FINAL_SPEF=$(2)/tellin_cpe_$$corner.spef \
+		VIEW_SDC=$(2)/tellin_cpe_func.sdc VIEW_LIB=$(2)/tellin_cpe_$$corner.lib \
+		VIEW_LEF=$(2)/tellin_cpe.lef \
+		$(LAYPNR) -exit flow/scripts/handoff_views.tcl > $(2)/views_$$corner.log 2>&1 \
+		|| { tail -20 $(2)/views_$$corner.log; exit 1; }; \
+	done
+	sed -i '1s|^# generated-by: .*|# written by make handoff from the final layout of the released block|' $(2)/tellin_cpe.lef
+	sed -i '1s|^/\* generated-by: .*|/* written by make handoff from the final layout of the released block */|' $(2)/tellin_cpe_*.lib
+	ls -l $(2)
+endef
+
+# release 1.0 is the layout after the late change, release 1.1 the metal revision on it
 HANDOFF_DIR = build/handoff
 HANDOFF_RESULTS ?= $(FLOW_WORK)/results/asap7/tellin_cpe/eco
 HANDOFF_ODB = $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_DEF = $(HANDOFF_RESULTS)/6_final_reserved.def
 
-handoff: $(HANDOFF_ODB)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/tellin_cpe.gds
-	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_DIR)/tellin_cpe.v
-	for corner in slow typical fast; do cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_DIR)/tellin_cpe_$$corner.spef; done
-	for mode in func shift; do \
-		{ echo "# written by make handoff: flow/constraints/$$mode.sdc without its driving cells"; \
-		grep -v set_driving_cell flow/constraints/$$mode.sdc; } > $(HANDOFF_DIR)/tellin_cpe_$$mode.sdc; done
-	for corner in slow typical fast; do \
-		case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
-		CORNER=$$corner CORNER_LIBS="$$libs" FINAL_ODB=$< FINAL_SPEF=$(HANDOFF_DIR)/tellin_cpe_$$corner.spef \
-		VIEW_SDC=$(HANDOFF_DIR)/tellin_cpe_func.sdc VIEW_LIB=$(HANDOFF_DIR)/tellin_cpe_$$corner.lib \
-		VIEW_LEF=$(HANDOFF_DIR)/tellin_cpe.lef \
-		$(LAYPNR) -exit flow/scripts/handoff_views.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
-		|| { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
-	done
-	sed -i '1s|^# generated-by: .*|# written by make handoff from the final layout of the released block|' $(HANDOFF_DIR)/tellin_cpe.lef
-	sed -i '1s|^/\* generated-by: .*|/* written by make handoff from the final layout of the released block */|' $(HANDOFF_DIR)/tellin_cpe_*.lib
-	ls -l $(HANDOFF_DIR)
+.PHONY: handoff handoff-eco handoff-metal
+
+handoff: handoff-eco handoff-metal
+
+handoff-eco: $(HANDOFF_ODB)
+	$(call handoff_views,$(HANDOFF_RESULTS),$(HANDOFF_DIR))
+
+handoff-metal: $(FLOW_WORK)/results/asap7/tellin_cpe/metal/6_final.odb
+	$(call handoff_views,$(FLOW_WORK)/results/asap7/tellin_cpe/metal,build/handoff_metal)
