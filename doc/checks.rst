@@ -173,6 +173,76 @@ plain constraint set, on the layout with its SPEF and through each corner's
 timing model, one corner a session, and prints how far the slacks agree. It
 fails only when a path is missing in one view.
 
+Hand-off constraints
+--------------------
+
+``make check-handoff-sdc`` reads each hand-off SDC in OpenSTA (``sta``) with
+the kit's Liberty and the macro models of one corner, the hand-off netlist
+and its SPEF, one mode and corner a session, and the same session again with
+the sign-off constraints of the mode (``flow/constraints``, with
+``clock_tree_built`` set). The driving cells of the sign-off constraints are
+put on the hand-off inputs for the comparison. The check fails on any
+message from reading the hand-off SDC, on a line of it that sources a file,
+defines a procedure or reads the environment, on a port without a delay, and
+on an unconstrained endpoint that the sign-off constraints do not also leave.
+In the shift mode OpenSTA drops the data checks of the scan flops and the
+rising arc of the clock gates while ``scan_en`` is held high, so 14,867
+endpoints, and the ``csr_*`` output and input hold paths, are unconstrained
+in both forms.
+
+It then compares the worst setup and hold slack of the paths from the inputs
+and to the outputs of the ``tcp_*``, ``dma_*`` and ``csr_*`` ports. Each form
+refers a clock's ports to one register near the mean arrival, and the
+sign-off constraints pick theirs in each corner's session alone. Registers
+within 0.5 ps of the mean differ by up to 9 ps in late arrival, so the
+difference of the two registers' late arrival (setup) or early arrival
+(hold) is taken out, and the slacks must then agree within 1 ps.
+``make check-handoff-sdc-negative`` adds a ``source`` of a missing file to
+the functional SDC (``tests/cases/sdc_missing_source.py``) and passes only
+when the read fails on that file.
+
+On the released layout the largest register differences and the slacks
+after them are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Slacks apart (ps)
+   * - func
+     - slow
+     - 0.36
+     - 0.21
+     - 0.000
+   * - func
+     - typical
+     - 4.98
+     - 5.37
+     - 0.000
+   * - func
+     - fast
+     - 0.53
+     - 0.33
+     - 0.000
+   * - shift
+     - slow
+     - 14.88
+     - 2.07
+     - 0.000
+   * - shift
+     - typical
+     - 9.10
+     - 1.86
+     - 0.000
+   * - shift
+     - fast
+     - 6.84
+     - 1.83
+     - 0.000
+
 Whole sign-off
 --------------
 
@@ -204,7 +274,8 @@ an earlier step has failed:
      - Final DEF with the reserved M7 tracks, and the same chain list
    * - Instance count and its negative case
      - Both final netlists, changed DEF
-   * - Hand-off views, abstract check and its negative case, model check
+   * - Hand-off views, constraint read-back and its negative case,
+       abstract check and its negative case, model check
      - Changed final database
 
 Each step writes ``build/checks/LEVEL_STEP.log``, and

@@ -153,6 +153,31 @@ few port paths the models agree with the block's own timing within 1 ps at
 the outputs and are 12 to 29 ps pessimistic at the inputs, in both setup and
 hold (``make check-liberty``).
 
+Constraints
+-----------
+
+The two SDC files stand alone. They source no other file and read no
+environment variable or procedure, so a timer can read them with the
+hand-off netlist and SPEF and nothing else. ``make handoff`` writes them
+from the final layout with ``flow/scripts/handoff_sdc.tcl``. Each holds its
+mode's clocks (with the generated ``clk_reg`` in the functional mode), the
+clock uncertainty, the 5% derates and the 10% derates of the macros, the
+5 fF output loads, the case analysis, the port delays of each interface and
+the reset exceptions with their reasons. In the functional SDC ``scan_en``
+and ``test_mode`` are held at 0, and in the shift SDC both are held at 1.
+The clocks are propagated. Driving cells are left to the chip.
+
+The port delays count from the mean clock arrival at the block's registers,
+as the sign-off constraints do. Because that latency differs by corner, the
+files do not add it to the numbers but name the clock pin of one register
+whose arrival is nearest the mean at the slow, typical and fast corners
+(``-reference_pin``). On the released layout it is within 0.22 ps of the
+mean for ``clk``, 0.49 ps for ``clk_reg`` and 0.59 ps for ``clk_shift``. In
+the shift SDC the register is one that the clock tree reaches through
+buffers alone, because timers differ on the arcs of a clock gate that
+``scan_en`` holds open. The register is chosen again whenever the views are
+built, so the names in the files follow the layout.
+
 Not modelled
 ------------
 
