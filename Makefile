@@ -14,6 +14,7 @@ include tb/tb.mk
 include model/model.mk
 include flow/checks/checks.mk
 include eco/eco.mk
+include eco/metal/metal.mk
 
 # continuous integration: function checks, resets from random and unknown
 # start states, the flow through global placement

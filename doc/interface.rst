@@ -9,11 +9,14 @@ the behaviour at the ports and registers, fully enough to verify the block
 from it. The structure of the block is described in Tellin-CPE
 specification.
 
-The document covers two levels of the block. ``tellin_cpe`` is the frozen
+The document covers three levels of the block. ``tellin_cpe`` is the frozen
 design, and ``tellin_cpe_eco`` adds the late change, which answers a miss
-from a record still waiting for its write to host memory. Ports, formats and
-registers are the same in both. Where the behaviour differs, the rule names
-the level (see Misses against a held write-back).
+from a record still waiting for its write to host memory. Both form release
+1.0. ``tellin_cpe_metal`` is the metal revision of ``tellin_cpe_eco``
+(release 1.1), which adds two status bits and a revision field to the
+registers. Ports and formats are the same in all three. Where the behaviour
+differs, the rule names the level (see Misses against a held write-back and
+Registers).
 
 Ports
 -----
@@ -477,7 +480,9 @@ address is accepted. Response latency is free.
      - RO
      -
      - [0] initialized (tags cleared after the core reset), [1] DMA idle (no
-       read or write issued and unanswered).
+       read or write issued and unanswered), [2] write-back buffer full (all
+       64 entries in use), [3] tracker full (live count at the tracker
+       entries). Bits [3:2] read 0 in ``tellin_cpe`` and ``tellin_cpe_eco``.
    * - 0x008
      - TABLE_BASE_LO
      - RW
@@ -504,7 +509,9 @@ address is accepted. Response latency is free.
      - RO
      -
      - [7:0] tracker entries, [15:8] parked descriptors (64), [23:16]
-       write-back entries (64).
+       write-back entries (64), [31:24] revision: 0x00 for release 1.0
+       (``tellin_cpe`` and ``tellin_cpe_eco``), 0x01 for release 1.1
+       (``tellin_cpe_metal``).
    * - 0x01C
      - OCCUPANCY
      - RO
@@ -563,6 +570,26 @@ address is accepted. Response latency is free.
      - RO
      - 0
      - Host writes with an error response.
+
+A read returns each register as it stands at the ``clk_reg`` edge that
+loads the read data, the first edge after the one that accepts the address.
+The status, occupancy and counter values come from the ``clk`` domain, whose
+edges include every ``clk_reg`` edge. They are taken as the core registers
+held them in the ``clk`` cycle that ends at that edge, so a change made by the
+same edge is seen only by a later read.
+
+STATUS[2] is 1 exactly when OCCUPANCY[23:16] reads 64, and STATUS[3] exactly
+when OCCUPANCY[7:0] reads the tracker entries of PARAMETERS[7:0], at the same
+edge. Both follow the occupancy counts, which are the counts that hold back
+new misses. The write-back count changes at the edge that takes or frees an
+entry. The tracker's live count follows its entries one ``clk`` cycle later,
+so STATUS[3] rises one cycle after the last free entry is taken and falls one
+cycle after an entry is freed. Neither bit has a reset of its own. The core
+reset empties the write-back buffer and the tracker, so both bits read 0 from
+3 ``clk`` cycles after ``rst_n`` falls (the synchronizer's delay) until an
+entry is taken again. ``csr_rst_n`` alone does not change them. Software reads
+each field of PARAMETERS and OCCUPANCY by its mask, because bits that read 0
+in one release can carry a field in a later one.
 
 Counters wrap at 2^32 and are cleared by the core reset. The configuration
 registers (CONTROL, TABLE_BASE, STEAL_THRESHOLD, AGING_INTERVAL) are cleared

@@ -1,0 +1,51 @@
+# metal revision: the late change's copy with the patches of eco/metal/ applied on top
+
+METAL_DIR := build/metal
+METAL_SRC := $(METAL_DIR)/src
+METAL_STAGE := $(METAL_DIR)/stage
+METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
+
+.PHONY: metal-sources metal-lint metal-sim metal-sim-eco metal-synth
+
+# made again on every call and synchronized by content, as the late change's copy is
+metal-sources: eco-sources
+	rm -rf $(METAL_STAGE)
+	mkdir -p $(METAL_STAGE) $(METAL_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(METAL_STAGE)/
+	for file in $(METAL_PATCHES); do \
+	  patch -p1 --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch -s -d $(METAL_STAGE) < $$file \
+	  || { echo "$$file does not apply"; exit 1; }; \
+	done
+	rsync -r --checksum --delete $(METAL_STAGE)/ $(METAL_SRC)/
+	rm -rf $(METAL_STAGE)
+
+metal_rtl_files = $$(echo $(METAL_SRC)/rtl/*.sv)
+
+metal-lint: metal-sources
+	verilator --lint-only -Wall --top-module tellin_cpe $(addprefix $(METAL_SRC)/,$(TB_MODELS)) $(metal_rtl_files)
+
+# the bench predicts the status bits and the revision only with CPE_METAL
+METAL_TB_DEFINES := +define+CPE_FORWARD +define+CPE_METAL
+$(METAL_DIR)/sim/bench.f: eco/metal/metal.mk
+$(METAL_DIR)/sim/bench.f: override TB_FILES := $(METAL_TB_DEFINES) $(TB_FILES)
+
+# the status bits and the revision have a run of their own
+METAL_TB_RUNS := $(TB_RUNS) status_bits
+
+metal-sim: metal-sources
+	$(MAKE) --no-print-directory sim SIM_DIR=$(METAL_DIR)/sim RTL_FILES="$(metal_rtl_files)" \
+	TB_FILES="$(addprefix $(METAL_SRC)/,$(TB_FILES))" TB_MODELS="$(addprefix $(METAL_SRC)/,$(TB_MODELS))" \
+	TB_RUNS="$(METAL_TB_RUNS)"
+
+# the metal bench on the released changed RTL, without CPE_METAL: every run passes and the new
+# bits read 0 there
+$(METAL_DIR)/sim_eco/bench.f: eco/metal/metal.mk
+$(METAL_DIR)/sim_eco/bench.f: override TB_FILES := $(ECO_TB_DEFINES) $(TB_FILES)
+
+metal-sim-eco: metal-sources
+	$(MAKE) --no-print-directory sim SIM_DIR=$(METAL_DIR)/sim_eco RTL_FILES="$(eco_rtl_files)" \
+	TB_FILES="$(addprefix $(METAL_SRC)/,$(TB_FILES))" TB_MODELS="$(addprefix $(METAL_SRC)/,$(TB_MODELS))" \
+	TB_RUNS="$(METAL_TB_RUNS)"
+
+metal-synth: metal-sources
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(METAL_DIR)/synth RTL_FILES="$(metal_rtl_files)"
