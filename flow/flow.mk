@@ -172,8 +172,8 @@ define run_checks
 	done
 endef
 
-# the frozen block, then the late change on its layout, the hand-off views of the released block
-# and their checks
+# the frozen block, the late change on its layout and the metal revision on that, each with its
+# hand-off views and their checks
 signoff:
 	$(MAKE) --no-print-directory final
 	mkdir -p $(CHECKS_DIR)
@@ -181,6 +181,8 @@ signoff:
 	$(call run_checks,tellin_cpe,$(SIGNOFF_CHECKS),$(FINAL_VIEWS))
 	$(MAKE) --no-print-directory eco-layout
 	$(call run_checks,tellin_cpe_eco,$(ECO_SIGNOFF_CHECKS),$(ECO_VIEWS))
+	$(MAKE) --no-print-directory metal-layout
+	$(call run_checks,tellin_cpe_metal,$(METAL_SIGNOFF_CHECKS),$(METAL_VIEWS))
 	@echo "sign-off summary"; cat $(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 # late change as an ECO on the signed-off layout: the changed RTL is synthesized, brought to the
@@ -219,7 +221,7 @@ ECO_VIEWS = SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_RESULTS)/sca
 	FLOORPLAN_CHAINS=$(ECO_RESULTS)/scan_chains_eco.txt VT_DEF=$(ECO_FINAL_DEF) FLOORPLAN_DEF=$(ECO_FINAL_DEF) \
 	CLOCK_ODB=$(ECO_RESULTS)/6_final.odb RTL_FILES="$$(echo build/eco/src/rtl/*.sv)" CHECKS_DIR=$(CHECKS_DIR)/eco
 # the views first, because sign-off compares the committed ones with them
-ECO_SIGNOFF_CHECKS = handoff signoff-command-eco check-scan check-xreset check-vt clock-report check-floorplan \
+ECO_SIGNOFF_CHECKS = handoff-eco check-handoff-sdc check-handoff-sdc-negative signoff-command-eco check-scan check-xreset check-vt clock-report check-floorplan \
 	check-eco-count check-eco-count-negative check-lef check-lef-negative check-liberty
 
 .PHONY: signoff-command-eco
@@ -227,3 +229,56 @@ ECO_SIGNOFF_CHECKS = handoff signoff-command-eco check-scan check-xreset check-v
 signoff-command-eco:
 	signoff run signoff/tellin_cpe_eco.toml -j 8 $(SIGNOFF_FLAGS)
 	grep -q '"verdict": "PASS"' build/signoff/tellin_cpe_eco/report.json
+
+# metal revision on the released layout: spare gates and metal only
+METAL_RESULTS = $(FLOW_WORK)/results/asap7/tellin_cpe/metal
+METAL_LOGS = $(FLOW_WORK)/logs/asap7/tellin_cpe/metal
+METAL_REPORTS = $(FLOW_WORK)/reports/asap7/tellin_cpe/metal
+METAL_FINAL_DEF = $(METAL_RESULTS)/6_final_reserved.def
+
+.PHONY: metal-layout
+
+metal-layout: $(ECO_RESULTS)/6_final.odb $(ECO_FINAL_DEF)
+	rm -rf $(METAL_RESULTS) $(METAL_LOGS) $(METAL_REPORTS)
+	mkdir -p $(METAL_RESULTS) $(METAL_LOGS) $(METAL_REPORTS)
+	python3 flow/scripts/metal_taps.py $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def \
+		$(METAL_RESULTS)/metal_taps.tcl | tee $(METAL_LOGS)/metal_taps.log
+	cp $(ECO_RESULTS)/6_final.odb $(METAL_RESULTS)/5_route.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/5_route.sdc
+	cp $(ECO_RESULTS)/scan_chains_eco.txt $(METAL_RESULTS)/scan_chains_metal.txt
+	$(FLOW_MAKE) FLOW_VARIANT=metal SDC_FILE=$(abspath $(FLOW_SDC)) RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_stage.tcl \
+		RUN_LOG_NAME_STEM=6_0_metal METAL_TAPS=$(METAL_RESULTS)/metal_taps.tcl run
+	grep -E "FLW-096[047]" $(METAL_LOGS)/6_0_metal.log
+	$(FLOW_MAKE) FLOW_VARIANT=metal SDC_FILE=$(abspath $(FLOW_SDC)) do-6_final.sdc do-6_report do-gds
+	$(MAKE) --no-print-directory PLACED_ODB=$(METAL_RESULTS)/6_final.odb PLACED_DEF=$(METAL_FINAL_DEF) \
+		PLACED_NETLIST=$(METAL_RESULTS)/6_final_reserved.v $(METAL_FINAL_DEF)
+
+# global-route overflow of the released and the metal layout, with the flow's settings
+.PHONY: metal-overflow
+
+metal-overflow:
+	mkdir -p $(CHECKS_DIR)
+	for level in eco metal; do \
+		LAYOUT_ODB=$(FLOW_WORK)/results/asap7/tellin_cpe/$$level/6_final.odb FLOW_SCRIPTS=flow/scripts THREADS=$(THREADS) \
+		MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+		OVERFLOW_GUIDES=$(CHECKS_DIR)/overflow_$$level.guide \
+		$(LAYOUT_TOOL) -exit flow/scripts/route_overflow.tcl > $(CHECKS_DIR)/overflow_$$level.log 2>&1 || exit 1; \
+		echo "$$level: $$(grep 'GRT-9038\] Overflow:' $(CHECKS_DIR)/overflow_$$level.log | tail -n 1)"; \
+	done | tee $(CHECKS_DIR)/overflow.txt
+	test $$(grep -c 'Overflow:' $(CHECKS_DIR)/overflow.txt) -eq 2
+
+# sign-off of the metal revision and the project's checks on its layout
+METAL_VIEWS = SCAN_NETLIST=$(METAL_RESULTS)/6_final.v SCAN_CHAINS=$(METAL_RESULTS)/scan_chains_metal.txt \
+	FLOORPLAN_CHAINS=$(METAL_RESULTS)/scan_chains_metal.txt VT_DEF=$(METAL_FINAL_DEF) FLOORPLAN_DEF=$(METAL_FINAL_DEF) \
+	CLOCK_ODB=$(METAL_RESULTS)/6_final.odb RTL_FILES="$$(echo build/metal/src/rtl/*.sv)" CHECKS_DIR=$(CHECKS_DIR)/metal \
+	HANDOFF_DIR=build/handoff_metal HANDOFF_RESULTS=$(METAL_RESULTS)
+METAL_SIGNOFF_CHECKS = handoff-metal check-handoff-sdc check-handoff-sdc-negative signoff-command-metal check-scan \
+	check-xreset check-vt clock-report check-floorplan check-metal-count check-metal-count-negative check-lef \
+	check-lef-negative check-liberty metal-overflow
+
+.PHONY: signoff-command-metal
+
+signoff-command-metal:
+	$(MAKE) --no-print-directory metal-synth
+	signoff run signoff/tellin_cpe_metal.toml -j 8 $(SIGNOFF_FLAGS)
+	grep -q '"verdict": "PASS"' build/signoff/tellin_cpe_metal/report.json

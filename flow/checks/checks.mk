@@ -46,6 +46,28 @@ check-eco-count-negative:
 		echo "PASS eco_count_negative: $$(sed -n 's/^FAIL eco_count: //p' $(CHECKS_DIR)/eco_count_padded.log)"; \
 	else echo "FAIL eco_count_negative: no count failure, see $(CHECKS_DIR)/eco_count_padded.log"; exit 1; fi
 
+# the metal revision against the released layout: spares taken and nets changed, and no cell
+# added, removed, resized or moved
+METAL_START_DEF ?= $(ECO_FINAL_DEF)
+METAL_COUNT_DEF ?= $(METAL_FINAL_DEF)
+
+.PHONY: check-metal-count check-metal-count-negative
+
+check-metal-count:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 flow/checks/metal_count.py $(METAL_START_DEF) $(METAL_COUNT_DEF) $(CHECKS_DIR)/metal_count.txt
+
+# the final layout with a filler moved and a spare resized must fail the count
+check-metal-count-negative:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 tests/cases/metal_count_moved.py $(METAL_COUNT_DEF) > $(CHECKS_DIR)/metal_count_moved.def
+	@if python3 flow/checks/metal_count.py $(METAL_START_DEF) $(CHECKS_DIR)/metal_count_moved.def \
+		$(CHECKS_DIR)/metal_count_moved.txt > $(CHECKS_DIR)/metal_count_moved.log 2>&1; then \
+		echo "FAIL metal_count_negative: a moved and a resized cell passed the count"; exit 1; fi
+	@if grep -q '^FAIL metal_count: 0 added, 0 removed, 1 resized, 1 moved' $(CHECKS_DIR)/metal_count_moved.log; then \
+		echo "PASS metal_count_negative: $$(sed -n 's/^FAIL metal_count: //p' $(CHECKS_DIR)/metal_count_moved.log)"; \
+	else echo "FAIL metal_count_negative: not the expected failure, see $(CHECKS_DIR)/metal_count_moved.log"; exit 1; fi
+
 # the hand-off abstract against the final layout: size, pins, obstructions, the reserved M7 tracks
 LEF_VIEW ?= $(HANDOFF_DIR)/tellin_cpe.lef
 LEF_DEF ?= $(HANDOFF_DEF)
@@ -79,3 +101,53 @@ check-liberty:
 		$(LAYOUT_TOOL) -exit flow/checks/liberty_ports.tcl > $(CHECKS_DIR)/liberty/model_$$corner.log 2>&1 || exit 1; \
 	done
 	@python3 flow/checks/liberty_compare.py $(CHECKS_DIR)/liberty | tee $(CHECKS_DIR)/liberty_ports.txt
+
+# the hand-off SDC read back in a plain timer with the hand-off netlist and SPEF, a mode and corner
+# a session, its port budgets against the sign-off form of the same constraints; the two modes run
+# side by side
+HANDOFF_SDC_DIR = $(CHECKS_DIR)/handoff_sdc
+HANDOFF_SDC_TOLERANCE_PS = 1
+HANDOFF_SDC_CORNERS = slow typical fast
+HANDOFF_SDC_SESSION = CHECK_NETLIST=$(HANDOFF_DIR)/tellin_cpe.v SLACK_TOLERANCE_PS=$(HANDOFF_SDC_TOLERANCE_PS) \
+	sta -no_splash -exit flow/checks/handoff_sdc.tcl
+
+.PHONY: check-handoff-sdc check-handoff-sdc-negative
+
+check-handoff-sdc:
+	@rm -rf $(HANDOFF_SDC_DIR)
+	@mkdir -p $(HANDOFF_SDC_DIR)
+	@for mode in func shift; do \
+		for corner in $(HANDOFF_SDC_CORNERS); do \
+			case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+			for form in handoff signoff; do \
+				case $$form in handoff) sdc=$(HANDOFF_DIR)/tellin_cpe_$$mode.sdc;; signoff) sdc=flow/constraints/$$mode.sdc;; esac; \
+				log=$(HANDOFF_SDC_DIR)/$${form}_$${mode}_$$corner.log; \
+				CORNER=$$corner SDC_MODE=$$mode SDC_FORM=$$form CORNER_LIBS="$$libs" CHECK_SDC=$$sdc \
+				CHECK_SPEF=$(HANDOFF_DIR)/tellin_cpe_$$corner.spef SIGNOFF_SDC=flow/constraints/$$mode.sdc \
+				CHECK_HANDOFF_SDC=$(HANDOFF_DIR)/tellin_cpe_$$mode.sdc \
+				HANDOFF_RESULTS=$(HANDOFF_SDC_DIR)/handoff_$${mode}_$$corner.txt \
+				$(HANDOFF_SDC_SESSION) > $$log 2>&1; code=$$?; \
+				grep -E '^(PASS|FAIL)' $$log; \
+				if [ $$code -ne 0 ]; then \
+					grep -q '^FAIL' $$log || printf "FAIL %-14s %-5s %-7s %s\n" session $$mode $$corner "the $$form form ended with exit $$code, see $$log"; \
+					break; \
+				fi; \
+			done; \
+		done > $(HANDOFF_SDC_DIR)/$$mode.txt & \
+	done; wait
+	@cat $(HANDOFF_SDC_DIR)/func.txt $(HANDOFF_SDC_DIR)/shift.txt
+	@if grep -q '^FAIL' $(HANDOFF_SDC_DIR)/func.txt $(HANDOFF_SDC_DIR)/shift.txt; then echo "FAIL handoff_sdc"; exit 1; fi
+	@echo "PASS handoff_sdc: func and shift at $(HANDOFF_SDC_CORNERS)"
+
+# a hand-off SDC that sources a file missing on the chip team's machine must fail the read-back
+check-handoff-sdc-negative:
+	@rm -rf $(HANDOFF_SDC_DIR)_negative
+	@mkdir -p $(HANDOFF_SDC_DIR)_negative
+	@python3 tests/cases/sdc_missing_source.py $(HANDOFF_DIR)/tellin_cpe_func.sdc > $(HANDOFF_SDC_DIR)_negative/tellin_cpe_func.sdc
+	@if CORNER=slow SDC_MODE=func SDC_FORM=handoff CORNER_LIBS="$(SLOW_LIBS)" CHECK_SDC=$(HANDOFF_SDC_DIR)_negative/tellin_cpe_func.sdc \
+		CHECK_SPEF=$(HANDOFF_DIR)/tellin_cpe_slow.spef SIGNOFF_SDC=flow/constraints/func.sdc \
+		HANDOFF_RESULTS=$(HANDOFF_SDC_DIR)_negative/results.txt $(HANDOFF_SDC_SESSION) > $(HANDOFF_SDC_DIR)_negative/check.log 2>&1; then \
+		echo "FAIL handoff_sdc_negative: an SDC that sources a missing file passed"; exit 1; fi
+	@if grep -q '^FAIL sdc_read .*/nonexistent/' $(HANDOFF_SDC_DIR)_negative/check.log; then \
+		echo "PASS handoff_sdc_negative: $$(sed -n 's/^FAIL sdc_read .*[.]sdc: /the read failed, /p' $(HANDOFF_SDC_DIR)_negative/check.log)"; \
+	else echo "FAIL handoff_sdc_negative: no read failure, see $(HANDOFF_SDC_DIR)_negative/check.log"; exit 1; fi
