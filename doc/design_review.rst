@@ -415,3 +415,157 @@ are named below by run and case.
      - changed-instance count and setup of the ``tellin_cpe_eco`` sign-off
        run, ``test=forward`` cases with a response at 24 cycles and
        ``dma_rready`` low from 11 to 12 cycles after the lookup handshake
+
+Metal revision
+--------------
+
+The metal revision was reviewed by reading the interface sections Registers
+and Resets, the specification sections Metal revision and Clocks, resets and
+modes, the RTL patch, the register block, the clock divider, the functional
+constraints, the tap finder and the layout stage, with the stage's log and
+timing report. The tapped nets and the new D inputs were evaluated on the
+released and the metal netlists from the library's cell functions, and the new
+paths were timed on the metal layout with its extracted parasitics at the slow
+and fast corners. The layout and the sign-off of ``tellin_cpe_metal`` were not
+run, and neither was the testbench of the level. The reading was of the
+stage's first form, which took the tracker term from the free-entry adder and
+the decode from the NOR2 and inverter rows. Rows 41 to 44 changed the stage as
+each row's fix says, and the tap finder and the interface now follow
+``live_count``.
+
+The read path samples as the interface states. With ``clk`` edges numbered so
+that ``clk_reg`` rises on the even ones, a read whose address is accepted at
+edge 2k loads ``csr_rdata`` at edge 2k + 2 from ``read_index`` of edge 2k and
+the core registers as edge 2k + 1 left them. A change at edge 2k + 1 is
+therefore seen and one at edge 2k + 2 is not. The paths from ``clk`` registers
+need exactly one ``clk`` period, from edge 2k + 1 to 2k + 2, so no multicycle
+or false path may be applied to them, and the ``read_index`` paths have 2,222
+ps without an exception. Hold at the shared edge is met (104 ps at the fast
+corner). No new gate drives a clock, a clock gate enable or a reset, and the
+D inputs that the gates reach load only when ``read_fire`` opens their gate.
+
+The decodes and bits 2 and 24 are right. Over all 1,024 values of
+``read_index`` the STATUS term is 1 only at 1 and the PARAMETERS term only at
+6. The write-back tap is ``count`` = 64 over all 128 values of its seven
+flip-flops, and OCCUPANCY[23:16] reads the same ``count``, so STATUS[2] is 1
+exactly when that field is 64. At offsets 0x004 and 0x018 the old D inputs of
+bits 2, 3 and 24 are 0, so the OR leaves every other offset as released. In
+the RTL, ``&live`` is the complement of "some entry free" for all eight state
+codes, as the interface's "every tracker entry live" requires. The netlist
+differs from the released one only at the D inputs of ``csr_rdata[2]``,
+``[3]`` and ``[24]`` and at the twelve spares, so the scan chains, their
+order, the shift mode and ``test_mode`` are those of ``tellin_cpe_eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Finding and failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 41
+     - STATUS[3] reads 1 with the tracker empty. The tapped net
+       ``_046405_`` is not an OR of the free entries but a term inside the
+       adder that counts them, and it is 0 when 0, 8 or 16 entries are free.
+       The tap finder drew states with each entry free one time in 70, so no
+       state held 8 or 16 free entries, and the released netlist has no net
+       that is exactly "some entry free". On the metal netlist the D input of
+       ``csr_rdata[3]`` is wrong at offset 0x004 in every evaluated state
+       with 8 or 16 entries free (1,153 of 8,192 states). A STATUS read after
+       any core reset or in a quiet engine returns bit 3 set.
+     - serious
+     - Take the term from a register. ``live_count`` never exceeds 16, so
+       its bit 4 is 1 exactly when it counts 16 live entries, and a copy of
+       that bit driven by an inverter (``net2272``) already exists. The RTL
+       takes ``tracker_live[4]`` in place of ``all_live``, so that STATUS[3]
+       is 1 exactly when OCCUPANCY[7:0] equals PARAMETERS[7:0] in that
+       cycle, as STATUS[2] is with its field, and the interface sentence on
+       15 and 16 live entries goes. The tap finder now takes each term over
+       every value of the flip-flops it depends on, so a term found by
+       function holds in every state.
+     - equivalence in the ``tellin_cpe_metal`` sign-off run (failed at
+       ``u_csr.csr_rdata[3]`` on the first form, passes on the present one),
+       ``test=status_bits`` case: STATUS read at every count of live entries
+       from 0 to 16, also on the metal netlist
+   * - 42
+     - The tracker-full path misses setup by 256 ps at the slow corner, from
+       ``u_tracker.state[11][2]`` to ``csr_rdata[3]``. The tap comes 862 ps
+       after the launching edge, then runs about 250 um from the adder at
+       (134, 181) um to ``spare_INVx2_7`` at (234, 28) um and 125 um back to
+       the flip-flop. The interface rule needs the single ``clk`` period. The
+       new load also cut the slack of the ``live_count`` paths from 175 ps
+       to 40 ps.
+     - serious
+     - The register source of row 41 starts the path at a flip-flop, which
+       leaves about 0.9 ns for the wire and two gates. The specification
+       gives the new paths with their slack in the final layout instead of
+       "as the OCCUPANCY fields already do".
+     - setup of the ``tellin_cpe_metal`` sign-off run at the slow corner
+   * - 43
+     - Sixteen pins exceed the 320 ps slew limit at the slow corner and one
+       at the fast corner. The taps drive 100 to 250 um of unbuffered M2 to
+       M4 from flip-flop outputs and single-drive gates to spares as far
+       south as y 18.6 um in the eco region. The worst are
+       ``spare_INVx2_7/A`` (637 ps), the three old loads of ``_046405_``
+       (513 ps) and the spare inputs on the ``read_index`` taps (339 to 386
+       ps). Two scan inputs on those nets (``u_csr.ar_held`` and
+       ``u_csr.read_index[5]``) reach 335 and 322 ps.
+     - serious
+     - Every gate comes from the rows at the north end of the region
+       (NAND3, AOI22 and AO22 at y 76 to 104 um, with inputs doubled for NOR
+       and inverter use), and the AND with the tracker count takes the NAND3
+       nearest the count's buffer. The existing decode ``_045227_`` was not
+       taken, because its M6 wire would change that mask when the net is
+       routed again. A partial sign-off run of the stage passed the slew
+       check in both modes before the whole run.
+     - slew check of the ``tellin_cpe_metal`` sign-off run in both modes
+   * - 44
+     - Nets outside the list routed again were rewired. Nine other nets near
+       (220, 180) um, beside ``csr_rdata[2]`` and ``[3]``, changed their
+       wiring. ``net446`` lost its vias to M6 and M7, ``_012219_`` its M6
+       wire, and new VIA45 cuts appear, so masks V4 to M7 change against the
+       specification's "every other net keeps its wiring".
+     - serious
+     - Every net outside the changed list is held by ``dont_touch`` during
+       the route and given its setting back after it, and the count script
+       lists any net whose wiring changed with the same pins (none). The
+       specification lists the masks that change: M1 to M5 and V1 to V4,
+       M5 and V4 only where the live count net's two M5 segments go.
+     - frozen layers of the ``tellin_cpe_metal`` sign-off run
+   * - 45
+     - The reset sentence misses two cases. Both bits can still read 1 in
+       the 3 cycles after ``rst_n`` falls, before the synchronized reset
+       acts. A register reset alone is not mentioned, although a read in the
+       first cycle after it returns the core's state, which can be 1.
+     - minor
+     - The interface says the bits read 0 from 3 cycles after ``rst_n``
+       falls until the buffer or the tracker fills again, and that
+       ``csr_rst_n`` alone does not change them.
+     - ``test=status_bits`` (read during and after the core reset),
+       ``test=reset_reg`` case: STATUS read in the first cycle after the
+       release with the tracker held full
+   * - 46
+     - Software can misread PARAMETERS. A driver that compares the whole
+       word with 0x00404010, or takes the write-back entries as the word
+       shifted right by 16, reads 0x140 entries on release 1.1. Revision
+       0x00 also names both ``tellin_cpe`` and ``tellin_cpe_eco``, which
+       answer a miss against a held write-back differently.
+     - minor
+     - The interface defines the field as the release (0x00 for release 1.0,
+       which is ``tellin_cpe_eco``, and 0x01 for 1.1), and the integration
+       notes say that software masks each field of PARAMETERS and OCCUPANCY.
+     - ``test=csr`` (whole PARAMETERS word on each level)
+   * - 47
+     - Each doubled input leaves stuck-at faults that no test can detect
+       (stuck-at 1 on either input of the five doubled pairs in the three
+       AO22 gates and ``spare_NAND3x1_8``, ten faults). Every new gate is
+       otherwise set from scan flip-flops and seen at ``csr_rdata`` in
+       capture.
+     - note
+     - No change. The faults are redundant and are left out of the test
+       coverage. The stage now doubles inputs in the three AO22 gates, two
+       AOI22 gates used as NORs and four NAND3 gates, so there are more of
+       them than the ten counted here.
+     - scan shift simulation of the metal netlist (chains unchanged)
