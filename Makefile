@@ -21,7 +21,8 @@ include eco/metal/metal.mk
 # with its gates, then detailed placement, equivalence of the placed netlist,
 # early sign-off on the placed DEF and the floorplan and scan targets; for the
 # late change, its function checks, the changed bench on the frozen RTL and
-# early sign-off on its synthesized netlist
+# early sign-off on its synthesized netlist; for the metal revision, its
+# function checks and early sign-off
 SIGNOFF_JOBS ?= 8
 
 ci:
@@ -36,6 +37,9 @@ ci:
 	signoff run signoff/tellin_cpe_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/eco_function
 	$(MAKE) --no-print-directory eco-sim-frozen
 	signoff run signoff/tellin_cpe_eco.toml --early build/eco/synth/tellin_cpe.v
+	$(MAKE) --no-print-directory metal-synth
+	signoff run signoff/tellin_cpe_metal.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/metal_function
+	signoff run signoff/tellin_cpe_metal.toml --early build/metal/synth/tellin_cpe.v
 
 clean:
 	rm -rf build/*

@@ -2,9 +2,10 @@ Integration notes
 =================
 
 Tellin-CPE is delivered as one hardened block, ``tellin_cpe``, placed twice
-on the chip, once per NIC port. The released block is the design after the
-late change (``tellin_cpe_eco`` in the sign-off configurations). Its cell and
-port names are those of ``tellin_cpe``. Ports, formats and registers are
+on the chip, once per NIC port. Release 1.0 is the design after the late
+change (``tellin_cpe_eco`` in the sign-off configurations). Release 1.1 is its
+metal revision (``tellin_cpe_metal``), which changes metal and vias only. Both
+have the cell and port names of ``tellin_cpe``. Ports, formats and registers are
 specified in Tellin-CPE interface, and the structure in Tellin-CPE
 specification.
 
@@ -177,6 +178,22 @@ the shift SDC the register is one that the clock tree reaches through
 buffers alone, because timers differ on the arcs of a clock gate that
 ``scan_en`` holds open. The register is chosen again whenever the views are
 built, so the names in the files follow the layout.
+
+Release 1.1
+-----------
+
+For the chip, release 1.1 changes the register map and nothing at the pins.
+STATUS[2] and STATUS[3] report a full write-back buffer and a full tracker,
+and PARAMETERS[31:24] reads the revision, 0x01 (Tellin-CPE interface,
+Registers). Software must mask each field of PARAMETERS and OCCUPANCY. The
+outline, pins, pin order, macro placement, cells, scan chains, clock tree and
+power grid are those of release 1.0, as are M6 and above with the reserved M7
+tracks. M1 to M5 and V1 to V4 change. ``make handoff`` writes the views of
+release 1.1 to ``build/handoff_metal/``, and ``views/metal/`` holds its LEF,
+Liberty and SDC. The LEF differs from release 1.0 only in the obstructions on
+M1 to M5. The Liberty models are written again from the new layout and
+differ from release 1.0 in the index points and values of their tables. The
+SDC files are the same as release 1.0's.
 
 Not modelled
 ------------

@@ -274,7 +274,7 @@ METAL_VIEWS = SCAN_NETLIST=$(METAL_RESULTS)/6_final.v SCAN_CHAINS=$(METAL_RESULT
 	HANDOFF_DIR=build/handoff_metal HANDOFF_RESULTS=$(METAL_RESULTS)
 METAL_SIGNOFF_CHECKS = handoff-metal check-handoff-sdc check-handoff-sdc-negative signoff-command-metal check-scan \
 	check-xreset check-vt clock-report check-floorplan check-metal-count check-metal-count-negative check-lef \
-	check-lef-negative check-liberty metal-overflow
+	check-lef-negative check-liberty metal-overflow metal-sim-eco
 
 .PHONY: signoff-command-metal
 
@@ -282,3 +282,13 @@ signoff-command-metal:
 	$(MAKE) --no-print-directory metal-synth
 	signoff run signoff/tellin_cpe_metal.toml -j 8 $(SIGNOFF_FLAGS)
 	grep -q '"verdict": "PASS"' build/signoff/tellin_cpe_metal/report.json
+
+# picture of the nets that the metal revision routed again, between the eco region and the register block
+.PHONY: metal-picture
+
+metal-picture: $(METAL_FINAL_DEF)
+	mkdir -p doc/images $(CHECKS_DIR)
+	python3 flow/checks/metal_count.py $(ECO_FINAL_DEF) $(METAL_FINAL_DEF) $(CHECKS_DIR)/metal_picture_count.txt
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$(CURDIR)/doc/images/metal.png PICTURE_AREA="120 55 265 195" \
+		CHANGED_NETS="$$(sed -n 's/^nets added: [0-9]* //p; s/^nets with changed pins: [0-9]* //p' $(CHECKS_DIR)/metal_picture_count.txt)" \
+		openroad -no_init -exit flow/scripts/metal_picture.tcl
