@@ -982,13 +982,16 @@ registers. The estimate assumes that the comparators are tapped rather than
 synthesized again.
 
 Both protocol models take the forward under a switch (``LATE_CHANGE``), so
-they check ``tellin_cpe`` and ``tellin_cpe_eco``. The pipeline model of the
-change leaves out the victim-hit swap, which never touches the write-back
-buffer, to stay under five minutes; write errors, the core reset during a
-forward, the counters and the latency are not modelled. The models follow
-the first form of the change, in which the forwarded record was written into
-the hot slot inside the window. They do not follow the read-data register,
-the fill path or the pipelined finder of the present form.
+they check ``tellin_cpe`` and ``tellin_cpe_eco``. In both, the forwarded
+record of the youngest matching entry reaches the tracker as a fill, and the
+fill window and replay follow as after a host read. The pipeline model also
+has the match at W2, the forward read at W4 on the shared read port,
+``dma_rready`` low in W5 and the release at W6 that meets the fill, with a
+fetch of another set whose R beat can fall in W4 to W6. Neither model finds
+an error in ``tellin_cpe_eco``. The pipeline model of the change leaves out
+the victim-hit swap, which never touches the write-back buffer, to stay under
+five minutes. Write errors, the core reset during a forward, the counters
+and the latency are not modelled.
 
 Metal revision
 --------------

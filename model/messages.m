@@ -343,6 +343,14 @@ begin
   tracker[e].record_valid := false;
 end;
 
+-- a host read response or a forward written into the record buffer
+procedure fill(e: entry_t; data: record_t);
+begin
+  tracker[e].buffer := data;
+  tracker[e].record_valid := true;
+  tracker[e].state := FILL;
+end;
+
 -- hot way choice: invalid unpinned way first, then the clock sweep
 procedure choose_hot_way(var way: hot_way_t);
 var found: boolean;
@@ -615,7 +623,7 @@ ruleset e: entry_t do
   var forward: boolean;
   var data: record_t;
   begin
-    -- forward read at W3, ahead of the eviction at W4
+    -- match at W2, forward read at W4 from the youngest matching entry
     forward := LATE_CHANGE & tracker[e].kind = KIND_FETCH & wb_holds(tracker[e].handle);
     if forward then
       data := wb[slot_entry(youngest_slot(tracker[e].handle))].data;
@@ -637,21 +645,20 @@ ruleset e: entry_t do
       hot_data[h] := tracker[e].buffer;
       hot_dirty[h] := true;
       tracker[e].state := REPLAY;
-    elsif forward then
-      hot_data[h] := data;
-      hot_dirty[h] := false;
-      tracker[e].record_valid := true;
-      tracker[e].state := REPLAY;
+      undefine tracker[e].buffer;
     else
       undefine hot_data[h];
       hot_dirty[h] := false;
-      if !youngest_written_back(tracker[e].handle) then
+      undefine tracker[e].buffer;
+      if forward then
+        -- the record reaches the tracker through the read data register with the release
+        fill(e, data);
+      elsif !youngest_written_back(tracker[e].handle) then
         tracker[e].state := WB_WAIT;
       else
         tracker[e].state := FETCH;
       endif;
     endif;
-    undefine tracker[e].buffer;
   endrule;
 endruleset;
 
@@ -729,9 +736,7 @@ ruleset e: entry_t do
         tracker[e].state := REPLAY;
         tracker[e].record_valid := false;
       else
-        tracker[e].buffer := read_response[e].data;
-        tracker[e].record_valid := true;
-        tracker[e].state := FILL;
+        fill(e, read_response[e].data);
       endif;
       tracker[e].read_sent := false;
     else

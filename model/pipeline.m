@@ -5,6 +5,10 @@ const
   LATE_CHANGE: false;
   -- the run with the late change leaves the swap out to stay under five minutes
   VICTIM_SWAP: !LATE_CHANGE;
+  -- a fetch of another set shares the tracker, the read data register and the fill windows.
+  -- It lets an R beat meet a forward, because with one hot way no entry of the modelled set
+  -- fetches while an allocation runs.
+  FAR_FETCH: LATE_CHANGE;
 
   HANDLES: 3;
   HOT_WAYS: 1;
@@ -18,6 +22,10 @@ const
   DRAIN_BOUND: 40;
   DRAIN_CHECK: true;
 
+  -- R beat choices beside the tracker entries
+  NO_READ: ENTRIES;
+  FAR_READ: ENTRIES + 1;
+
   -- set to false to drop the stage 1 park on the entry of the double miss ahead
   LATE_MATCH: true;
   -- set to false to let an update issue while the update register is full
@@ -26,6 +34,10 @@ const
   UPDATE_WAITS_FOR_STAGE1: true;
   -- set to false to let a hand-off follow the forward read on the shared read port
   FORWARD_HOLDS_HANDOFF: true;
+  -- set to false to keep dma_rready high in W5, when the forward enters the read data register
+  FORWARD_HOLDS_RREADY: true;
+  -- set to false to release the entry at W5, one edge before the forward fill reaches it
+  FORWARD_RELEASE_AT_W6: true;
 
 type
   handle_t: scalarset(HANDLES);
@@ -98,8 +110,12 @@ type
     count: list_count_t;
   end;
 
-  -- an allocation with a forward stays open for W3 and W4
-  window_state_t: enum { NO_WINDOW, WAITING, DRAINING, FORWARD_READ, FORWARD_WRITE };
+  read_choice_t: 0..ENTRIES+1;
+  far_state_t: enum { FAR_IDLE, FAR_WAITING, FAR_RETURNED, FAR_FILL };
+
+  -- an allocation with a forward stays open from W3 to W6
+  window_state_t: enum { NO_WINDOW, WAITING, DRAINING, FORWARD_FIND, FORWARD_READ, FORWARD_LOAD,
+                         FORWARD_RELEASE };
 
 var
   hot_tag: hot_word_t;
@@ -123,8 +139,10 @@ var
   tracker: array [entry_t] of entry_rec_t;
   read_outstanding: array [entry_t] of boolean;
   read_register_valid: boolean;
+  read_register_far: boolean;
   read_register_entry: entry_t;
   read_register_data: record_t;
+  far: far_state_t;
 
   update_register_valid: boolean;
   update_register: record_t;
@@ -140,6 +158,7 @@ var
   forward_way: hot_way_t;
   forward_slot: slot_t;
   forward_data: record_t;
+  forward_wait: boolean;
 
   -- ring slots from wb_head, of which the oldest wb_sent are handed to the DMA master
   wb: array [slot_t] of record_t;
@@ -170,6 +189,7 @@ begin
   for e: entry_t do
     if tracker[e].state = FREE then n := n + 1; endif;
   endfor;
+  if far != FAR_IDLE then n := n - 1; endif;
   return n;
 end;
 
@@ -286,7 +306,20 @@ end;
 
 function window_open(): boolean;
 begin
-  return window = DRAINING | window = FORWARD_READ | window = FORWARD_WRITE;
+  return window = DRAINING | window = FORWARD_FIND | window = FORWARD_READ
+    | window = FORWARD_LOAD | window = FORWARD_RELEASE;
+end;
+
+-- the forward read of W4 is still to come
+function forward_read_due(): boolean;
+begin
+  return window = FORWARD_FIND | window = FORWARD_READ;
+end;
+
+-- dma_rready is low in W5, the cycle after the forward read
+function read_ready(): boolean;
+begin
+  return !(LATE_CHANGE & FORWARD_HOLDS_RREADY & window = FORWARD_LOAD);
 end;
 
 function resident(h: handle_t): boolean;
@@ -316,7 +349,7 @@ end;
 
 function fill_ready(): boolean;
 begin
-  return exists e: entry_t do tracker[e].state = FILL endexists;
+  return (exists e: entry_t do tracker[e].state = FILL endexists) | far = FAR_FILL;
 end;
 
 function allocation_ready(): boolean;
@@ -339,7 +372,7 @@ function quiet(): boolean;
 begin
   return !lookup_buffer.valid & !update_buffer.valid
     & !stage1.valid & !stage2.valid & !stage3_lookup
-    & response_count = 0 & !update_register_valid & wb_count = 0 & !swap_valid
+    & response_count = 0 & !update_register_valid & wb_count = 0 & !swap_valid & far = FAR_IDLE
     & forall e: entry_t do tracker[e].state = FREE endforall;
 end;
 
@@ -476,8 +509,8 @@ end;
 
 -- windows
 
--- W4 and W5 of an allocation into hot way h
-procedure allocate(e: entry_t; h: hot_way_t; forward: boolean);
+-- W4 of an allocation into hot way h
+procedure write_tiers(e: entry_t; h: hot_way_t);
 var v: victim_way_t;
 begin
   if hot_tag[h].valid then
@@ -490,19 +523,24 @@ begin
   hot_tag[h].valid := true;
   hot_tag[h].handle := tracker[e].handle;
   set_reference(h);
-  tracker[e].way := h;
   if tracker[e].kind = KIND_UPDATE then
     hot_data[h] := tracker[e].buffer;
     hot_dirty[h] := true;
-    tracker[e].state := REPLAY;
-  elsif forward then
-    hot_data[h] := forward_data;
-    hot_dirty[h] := false;
-    tracker[e].state := REPLAY;
   else
     undefine hot_data[h];
     hot_dirty[h] := false;
-    if wb_holds(tracker[e].handle) then
+  endif;
+end;
+
+-- release at the end of the window. A fill that reaches the entry at the same edge
+-- takes precedence, so an entry already in fill stays there.
+procedure release(e: entry_t; h: hot_way_t; wait: boolean);
+begin
+  tracker[e].way := h;
+  if tracker[e].kind = KIND_UPDATE then
+    tracker[e].state := REPLAY;
+  elsif tracker[e].state = ALLOCATE then
+    if wait then
       tracker[e].state := WB_WAIT;
     else
       tracker[e].state := FETCH;
@@ -510,7 +548,7 @@ begin
     endif;
   endif;
   undefine tracker[e].kind;
-  undefine tracker[e].buffer;
+  if tracker[e].state != FILL then undefine tracker[e].buffer; endif;
 end;
 
 procedure run_window();
@@ -534,18 +572,26 @@ begin
     endif;
   endfor;
 
+  -- the far entry is the highest, and its replay is left out
+  if !done & far = FAR_FILL then
+    far := FAR_IDLE;
+    done := true;
+  endif;
+
   -- allocation
   for e: entry_t do
     if !done & tracker[e].state = ALLOCATE & any_unpinned() & wb_count < WB_ENTRIES then
       choose_hot_way(h);
       if LATE_CHANGE & tracker[e].kind = KIND_FETCH & wb_holds(tracker[e].handle) then
-        -- W2 registers the match and the youngest slot, W3 reads it, W4 writes
+        -- W2 registers the match and the tail, which stays put until W4, so the
+        -- youngest slot found in W3 is taken here
         forward_entry := e;
         forward_way := h;
         forward_slot := youngest_slot(tracker[e].handle);
-        window := FORWARD_READ;
+        window := FORWARD_FIND;
       else
-        allocate(e, h, false);
+        write_tiers(e, h);
+        release(e, h, wb_holds(tracker[e].handle));
       endif;
       done := true;
     endif;
@@ -598,8 +644,8 @@ begin
   host[wb[wb_head].handle] := wb[wb_head].version;
   if LATE_CHANGE then
     -- a freed slot keeps its record until the tail reaches it, so a forward
-    -- read registered at this edge still finds it
-    if !(window = FORWARD_READ & forward_slot = wb_head) then
+    -- read still to come finds it
+    if !(forward_read_due() & forward_slot = wb_head) then
       undefine wb[wb_head];
     endif;
     wb_head := (wb_head + 1) % WB_ENTRIES;
@@ -614,18 +660,20 @@ begin
   endif;
 end;
 
-function first_read(): 0..ENTRIES;
+function first_read(): read_choice_t;
 begin
+  if !read_ready() then return NO_READ; endif;
   for e: entry_t do
     if read_outstanding[e] then return e; endif;
   endfor;
-  return ENTRIES;
+  if far = FAR_WAITING then return FAR_READ; endif;
+  return NO_READ;
 end;
 
 procedure clock(lookup_valid: boolean; var lookup_handle: handle_t; lookup_mark: mark_t;
                 update_valid: boolean; var update_handle: handle_t;
-                read_choice: 0..ENTRIES; write_done: boolean; response_ready: boolean;
-                handoff_ready: ready_t);
+                read_choice: read_choice_t; write_done: boolean; response_ready: boolean;
+                handoff_ready: ready_t; far_start: boolean);
 var issue: stage_t;
 var next2: stage_t;
 var next3_lookup: boolean;
@@ -657,7 +705,7 @@ begin
   port_waiting := lookup_buffer.valid | update_buffer.valid;
   room := RESPONSE_DEPTH - response_count > lookups_in_flight();
 
-  -- write-back read port: the forward read in W3, else the send pointer
+  -- write-back read port: the forward read in W4, else the send pointer
   if LATE_CHANGE then
     handoff_taken := handoff_valid & handoff_ready = 1;
     if handoff_taken then
@@ -900,9 +948,16 @@ begin
     endif;
   endfor;
 
-  -- read data lands in the record buffer one cycle after R
-  if read_register_valid then
-    if tracker[read_register_entry].state != FETCH then
+  -- read data lands in the record buffer one cycle after R, and a forward at W6
+  if read_register_valid & read_register_far then
+    if far != FAR_RETURNED then error "read response for an entry that is not fetching"; endif;
+    far := FAR_FILL;
+    read_register_valid := false;
+    read_register_far := false;
+  elsif read_register_valid then
+    if tracker[read_register_entry].state != FETCH
+       & !(window = FORWARD_RELEASE & read_register_entry = forward_entry
+           & tracker[read_register_entry].state = ALLOCATE) then
       error "read response for an entry that is not fetching";
     endif;
     tracker[read_register_entry].buffer := read_register_data;
@@ -917,6 +972,17 @@ begin
     read_register_entry := read_choice;
     read_register_data.handle := tracker[read_choice].handle;
     read_register_data.version := host[tracker[read_choice].handle];
+  elsif read_choice = FAR_READ then
+    far := FAR_RETURNED;
+    read_register_valid := true;
+    read_register_far := true;
+  endif;
+  if window = FORWARD_LOAD then
+    if read_choice != NO_READ then error "R beat and forward meet in the read data register"; endif;
+    read_register_valid := true;
+    read_register_entry := forward_entry;
+    read_register_data := forward_data;
+    undefine forward_data;
   endif;
 
   if write_done & !LATE_CHANGE then
@@ -930,14 +996,26 @@ begin
       window := NO_WINDOW;
       window_wait := 0;
     endif;
+  elsif window = FORWARD_FIND then
+    window := FORWARD_READ;
   elsif window = FORWARD_READ then
-    window := FORWARD_WRITE;
-  elsif window = FORWARD_WRITE then
-    allocate(forward_entry, forward_way, true);
+    write_tiers(forward_entry, forward_way);
+    undefine forward_slot;
+    window := FORWARD_LOAD;
+  elsif window = FORWARD_LOAD & !FORWARD_RELEASE_AT_W6 then
+    release(forward_entry, forward_way, wb_holds(tracker[forward_entry].handle));
     undefine forward_entry;
     undefine forward_way;
-    undefine forward_slot;
-    undefine forward_data;
+    window := NO_WINDOW;
+    window_wait := 0;
+  elsif window = FORWARD_LOAD then
+    forward_wait := wb_holds(tracker[forward_entry].handle);
+    window := FORWARD_RELEASE;
+  elsif window = FORWARD_RELEASE then
+    release(forward_entry, forward_way, forward_wait);
+    undefine forward_entry;
+    undefine forward_way;
+    undefine forward_wait;
     window := NO_WINDOW;
     window_wait := 0;
   elsif window = NO_WINDOW & window_wanted then
@@ -1010,6 +1088,13 @@ begin
     lookup_older := false;
   endif;
 
+  -- the far entry is taken after this edge's allocation and issue, with room left for the
+  -- port requests in stages 1 and 2, and stands for a fetch issued before the window
+  if far_start then
+    assume free_entries() > port_in_flight() "no entry for the far fetch";
+    far := FAR_WAITING;
+  endif;
+
   -- drain progress
   if draining then
     if quiet() then
@@ -1021,10 +1106,13 @@ begin
   endif;
 end;
 
-function host_ok(read_choice: 0..ENTRIES; write_done: boolean; response_ready: boolean;
+function host_ok(read_choice: read_choice_t; write_done: boolean; response_ready: boolean;
                  handoff_ready: ready_t): boolean;
 begin
-  return (read_choice = ENTRIES | read_outstanding[read_choice])
+  return (read_choice = NO_READ
+          | (read_choice < ENTRIES & read_outstanding[read_choice] & read_ready())
+          | (read_choice = FAR_READ & far = FAR_WAITING & read_ready()))
+    & (far != FAR_WAITING | window != FORWARD_RELEASE | read_choice = FAR_READ)
     & (!write_done | write_outstanding())
     & (!response_ready | response_count > 0)
     & (handoff_ready = 1 | handoff_valid)
@@ -1046,13 +1134,13 @@ begin
 end;
 
 -- one rule per combination of port inputs, so an idle port is not fired once per handle
-ruleset read_choice: 0..ENTRIES; write_done: boolean; response_ready: boolean; handoff_ready: ready_t do
+ruleset read_choice: read_choice_t; write_done: boolean; response_ready: boolean; handoff_ready: ready_t do
   rule "clock, no request"
     host_ok(read_choice, write_done, response_ready, handoff_ready)
   ==>
   var none: handle_t;
   begin
-    clock(false, none, PLAIN, false, none, read_choice, write_done, response_ready, handoff_ready);
+    clock(false, none, PLAIN, false, none, read_choice, write_done, response_ready, handoff_ready, false);
   endrule;
 
   ruleset h: handle_t; mark: mark_t do
@@ -1063,7 +1151,7 @@ ruleset read_choice: 0..ENTRIES; write_done: boolean; response_ready: boolean; h
     var none: handle_t;
     begin
       lookup_handle := h;
-      clock(true, lookup_handle, mark, false, none, read_choice, write_done, response_ready, handoff_ready);
+      clock(true, lookup_handle, mark, false, none, read_choice, write_done, response_ready, handoff_ready, false);
     endrule;
 
     ruleset u: handle_t do
@@ -1075,7 +1163,7 @@ ruleset read_choice: 0..ENTRIES; write_done: boolean; response_ready: boolean; h
       begin
         lookup_handle := h;
         update_handle := u;
-        clock(true, lookup_handle, mark, true, update_handle, read_choice, write_done, response_ready, handoff_ready);
+        clock(true, lookup_handle, mark, true, update_handle, read_choice, write_done, response_ready, handoff_ready, false);
       endrule;
     endruleset;
   endruleset;
@@ -1088,9 +1176,22 @@ ruleset read_choice: 0..ENTRIES; write_done: boolean; response_ready: boolean; h
     var none: handle_t;
     begin
       update_handle := u;
-      clock(false, none, PLAIN, true, update_handle, read_choice, write_done, response_ready, handoff_ready);
+      clock(false, none, PLAIN, true, update_handle, read_choice, write_done, response_ready, handoff_ready, false);
     endrule;
   endruleset;
+endruleset;
+
+-- the far fetch starts in W3 of a forward and its R beat comes in W4 to W6, the cycles in
+-- which it can meet the forward in the read data register
+ruleset write_done: boolean; response_ready: boolean; handoff_ready: ready_t do
+  rule "clock, far fetch starts"
+    FAR_FETCH & window = FORWARD_FIND & far = FAR_IDLE & !draining
+    & host_ok(NO_READ, write_done, response_ready, handoff_ready)
+  ==>
+  var none: handle_t;
+  begin
+    clock(false, none, PLAIN, false, none, NO_READ, write_done, response_ready, handoff_ready, true);
+  endrule;
 endruleset;
 
 startstate "reset"
@@ -1122,8 +1223,10 @@ begin
     free_entry(e);
   endfor;
   read_register_valid := false;
+  read_register_far := false;
   undefine read_register_entry;
   undefine read_register_data;
+  far := FAR_IDLE;
   update_register_valid := false;
   undefine update_register;
   swap_valid := false;
@@ -1135,6 +1238,7 @@ begin
   undefine forward_way;
   undefine forward_slot;
   undefine forward_data;
+  undefine forward_wait;
   undefine wb;
   -- the ring starts at its last slot, so the two write-backs of a run wrap past slot 0
   if LATE_CHANGE then wb_head := WB_ENTRIES - 1; else wb_head := 0; endif;
@@ -1173,9 +1277,11 @@ invariant "at most one live entry per handle"
     a = b | tracker[a].state = FREE | tracker[b].state = FREE | tracker[a].handle != tracker[b].handle
   endforall endforall;
 
+-- tiers are written at W4 and the entry is released at W6 after a forward read
 invariant "an entry waiting for allocation holds no slot"
   forall e: entry_t do
     tracker[e].state != ALLOCATE
+    | ((window = FORWARD_LOAD | window = FORWARD_RELEASE) & e = forward_entry)
     | (forall w: hot_way_t do !(hot_tag[w].valid & hot_tag[w].handle = tracker[e].handle) endforall
       & forall v: victim_way_t do !(victim_tag[v].valid & victim_tag[v].handle = tracker[e].handle) endforall)
   endforall;
