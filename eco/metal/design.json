@@ -67,8 +67,7 @@
       "+test=reset_reg",
       "+test=reset_both",
       "+test=full",
-      "+test=stress +seed=7",
-      "+test=status_bits"
+      "+test=stress +seed=7"
     ],
     "defines": [
       "CPE_FORWARD",

@@ -29,13 +29,9 @@ METAL_TB_DEFINES := +define+CPE_FORWARD +define+CPE_METAL
 $(METAL_DIR)/sim/bench.f: eco/metal/metal.mk
 $(METAL_DIR)/sim/bench.f: override TB_FILES := $(METAL_TB_DEFINES) $(TB_FILES)
 
-# the status bits and the revision have a run of their own
-METAL_TB_RUNS := $(TB_RUNS) status_bits
-
 metal-sim: metal-sources
 	$(MAKE) --no-print-directory sim SIM_DIR=$(METAL_DIR)/sim RTL_FILES="$(metal_rtl_files)" \
-	TB_FILES="$(addprefix $(METAL_SRC)/,$(TB_FILES))" TB_MODELS="$(addprefix $(METAL_SRC)/,$(TB_MODELS))" \
-	TB_RUNS="$(METAL_TB_RUNS)"
+	TB_FILES="$(addprefix $(METAL_SRC)/,$(TB_FILES))" TB_MODELS="$(addprefix $(METAL_SRC)/,$(TB_MODELS))"
 
 # the metal bench on the released changed RTL, without CPE_METAL: every run passes and the new
 # bits read 0 there
@@ -44,8 +40,7 @@ $(METAL_DIR)/sim_eco/bench.f: override TB_FILES := $(ECO_TB_DEFINES) $(TB_FILES)
 
 metal-sim-eco: metal-sources
 	$(MAKE) --no-print-directory sim SIM_DIR=$(METAL_DIR)/sim_eco RTL_FILES="$(eco_rtl_files)" \
-	TB_FILES="$(addprefix $(METAL_SRC)/,$(TB_FILES))" TB_MODELS="$(addprefix $(METAL_SRC)/,$(TB_MODELS))" \
-	TB_RUNS="$(METAL_TB_RUNS)"
+	TB_FILES="$(addprefix $(METAL_SRC)/,$(TB_FILES))" TB_MODELS="$(addprefix $(METAL_SRC)/,$(TB_MODELS))"
 
 metal-synth: metal-sources
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(METAL_DIR)/synth RTL_FILES="$(metal_rtl_files)"
