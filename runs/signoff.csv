@@ -38,3 +38,23 @@ tellin_cpe_eco,setup_slack_ns,0.07334
 tellin_cpe_eco,synth_cells,51344
 tellin_cpe_eco,timed_endpoints,65208
 tellin_cpe_eco,wire_length_um,1.12337e+06
+tellin_cpe_metal,bench_fetches_per_us,17.66
+tellin_cpe_metal,bench_forward_latency_cycles,24
+tellin_cpe_metal,bench_hit_latency_cycles,5
+tellin_cpe_metal,bench_hit_stream_end_ns,23431.5
+tellin_cpe_metal,bench_hit_stream_start_ns,9882.9
+tellin_cpe_metal,bench_lookup_mps,450.04
+tellin_cpe_metal,bench_update_mps,450.05
+tellin_cpe_metal,cell_area_um2,10816.7
+tellin_cpe_metal,core_area_um2,54777
+tellin_cpe_metal,die_area_um2,56900.6
+tellin_cpe_metal,excepted_endpoints,4300
+tellin_cpe_metal,exceptions,9
+tellin_cpe_metal,hold_slack_ns,0.001356
+tellin_cpe_metal,max_delays_ns,13.333
+tellin_cpe_metal,period_ns,1.111
+tellin_cpe_metal,power_mw,115.146
+tellin_cpe_metal,setup_slack_ns,0.069354
+tellin_cpe_metal,synth_cells,51458
+tellin_cpe_metal,timed_endpoints,65208
+tellin_cpe_metal,wire_length_um,1.12502e+06
