@@ -15,6 +15,7 @@ include model/model.mk
 include flow/checks/checks.mk
 include eco/eco.mk
 include eco/metal/metal.mk
+include formal/formal.mk
 
 # continuous integration: function checks, resets from random and unknown
 # start states, the flow through global placement

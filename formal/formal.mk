@@ -1,0 +1,81 @@
+# formal proofs, run outside CI
+
+FORMAL_DIR := build/formal
+FORMAL_JOBS ?= 4
+
+.PHONY: prove-mutant check-mutant-environment check-mutant-environment-negative
+
+# reference_clear loaded in every cycle, against the frozen and the changed cpe_migrate
+MUTANT_PROOFS := migrate_mutant_frozen migrate_mutant_changed window_sources_req_pipe window_sources_line_flags
+MUTANT_NEGATIVES := migrate_mutant_free_scan_en migrate_mutant_free_tag_read migrate_mutant_free_flag_read \
+	migrate_mutant_free_pins migrate_mutant_raw_flag_write \
+	window_sources_req_pipe_ce_ignored window_sources_line_flags_pipe_ignored
+
+# A task passes only with its expected verdict in both the status file and the log: DONE (PASS)
+# for a proof, DONE (FAIL) for a negative. A time-out (20 minutes a task), an induction that does
+# not close or an error is neither, and sby's own exit status must be 0 as well.
+define formal_verdict
+status=$$(cut -d' ' -f1 $(FORMAL_DIR)/$(1)/status 2>/dev/null); \
+seconds=$$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\))$$/\1/p' $(FORMAL_DIR)/$(1)/logfile.txt 2>/dev/null); \
+if [ "$$status" = "$(2)" ] && grep -q "DONE ($(2), rc=0)" $(FORMAL_DIR)/$(1)/logfile.txt; then \
+  printf 'PASS %-42s %s %5s s\n' $(1) $(2) "$$seconds"; \
+else \
+  printf 'FAIL %-42s expected %s, got %s\n' $(1) $(2) "$${status:-nothing}"; failed=1; \
+fi
+endef
+
+prove-mutant: eco-sources
+	mkdir -p $(FORMAL_DIR)/frozen $(FORMAL_DIR)/changed
+	patch -s --fuzz=0 -o - rtl/cpe_migrate.sv formal/reference_clear.patch > $(FORMAL_DIR)/frozen/cpe_migrate_mutant.sv
+	patch -s --fuzz=0 -o - $(ECO_SRC)/rtl/cpe_migrate.sv formal/reference_clear.patch > $(FORMAL_DIR)/changed/cpe_migrate_mutant.sv
+	cd formal && sby -f -j $(FORMAL_JOBS) --prefix ../$(FORMAL_DIR)/migrate_mutant migrate_mutant.sby \
+	  > ../$(FORMAL_DIR)/migrate_mutant.log 2>&1; echo $$? > ../$(FORMAL_DIR)/migrate_mutant.rc
+	cd formal && sby -f -j $(FORMAL_JOBS) --prefix ../$(FORMAL_DIR)/window_sources window_sources.sby \
+	  > ../$(FORMAL_DIR)/window_sources.log 2>&1; echo $$? > ../$(FORMAL_DIR)/window_sources.rc
+	@failed=0; \
+	for job in migrate_mutant window_sources; do \
+	  if [ "$$(cat $(FORMAL_DIR)/$$job.rc)" != 0 ]; then echo "FAIL $$job: sby exit status $$(cat $(FORMAL_DIR)/$$job.rc)"; failed=1; fi; \
+	done; \
+	$(foreach task,$(MUTANT_PROOFS),$(call formal_verdict,$(task),PASS);) \
+	$(foreach task,$(MUTANT_NEGATIVES),$(call formal_verdict,$(task),FAIL);) \
+	exit $$failed
+
+# the constraints of the proof, checked at the ports of cpe_migrate in every testbench run
+ENVIRONMENT_CHECK := formal/migrate_environment.sv
+
+define environment_bench
+mkdir -p $(1)
+printf '%s\n' $(2) $(ENVIRONMENT_CHECK) > $(1)/bench.f
+verilator --binary --timing -O1 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module tellin_cpe_tb -Mdir $(1)/obj -j $(FORMAL_JOBS) -f $(1)/bench.f > $(1)/build.log 2>&1 \
+  || { grep -m 20 '%Error' $(1)/build.log; exit 1; }
+endef
+
+define environment_runs
+for run in $(TB_RUNS); do \
+  log=$(1)/$$run.log; \
+  $(1)/obj/Vtellin_cpe_tb +$$(echo $$run | sed 's/,/ +/g; s/^/test=/') +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+  line=$$(grep '^ENVIRONMENT ' $$log | tail -n 1); \
+  if $(call bench_verdict,$$log) && echo "$$line" | grep -q ' violations=0$$'; then verdict=PASS; \
+  else verdict=FAIL; failed=1; fi; \
+  printf '%s %-8s %-18s %s\n' $$verdict $(2) $$run "$${line:-no ENVIRONMENT line}"; \
+done
+endef
+
+check-mutant-environment: eco-sources
+	$(call environment_bench,$(FORMAL_DIR)/bench,$(RTL_FILES) $(TB_MODELS) $(TB_FILES))
+	$(call environment_bench,$(FORMAL_DIR)/bench_changed,$(ECO_SRC)/rtl/*.sv \
+	  $(addprefix $(ECO_SRC)/,$(TB_MODELS)) $(ECO_TB_DEFINES) $(addprefix $(ECO_SRC)/,$(TB_FILES)))
+	@failed=0; \
+	$(call environment_runs,$(FORMAL_DIR)/bench,frozen); \
+	$(call environment_runs,$(FORMAL_DIR)/bench_changed,changed); \
+	exit $$failed
+
+# without the aging allowance the flag constraint must break in the set_conflict run
+check-mutant-environment-negative:
+	$(call environment_bench,$(FORMAL_DIR)/bench_negative,+define+ENVIRONMENT_WITHOUT_AGING $(RTL_FILES) $(TB_MODELS) $(TB_FILES))
+	$(FORMAL_DIR)/bench_negative/obj/Vtellin_cpe_tb +test=set_conflict +period_ns=$(TB_PERIOD_NS) \
+	  > $(FORMAL_DIR)/bench_negative/set_conflict.log 2>&1 || true
+	@line=$$(grep '^ENVIRONMENT ' $(FORMAL_DIR)/bench_negative/set_conflict.log | tail -n 1); \
+	if echo "$$line" | grep -qE ' violations=[1-9][0-9]*$$'; then echo "PASS negative set_conflict $$line"; \
+	else echo "FAIL negative set_conflict $${line:-no ENVIRONMENT line}"; exit 1; fi
