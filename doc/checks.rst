@@ -162,6 +162,20 @@ be at most 1,500. From the final DEF it also gives each added cell's distance
 from the nearest write-back macro. ``make check-eco-count-negative`` adds
 1,501 buffers to the frozen netlist and must see the count fail.
 
+Metal revision: spare count
+---------------------------
+
+``flow/checks/metal_count.py`` compares the released block's final DEF with
+the metal revision's. It lists the spares taken by kind (a spare whose inputs
+have all left their tie net), the nets added, the nets whose pins changed
+and any net routed again with the same pins, and fails on any cell added,
+removed, resized or moved, filler cells included. ``make
+check-metal-count-negative`` moves one filler cell by a site and gives one
+spare buffer another size, and must see the count fail on exactly those two.
+``make metal-overflow`` routes each of the two final databases again as a
+whole with the flow's layer settings, in a session that writes nothing, and
+fails unless both overflow lines are read.
+
 Hand-off views
 --------------
 
