@@ -5,8 +5,10 @@ A release run is ``make signoff SIGNOFF_FLAGS=--release`` in a clean
 checkout with an empty ``build/``. It synthesizes and lays out the frozen
 block, runs the sign-off command at the release bars and the project's
 checks on it, makes the late change on its final database, builds the
-hand-off views, and does the same for the changed block. Both sign-off runs
-compare their figures with the ones recorded in ``runs/signoff.csv``.
+hand-off views, and does the same for the changed block. From run 20 on it
+also makes the metal revision on the changed block's final database and
+does the same for it. Every sign-off run compares its figures with the ones
+recorded in ``runs/signoff.csv``.
 
 Run 16
 ------
@@ -129,3 +131,32 @@ did not change.
 
    N/A   record       20 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS tellin_cpe_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Run 20
+------
+
+Release 1.1, commit ac355bd, in a clean checkout. All three levels passed at
+the release bars, every one of the 36 project checks of the summary passed,
+and each level's figures were equal to the recorded ones (runs 13, 15 and
+19). The run took 124 minutes at 8 threads.
+
+.. code-block:: text
+
+   SIGNOFF PASS tellin_cpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tellin_cpe_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_metal: 31 passed; not applicable: antenna, levels, faults
+   PASS handoff_sdc: func and shift at slow typical fast
+   PASS handoff_sdc_negative: the read failed, Error: tellin_cpe_func.sdc, 2 couldn't read file "/nonexistent/signoff/sdc.tcl": no such file or directory
+   PASS metal_count: 13 spares taken, 13 nets added and 13 repinned, 0 more routed again, no cell added, removed, resized or moved
+   eco: [INFO GRT-9038] Overflow: 119 tracks on 118 gcell edges, 0 edges short of tracks.
+   metal: [INFO GRT-9038] Overflow: 131 tracks on 131 gcell edges, 0 edges short of tracks.
+
+The hand-off SDC checks ran on both releases, and the metal bench passed
+all twelve runs on the released 1.0 RTL, where the new bits read 0. The
+metal layout came out byte for byte as in run 19, and the sign-off figures
+of the three levels are those of ``runs/metal.rst`` and run 17.
+
+CI on a clean clone of commit c2951a9 passed in 24 minutes, beside this run.
+It runs the metal revision's lock, design and bench checks and its early
+sign-off. Its mutants, coverage and layout checks run here, in ``make
+signoff``.

@@ -204,3 +204,27 @@ Figures that rest on the macros' typical-only views are estimates.
      - 0 router violations, 0 DRC
      - 10,817 (sign-off)
      - ``release.rst``, ``signoff.csv``
+   * - 19
+     - f0d1add layout (metal revision), bench before b01490b
+     - ``make metal-layout`` on the final database of run 15, then the whole
+       sign-off run with ``--record``; every check passed but ``design``
+       (thirteen bench runs against twelve), figures recorded
+     - +69.4 (sign-off)
+     - 0
+     - +1.4 (sign-off, FF)
+     - 119 to 131 tracks (whole-block route of each final database)
+     - 0 router violations, 0 DRC, LVS clean
+     - 10,817 (sign-off)
+     - ``metal.rst``, ``signoff.csv``
+   * - 20
+     - ac355bd (three levels, release)
+     - clean checkout, ``make signoff`` at the release bars; SIGNOFF PASS
+       on all three levels, every project check passing, figures equal to
+       the recorded ones
+     - +89.4 / +73.3 / +69.4 (sign-off)
+     - 0
+     - +8.5 / +1.4 / +1.4 (sign-off, FF)
+     - 152 tracks (frozen); 119 and 131 (whole-block route of 1.0 and 1.1)
+     - 0 router violations, 0 DRC
+     - 10,681 / 10,817 / 10,817 (sign-off)
+     - ``release.rst``
