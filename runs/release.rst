@@ -156,7 +156,8 @@ all twelve runs on the released 1.0 RTL, where the new bits read 0. The
 metal layout came out byte for byte as in run 19, and the sign-off figures
 of the three levels are those of ``runs/metal.rst`` and run 17.
 
-CI on a clean clone of commit c2951a9 passed in 24 minutes, beside this run.
+CI on a clean clone of commit c2951a9 passed in 24 minutes, beside this run,
+and on commit ce9c9ca, alone, in 18 minutes 21 seconds.
 It runs the metal revision's lock, design and bench checks and its early
 sign-off. Its mutants, coverage and layout checks run here, in ``make
 signoff``.
