@@ -15,6 +15,7 @@ include model/model.mk
 include flow/checks/checks.mk
 include eco/eco.mk
 include eco/metal/metal.mk
+include grade/grade.mk
 include formal/formal.mk
 
 # continuous integration: function checks, resets from random and unknown

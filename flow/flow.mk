@@ -28,7 +28,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
 # the stock flow does not follow every hook and setting, so any change restarts it
-$(FLOW_RESULTS)/flow_settings.stamp: flow/config.mk $(filter-out flow/scripts/eco_%.tcl,$(wildcard flow/scripts/*.tcl)) tools/tree_balance.tcl
+$(FLOW_RESULTS)/flow_settings.stamp: flow/config.mk $(FLOW_CONFIG) $(filter-out flow/scripts/eco_%.tcl,$(wildcard flow/scripts/*.tcl)) tools/tree_balance.tcl
 	mkdir -p $(@D)
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 	touch $@
@@ -137,15 +137,16 @@ floorplan-size: $(SYNTH_DIR)/cell_count.txt
 
 # constraints held to the specification's limits on the placed layout, and on the synthesized netlist
 EARLY_DEF ?= $(GP_DEF)
+EARLY_CONFIG ?= signoff/tellin_cpe.toml
 
 .PHONY: early early-synth
 
 early:
 	test -f $(EARLY_DEF) || { echo "$(EARLY_DEF) is missing: run make flow-gates"; exit 1; }
-	signoff run signoff/tellin_cpe.toml --early $(EARLY_DEF)
+	signoff run $(EARLY_CONFIG) --early $(EARLY_DEF)
 
 early-synth: $(SYNTH_NETLIST)
-	signoff run signoff/tellin_cpe.toml --early $(SYNTH_NETLIST)
+	signoff run $(EARLY_CONFIG) --early $(SYNTH_NETLIST)
 
 # whole sign-off: the flow to GDS, the sign-off command, then the project's own checks on the final layout
 FINAL_VIEWS = SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains_cts.txt \

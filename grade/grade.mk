@@ -1,0 +1,70 @@
+# 1 GHz speed grade: release 1.1's RTL (the metal revision's copy) with the patches of grade/
+# applied, laid out afresh with its own constraints and flow settings. The bench is release 1.1's,
+# unchanged; the grade's patches may touch the RTL only.
+
+GRADE_DIR := build/grade
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_STAGE := $(GRADE_DIR)/stage
+GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
+GRADE_SDC := grade/func.sdc
+GRADE_CONFIG := grade/config.mk
+GRADE_VARIANT := 1ghz
+GRADE_RESULTS = $(FLOW_WORK)/results/asap7/tellin_cpe/$(GRADE_VARIANT)
+GRADE_CHECKS = $(CHECKS_DIR)/grade
+
+.PHONY: grade-sources grade-lint grade-sim grade-synth grade-place grade-flow-gates grade-equivalence \
+	grade-early grade-floorplan grade-final
+
+# made again on every call and synchronized by content, as the late change's copy is
+grade-sources: metal-sources
+	rm -rf $(GRADE_STAGE)
+	mkdir -p $(GRADE_STAGE) $(GRADE_SRC)
+	cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(GRADE_STAGE)/
+	for file in $(GRADE_PATCHES); do \
+	  if grep -E '^(\+\+\+|---) ' $$file | grep -v -E '^(\+\+\+|---) [ab]/rtl/'; then \
+	    echo "$$file touches more than the RTL"; exit 1; fi; \
+	  patch -p1 --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch -s -d $(GRADE_STAGE) < $$file \
+	  || { echo "$$file does not apply"; exit 1; }; \
+	done
+	rsync -r --checksum --delete $(GRADE_STAGE)/ $(GRADE_SRC)/
+	rm -rf $(GRADE_STAGE)
+
+grade_rtl_files = $$(echo $(GRADE_SRC)/rtl/*.sv)
+
+grade-lint: grade-sources
+	verilator --lint-only -Wall --top-module tellin_cpe $(addprefix $(GRADE_SRC)/,$(TB_MODELS)) $(grade_rtl_files)
+
+# release 1.1's bench, with both of its defines, at the grade's period
+$(GRADE_DIR)/sim/bench.f: grade/grade.mk
+$(GRADE_DIR)/sim/bench.f: override TB_FILES := $(METAL_TB_DEFINES) $(TB_FILES)
+
+grade-sim: grade-sources
+	$(MAKE) --no-print-directory sim SIM_DIR=$(GRADE_DIR)/sim RTL_FILES="$(grade_rtl_files)" TB_PERIOD_NS=1.000 \
+	TB_FILES="$(addprefix $(GRADE_SRC)/,$(TB_FILES))" TB_MODELS="$(addprefix $(GRADE_SRC)/,$(TB_MODELS))"
+
+grade-synth: grade-sources
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(GRADE_DIR)/synth RTL_FILES="$(grade_rtl_files)" FUNC_SDC=$(GRADE_SDC)
+
+# the grade's layout: the stock flow's own variant, with the grade's netlist, constraints and settings
+GRADE_FLOW = FLOW_VARIANT=$(GRADE_VARIANT) FLOW_CONFIG=$(GRADE_CONFIG) FLOW_SDC=$(GRADE_SDC) \
+	FLOW_NETLIST=$(GRADE_DIR)/synth/tellin_cpe.v SYNTH_DIR=$(GRADE_DIR)/synth CHECKS_DIR=$(GRADE_CHECKS) \
+	EARLY_CONFIG=signoff/tellin_cpe_1ghz.toml
+
+grade-place: grade-synth
+	$(MAKE) --no-print-directory place $(GRADE_FLOW)
+
+grade-flow-gates: grade-synth
+	$(MAKE) --no-print-directory flow-gates flow-gates-negative $(GRADE_FLOW)
+
+grade-equivalence: grade-sources
+	$(MAKE) --no-print-directory equivalence $(GRADE_FLOW) RTL_FILES="$(grade_rtl_files)" \
+	EQ_NETLIST=$(GRADE_RESULTS)/3_place.v
+
+grade-early:
+	$(MAKE) --no-print-directory early $(GRADE_FLOW) EARLY_DEF=$(GRADE_RESULTS)/3_place.def
+
+grade-floorplan:
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-negative check-vt check-vt-negative $(GRADE_FLOW)
+
+grade-final: grade-synth
+	$(MAKE) --no-print-directory final $(GRADE_FLOW)

@@ -1,0 +1,17 @@
+include = ["signoff/tellin_cpe_1ghz.limits.toml", "signoff/tellin_cpe.shared.toml"]
+design = "grade/design.json"
+
+# the 1 GHz speed grade: release 1.1's function laid out afresh from its RTL with the grade's
+# constraints (make grade-final)
+[[mode]]
+name = "func"
+sdc = ["grade/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+[files]
+synth = "build/grade/synth/tellin_cpe.v"
+def = "build/flow/results/asap7/tellin_cpe/1ghz/6_final_reserved.def"
+gds = "build/flow/results/asap7/tellin_cpe/1ghz/6_final.gds"
