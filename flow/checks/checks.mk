@@ -101,6 +101,36 @@ check-liberty:
 		$(LAYOUT_TOOL) -exit flow/checks/liberty_ports.tcl > $(CHECKS_DIR)/liberty/model_$$corner.log 2>&1 || exit 1; \
 	done
 	@python3 flow/checks/liberty_compare.py $(CHECKS_DIR)/liberty | tee $(CHECKS_DIR)/liberty_ports.txt
+# the pipe to tee drops the comparison's exit status, so the verdict is read back from its report
+	@grep -q '^PASS liberty_ports' $(CHECKS_DIR)/liberty_ports.txt
+
+# with LIBERTY_TOLERANCE_PS set, a difference larger than it fails the check; with
+# LIBERTY_DERATE_PCT set, both views are timed under that on-chip variation
+export LIBERTY_TOLERANCE_PS
+export LIBERTY_DERATE_PCT
+
+# the models with the slow setup arc of tcp_lkp_valid moved by 6 ps must fail at 5 ps
+LIBERTY_NEGATIVE_DIR = $(CHECKS_DIR)/liberty_shifted
+
+.PHONY: check-liberty-negative
+
+check-liberty-negative:
+	@rm -rf $(LIBERTY_NEGATIVE_DIR)
+	@mkdir -p $(LIBERTY_NEGATIVE_DIR)
+	@for corner in slow typical fast; do \
+		test -f $(HANDOFF_DIR)/tellin_cpe_$$corner.lib || { echo "FAIL liberty_ports_negative: no $$corner model in $(HANDOFF_DIR)"; exit 1; }; \
+		cp $(HANDOFF_DIR)/tellin_cpe_$$corner.lib $(LIBERTY_NEGATIVE_DIR)/; \
+		ln -s $(abspath $(HANDOFF_DIR))/tellin_cpe_$$corner.spef $(LIBERTY_NEGATIVE_DIR)/; \
+	done
+	@python3 tests/cases/liberty_shifted_arc.py $(HANDOFF_DIR)/tellin_cpe_slow.lib tcp_lkp_valid setup_rising 6 \
+		> $(LIBERTY_NEGATIVE_DIR)/tellin_cpe_slow.lib
+	@if $(MAKE) --no-print-directory check-liberty HANDOFF_DIR=$(LIBERTY_NEGATIVE_DIR) CHECKS_DIR=$(LIBERTY_NEGATIVE_DIR)/checks \
+		LIBERTY_TOLERANCE_PS=5 > $(LIBERTY_NEGATIVE_DIR)/check.log 2>&1; then \
+		echo "FAIL liberty_ports_negative: a setup arc moved by 6 ps passed at 5 ps"; exit 1; fi
+	@if grep -q '^slow  *tcp_lkp_valid  *max .*  over$$' $(LIBERTY_NEGATIVE_DIR)/check.log \
+		&& grep -q '^FAIL liberty_ports: .* over the 5 ps tolerance$$' $(LIBERTY_NEGATIVE_DIR)/check.log; then \
+		echo "PASS liberty_ports_negative: $$(grep '^slow  *tcp_lkp_valid  *max' $(LIBERTY_NEGATIVE_DIR)/check.log | tr -s ' ')"; \
+	else echo "FAIL liberty_ports_negative: the moved arc was not over the tolerance, see $(LIBERTY_NEGATIVE_DIR)/check.log"; exit 1; fi
 
 # the hand-off SDC read back in a plain timer with the hand-off netlist and SPEF, a mode and corner
 # a session, its port budgets against the sign-off form of the same constraints; the two modes run
@@ -151,3 +181,44 @@ check-handoff-sdc-negative:
 	@if grep -q '^FAIL sdc_read .*/nonexistent/' $(HANDOFF_SDC_DIR)_negative/check.log; then \
 		echo "PASS handoff_sdc_negative: $$(sed -n 's/^FAIL sdc_read .*[.]sdc: /the read failed, /p' $(HANDOFF_SDC_DIR)_negative/check.log)"; \
 	else echo "FAIL handoff_sdc_negative: no read failure, see $(HANDOFF_SDC_DIR)_negative/check.log"; exit 1; fi
+
+# hold buffers of a layout by the class of path they sit on, against a count given in HOLD_BUFFER_LIMIT
+HOLD_ODB ?= $(FLOW_RESULTS)/6_final.odb
+HOLD_CHECK = $(LAYOUT_TOOL) -exit flow/checks/hold_buffers.tcl
+
+.PHONY: check-hold-buffers check-hold-buffers-negative
+
+check-hold-buffers:
+	@mkdir -p $(CHECKS_DIR)
+	@test -f $(HOLD_ODB) || { echo "FAIL hold_buffers: $(HOLD_ODB) is missing"; exit 1; }
+	@HOLD_ODB=$(HOLD_ODB) HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) CHECK_REPORT=$(CHECKS_DIR)/hold_buffers.txt \
+		$(HOLD_CHECK) > $(CHECKS_DIR)/hold_buffers.log 2>&1; \
+	status=$$?; cat $(CHECKS_DIR)/hold_buffers.txt 2>/dev/null; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS hold_buffers' $(CHECKS_DIR)/hold_buffers.txt; then \
+		grep -qs '^FAIL' $(CHECKS_DIR)/hold_buffers.txt || echo "FAIL hold_buffers: exit $$status, see $(CHECKS_DIR)/hold_buffers.log"; exit 1; fi
+
+# three layouts that must fail: no limit given, a limit one below the count, and a buffer under a
+# hold repair name in front of a clock pin, which is no data path
+check-hold-buffers-negative:
+	@mkdir -p $(CHECKS_DIR)/hold_negative
+	@test -f $(HOLD_ODB) || { echo "FAIL hold_buffers_negative: $(HOLD_ODB) is missing"; exit 1; }
+	@rm -f $(CHECKS_DIR)/hold_negative/*.txt
+	@if env -u HOLD_BUFFER_LIMIT HOLD_ODB=$(HOLD_ODB) CHECK_REPORT=$(CHECKS_DIR)/hold_negative/no_limit.txt \
+		$(HOLD_CHECK) > $(CHECKS_DIR)/hold_negative/no_limit.log 2>&1; then \
+		echo "FAIL hold_buffers_negative: the check passed without a limit"; exit 1; fi
+	@grep -q '^FAIL hold_buffers .*no limit given' $(CHECKS_DIR)/hold_negative/no_limit.txt || \
+		{ echo "FAIL hold_buffers_negative: no failure for the missing limit, see $(CHECKS_DIR)/hold_negative/no_limit.log"; exit 1; }
+	@count=$$(sed -n 's/^FAIL hold_buffers \([0-9]*\) hold buffers.*/\1/p' $(CHECKS_DIR)/hold_negative/no_limit.txt); \
+	[ -n "$$count" ] || { echo "FAIL hold_buffers_negative: no count in $(CHECKS_DIR)/hold_negative/no_limit.txt"; exit 1; }; \
+	if HOLD_ODB=$(HOLD_ODB) HOLD_BUFFER_LIMIT=$$((count - 1)) CHECK_REPORT=$(CHECKS_DIR)/hold_negative/below.txt \
+		$(HOLD_CHECK) > $(CHECKS_DIR)/hold_negative/below.log 2>&1; then \
+		echo "FAIL hold_buffers_negative: $$count buffers passed a limit of $$((count - 1))"; exit 1; fi; \
+	grep -q "^FAIL hold_buffers $$count hold buffers .*(limit $$((count - 1)))$$" $(CHECKS_DIR)/hold_negative/below.txt || \
+		{ echo "FAIL hold_buffers_negative: no count failure, see $(CHECKS_DIR)/hold_negative/below.log"; exit 1; }; \
+	if HOLD_ODB=$(HOLD_ODB) HOLD_BUFFER_LIMIT=$$((count + 1)) CHECK_MUTATION=tests/cases/hold_buffer_on_clock.tcl \
+		CHECK_REPORT=$(CHECKS_DIR)/hold_negative/clock_pin.txt $(HOLD_CHECK) > $(CHECKS_DIR)/hold_negative/clock_pin.log 2>&1; then \
+		echo "FAIL hold_buffers_negative: a buffer on a clock pin passed"; exit 1; fi; \
+	grep -q "^FAIL hold_buffers $$((count + 1)) hold buffers .*(limit $$((count + 1))), 1 of no class (hold999999 first)$$" \
+		$(CHECKS_DIR)/hold_negative/clock_pin.txt || \
+		{ echo "FAIL hold_buffers_negative: the buffer on a clock pin was not named, see $(CHECKS_DIR)/hold_negative/clock_pin.log"; exit 1; }; \
+	echo "PASS hold_buffers_negative: no limit, a limit of $$((count - 1)) for $$count buffers and hold999999 on a clock pin all failed"

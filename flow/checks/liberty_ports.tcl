@@ -1,12 +1,28 @@
 # one corner a session: the block's own timing of a few port paths, then the same paths
 # through its timing model, under one plain constraint set on clk
-set inputs {tcp_lkp_valid tcp_lkp_data[0] tcp_upd_data[100] dma_rdata[0] dma_rvalid dma_arready}
-set outputs {tcp_rsp_valid tcp_rsp_data[0] tcp_lkp_ready dma_arvalid dma_wdata[0] dma_araddr[40]}
+# The register bus ports reach clk_reg registers through the divider gate. rst_n and csr_rst_n are
+# left out because their model arcs hold the SDC's max-delay bound without clock latency, which no
+# clocked path here reproduces.
+set inputs {tcp_lkp_valid tcp_lkp_data[0] tcp_upd_data[100] tcp_rsp_ready dma_rdata[0] dma_rvalid dma_arready
+  csr_awvalid csr_wdata[0] clk_reg_en scan_in[0]}
+set outputs {tcp_rsp_valid tcp_rsp_data[0] tcp_lkp_ready dma_arvalid dma_wdata[0] dma_araddr[40]
+  csr_rdata[0] csr_bvalid scan_out[0]}
 
 proc port_constraints {} {
   global inputs outputs
   create_clock -name clk -period 1111 [get_ports clk]
   set_propagated_clock [get_clocks clk]
+
+  # With LIBERTY_DERATE_PCT both views are timed under that on-chip variation, as a top that
+  # derates its cells reads the model.
+  if {[info exists ::env(LIBERTY_DERATE_PCT)] && $::env(LIBERTY_DERATE_PCT) ne ""} {
+    set share [expr {$::env(LIBERTY_DERATE_PCT) / 100.0}]
+    set_timing_derate -early [expr {1 - $share}] -cell_delay
+    set_timing_derate -late [expr {1 + $share}] -cell_delay
+    set_timing_derate -early [expr {1 - $share}] -net_delay
+    set_timing_derate -late [expr {1 + $share}] -net_delay
+  }
+
   foreach port $inputs {
     set_input_delay 0 -clock clk [get_ports $port]
   }
