@@ -90,4 +90,25 @@ foreach clock [all_clocks] {
   puts $report $line
   puts $line
 }
+
+# slew at every pin of the tree, registers' and macros' clock pins included
+set slew_pins 0
+set worst_slew 0.0
+set worst_slew_pin -
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [$iterm getName]]]
+    if {$pin eq ""} continue
+    incr slew_pins
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_slew_pin [$iterm getName]
+    }
+  }
+}
+set line [format "%-8s %-8s %8d %8s %8s %8.1f %8s %8s %6s %s" $::env(CORNER) slew $slew_pins - - $worst_slew - - - $worst_slew_pin]
+puts $report $line
+puts $line
 close $report
