@@ -28,7 +28,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
 # the stock flow does not follow every hook and setting, so any change restarts it
-$(FLOW_RESULTS)/flow_settings.stamp: flow/config.mk $(FLOW_CONFIG) $(filter-out flow/scripts/eco_%.tcl,$(wildcard flow/scripts/*.tcl)) tools/tree_balance.tcl
+$(FLOW_RESULTS)/flow_settings.stamp: flow/config.mk $(FLOW_CONFIG) $(wildcard $(dir $(FLOW_CONFIG))*.tcl) $(filter-out flow/scripts/eco_%.tcl,$(wildcard flow/scripts/*.tcl)) tools/tree_balance.tcl
 	mkdir -p $(@D)
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 	touch $@

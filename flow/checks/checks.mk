@@ -138,6 +138,7 @@ check-liberty-negative:
 HANDOFF_SDC_DIR = $(CHECKS_DIR)/handoff_sdc
 HANDOFF_SDC_TOLERANCE_PS = 1
 HANDOFF_SDC_CORNERS = slow typical fast
+HANDOFF_FUNC_SDC ?= flow/constraints/func.sdc
 HANDOFF_SDC_SESSION = CHECK_NETLIST=$(HANDOFF_DIR)/tellin_cpe.v SLACK_TOLERANCE_PS=$(HANDOFF_SDC_TOLERANCE_PS) \
 	sta -no_splash -exit flow/checks/handoff_sdc.tcl
 
@@ -147,13 +148,14 @@ check-handoff-sdc:
 	@rm -rf $(HANDOFF_SDC_DIR)
 	@mkdir -p $(HANDOFF_SDC_DIR)
 	@for mode in func shift; do \
+		case $$mode in func) mode_sdc=$(HANDOFF_FUNC_SDC);; shift) mode_sdc=flow/constraints/shift.sdc;; esac; \
 		for corner in $(HANDOFF_SDC_CORNERS); do \
 			case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
 			for form in handoff signoff; do \
-				case $$form in handoff) sdc=$(HANDOFF_DIR)/tellin_cpe_$$mode.sdc;; signoff) sdc=flow/constraints/$$mode.sdc;; esac; \
+				case $$form in handoff) sdc=$(HANDOFF_DIR)/tellin_cpe_$$mode.sdc;; signoff) sdc=$$mode_sdc;; esac; \
 				log=$(HANDOFF_SDC_DIR)/$${form}_$${mode}_$$corner.log; \
 				CORNER=$$corner SDC_MODE=$$mode SDC_FORM=$$form CORNER_LIBS="$$libs" CHECK_SDC=$$sdc \
-				CHECK_SPEF=$(HANDOFF_DIR)/tellin_cpe_$$corner.spef SIGNOFF_SDC=flow/constraints/$$mode.sdc \
+				CHECK_SPEF=$(HANDOFF_DIR)/tellin_cpe_$$corner.spef SIGNOFF_SDC=$$mode_sdc \
 				CHECK_HANDOFF_SDC=$(HANDOFF_DIR)/tellin_cpe_$$mode.sdc \
 				HANDOFF_RESULTS=$(HANDOFF_SDC_DIR)/handoff_$${mode}_$$corner.txt \
 				$(HANDOFF_SDC_SESSION) > $$log 2>&1; code=$$?; \
@@ -175,7 +177,7 @@ check-handoff-sdc-negative:
 	@mkdir -p $(HANDOFF_SDC_DIR)_negative
 	@python3 tests/cases/sdc_missing_source.py $(HANDOFF_DIR)/tellin_cpe_func.sdc > $(HANDOFF_SDC_DIR)_negative/tellin_cpe_func.sdc
 	@if CORNER=slow SDC_MODE=func SDC_FORM=handoff CORNER_LIBS="$(SLOW_LIBS)" CHECK_SDC=$(HANDOFF_SDC_DIR)_negative/tellin_cpe_func.sdc \
-		CHECK_SPEF=$(HANDOFF_DIR)/tellin_cpe_slow.spef SIGNOFF_SDC=flow/constraints/func.sdc \
+		CHECK_SPEF=$(HANDOFF_DIR)/tellin_cpe_slow.spef SIGNOFF_SDC=$(HANDOFF_FUNC_SDC) \
 		HANDOFF_RESULTS=$(HANDOFF_SDC_DIR)_negative/results.txt $(HANDOFF_SDC_SESSION) > $(HANDOFF_SDC_DIR)_negative/check.log 2>&1; then \
 		echo "FAIL handoff_sdc_negative: an SDC that sources a missing file passed"; exit 1; fi
 	@if grep -q '^FAIL sdc_read .*/nonexistent/' $(HANDOFF_SDC_DIR)_negative/check.log; then \

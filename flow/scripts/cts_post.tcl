@@ -110,23 +110,31 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# A level may leave hold to the repair after global routing, whose wires come closer to the final ones.
+set tree_hold [expr {![info exists ::env(CTS_HOLD_REPAIR)] || $::env(CTS_HOLD_REPAIR)}]
+if {$tree_hold} {
+  repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+} else {
+  repair_timing -setup
+}
 
 # hold at the data inputs
 # Input paths lost about 17 ps of hold slack at the fast corner between this estimate and the extracted
 # routed tree that their budgets count from, so they alone get a wider margin, a buffer at a time.
 set port_inputs [get_ports -filter "direction == input" {tcp_* dma_* csr_* clk_reg_en scan_in*}]
 set port_hold_buffers 0
-for {set round 0} {$round < 6} {incr round} {
-  set paths [find_timing_paths -path_delay min -from $port_inputs -group_path_count 10000 \
-    -endpoint_path_count 1 -slack_max $::env(PORT_HOLD_MARGIN)]
-  if {![llength $paths]} break
-  foreach path $paths {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_property $path endpoint] \
-      -buffer_name port_hold_$port_hold_buffers -net_name port_hold_net_$port_hold_buffers
-    incr port_hold_buffers
+if {$tree_hold} {
+  for {set round 0} {$round < 6} {incr round} {
+    set paths [find_timing_paths -path_delay min -from $port_inputs -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max $::env(PORT_HOLD_MARGIN)]
+    if {![llength $paths]} break
+    foreach path $paths {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_property $path endpoint] \
+        -buffer_name port_hold_$port_hold_buffers -net_name port_hold_net_$port_hold_buffers
+      incr port_hold_buffers
+    }
+    estimate_parasitics -placement
   }
-  estimate_parasitics -placement
 }
 utl::info FLW 973 "$port_hold_buffers buffers on input port paths for a hold margin of $::env(PORT_HOLD_MARGIN) ps"
 

@@ -132,7 +132,7 @@ set func_template {# written by flow/scripts/handoff_sdc.tcl from the final layo
 set_units -time ps -capacitance fF
 
 # core clock
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # register clock
 # clk_reg_en opens the divider gate in every other clk cycle, so its output rises on clk edges 1 and 5 and falls on edge 2.
@@ -199,8 +199,8 @@ set_output_delay $core -min 0 [get_ports {scan_out[*]}]
 # period of the synchronizer's clock from the pin, and hold is not checked. The input delay only gives
 # rst_n a clock, so that no endpoint is left unconstrained.
 set_input_delay $core 0 [get_ports rst_n]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 2222 -ignore_clock_latency -from [get_ports csr_rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $register_period -ignore_clock_latency -from [get_ports csr_rst_n]
 set_false_path -hold -from [get_ports {rst_n csr_rst_n}]
 }
 
@@ -257,6 +257,8 @@ set_false_path -hold -from [get_ports {rst_n csr_rst_n}]
 }
 
 if {$mode eq "func"} {
+  set clk_period [format %.0f [get_property [get_clocks clk] period]]
+  set register_period [expr {2 * $clk_period}]
   set core [reference clk]
   set registers [reference clk_reg]
   set tcp_inputs [ports input tcp_*]
