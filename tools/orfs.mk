@@ -14,7 +14,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-# hand-off views of a final layout, $(1) its results folder and $(2) the output folder. The SDC of
+# hand-off views of a final layout, $(1) its results folder and $(2) the output folder, $(3) the
+# functional constraints if not the released block's and $(4) the level's name in the views' headers. The SDC of
 # each mode is written from the layout with its reference pins resolved, and the timing models are
 # written from the functional one, which has no driving cells for write_timing_model to count into
 # every arc. The kit has one set of extraction rules, so the three SPEF files carry the same parasitics.
@@ -25,9 +26,10 @@ define handoff_views
 	cp $(1)/6_final.v $(2)/tellin_cpe.v
 	for corner in slow typical fast; do cp $(1)/6_final.spef $(2)/tellin_cpe_$$corner.spef; done
 	for mode in func shift; do \
+		case $$mode in func) mode_sdc=$(or $(3),flow/constraints/func.sdc);; shift) mode_sdc=flow/constraints/shift.sdc;; esac; \
 		SLOW_LIBS="$(SLOW_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 		FINAL_ODB=$(1)/6_final.odb FINAL_SPEF=$(2)/tellin_cpe_slow.spef SDC_MODE=$$mode \
-		FLOW_SDC=flow/constraints/$$mode.sdc VIEW_SDC=$(2)/tellin_cpe_$$mode.sdc \
+		FLOW_SDC=$$mode_sdc VIEW_SDC=$(2)/tellin_cpe_$$mode.sdc \
 		$(LAYPNR) -exit flow/scripts/handoff_sdc.tcl > $(2)/sdc_$$mode.log 2>&1 \
 		|| { tail -20 $(2)/sdc_$$mode.log; exit 1; }; \
 	done
@@ -39,8 +41,8 @@ define handoff_views
 		$(LAYPNR) -exit flow/scripts/handoff_views.tcl > $(2)/views_$$corner.log 2>&1 \
 		|| { tail -20 $(2)/views_$$corner.log; exit 1; }; \
 	done
-	sed -i '1s|^# generated-by: .*|# written by make handoff from the final layout of the released block|' $(2)/tellin_cpe.lef
-	sed -i '1s|^/\* generated-by: .*|/* written by make handoff from the final layout of the released block */|' $(2)/tellin_cpe_*.lib
+	sed -i '1s|^# generated-by: .*|# written by make handoff from the final layout of $(or $(4),the released block)|' $(2)/tellin_cpe.lef
+	sed -i '1s|^/\* generated-by: .*|/* written by make handoff from the final layout of $(or $(4),the released block) */|' $(2)/tellin_cpe_*.lib
 	ls -l $(2)
 endef
 
@@ -50,12 +52,16 @@ HANDOFF_RESULTS ?= $(FLOW_WORK)/results/asap7/tellin_cpe/eco
 HANDOFF_ODB = $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_DEF = $(HANDOFF_RESULTS)/6_final_reserved.def
 
-.PHONY: handoff handoff-eco handoff-metal
+.PHONY: handoff handoff-eco handoff-metal handoff-grade
 
-handoff: handoff-eco handoff-metal
+handoff: handoff-eco handoff-metal handoff-grade
 
 handoff-eco: $(HANDOFF_ODB)
 	$(call handoff_views,$(HANDOFF_RESULTS),$(HANDOFF_DIR))
 
 handoff-metal: $(FLOW_WORK)/results/asap7/tellin_cpe/metal/6_final.odb
 	$(call handoff_views,$(FLOW_WORK)/results/asap7/tellin_cpe/metal,build/handoff_metal)
+
+# the 1 GHz speed grade, laid out as its own flow variant
+handoff-grade: $(FLOW_WORK)/results/asap7/tellin_cpe/1ghz/6_final.odb
+	$(call handoff_views,$(FLOW_WORK)/results/asap7/tellin_cpe/1ghz,build/handoff_1ghz,grade/func.sdc,the 1 GHz speed grade)
