@@ -18,30 +18,38 @@ include eco/metal/metal.mk
 include grade/grade.mk
 include formal/formal.mk
 
-# continuous integration: function checks, resets from random and unknown
-# start states, the flow through global placement
-# with its gates, then detailed placement, equivalence of the placed netlist,
-# early sign-off on the placed DEF and the floorplan and scan targets; for the
-# late change, its function checks, the changed bench on the frozen RTL and
-# early sign-off on its synthesized netlist; for the metal revision, its
-# function checks and early sign-off
+# continuous integration, in two halves side by side. The released levels: their function checks and
+# early sign-off on each synthesized netlist, with the late change's bench on the frozen RTL. The
+# speed grade: its function checks with coverage and mutants, resets from random and unknown start
+# states, the flow through global placement with its gates, then detailed placement, equivalence of
+# the placed netlist, early sign-off on the placed layout and the floorplan, scan and Vt targets.
 SIGNOFF_JOBS ?= 8
+CI_THREADS ?= 6
 
 ci:
-	signoff run signoff/tellin_cpe.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
-	$(MAKE) --no-print-directory sim-random check-xreset check-xreset-negative
-	$(MAKE) --no-print-directory flow-gates flow-gates-negative
-	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PLACED_NETLIST)
-	$(MAKE) --no-print-directory early EARLY_DEF=$(PLACED_DEF)
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-negative check-vt check-vt-negative
-	$(MAKE) --no-print-directory eco-synth
-	signoff run signoff/tellin_cpe_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/eco_function
+	$(MAKE) --no-print-directory grade-sources
+	$(MAKE) --no-print-directory -j 2 ci-released ci-grade
+
+.PHONY: ci-released ci-grade
+
+ci-released:
+	signoff run signoff/tellin_cpe.toml -j 4 --only lock,design,bench --out build/signoff/function
+	$(MAKE) --no-print-directory early-synth THREADS=4
+	$(MAKE) --no-print-directory eco-synth THREADS=4
+	signoff run signoff/tellin_cpe_eco.toml -j 4 --only lock,design,bench --out build/signoff/eco_function
 	$(MAKE) --no-print-directory eco-sim-frozen
 	signoff run signoff/tellin_cpe_eco.toml --early build/eco/synth/tellin_cpe.v
-	$(MAKE) --no-print-directory metal-synth
-	signoff run signoff/tellin_cpe_metal.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/metal_function
+	$(MAKE) --no-print-directory metal-synth THREADS=4
+	signoff run signoff/tellin_cpe_metal.toml -j 4 --only lock,design,bench --out build/signoff/metal_function
 	signoff run signoff/tellin_cpe_metal.toml --early build/metal/synth/tellin_cpe.v
+
+ci-grade:
+	signoff run signoff/tellin_cpe_1ghz.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/grade_function
+	$(MAKE) --no-print-directory grade-sim-random grade-xreset
+	$(MAKE) --no-print-directory grade-flow-gates THREADS=$(CI_THREADS)
+	$(MAKE) --no-print-directory grade-place THREADS=$(CI_THREADS)
+	$(MAKE) --no-print-directory grade-equivalence THREADS=$(CI_THREADS)
+	$(MAKE) --no-print-directory grade-early grade-floorplan
 
 clean:
 	rm -rf build/*

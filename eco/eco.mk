@@ -2,7 +2,6 @@
 
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_STAGE := $(ECO_DIR)/stage
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco-sources eco-lint eco-sim eco-sim-frozen eco-synth
@@ -10,15 +9,15 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 # The copy is made again on every call and then synchronized by content, so a file keeps its
 # date unless a patch or the frozen source changed it, and the builds that read it stay valid.
 eco-sources:
-	rm -rf $(ECO_STAGE)
-	mkdir -p $(ECO_STAGE) $(ECO_SRC)
-	cp -r rtl tb $(ECO_STAGE)/
+	mkdir -p $(ECO_SRC)
+	stage=$$(mktemp -d $(ECO_DIR)/stage.XXXXXX); \
+	cp -r rtl tb $$stage/ && \
 	for file in $(ECO_PATCHES); do \
-	  patch -p1 --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch -s -d $(ECO_STAGE) < $$file \
+	  patch -p1 --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch -s -d $$stage < $$file \
 	  || { echo "$$file does not apply"; exit 1; }; \
-	done
-	rsync -r --checksum --delete $(ECO_STAGE)/ $(ECO_SRC)/
-	rm -rf $(ECO_STAGE)
+	done && \
+	rsync -r --checksum --delete $$stage/ $(ECO_SRC)/ && \
+	rm -rf $$stage
 
 # patched sources, listed only once the copy exists
 eco_rtl_files = $$(echo $(ECO_SRC)/rtl/*.sv)

@@ -1,2 +1,12 @@
 # flow settings of the 1 GHz speed grade: the released block's, with the changes below
 include $(dir $(DESIGN_CONFIG))../flow/config.mk
+
+# hold
+# Hold is repaired once, on global-route parasitics, ahead of setup, and may take the kit's delay
+# cells there. The released flow repairs it at the tree on placement estimates and again after
+# global routing, with BUFx2 of 12 ps at the fast corner against needs of a few picoseconds.
+export CTS_HOLD_REPAIR = 0
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/grade/route_repair.tcl
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export PORT_HOLD_CELL = HB2xp67_ASAP7_75t_L

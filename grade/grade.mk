@@ -4,7 +4,6 @@
 
 GRADE_DIR := build/grade
 GRADE_SRC := $(GRADE_DIR)/src
-GRADE_STAGE := $(GRADE_DIR)/stage
 GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
 GRADE_SDC := grade/func.sdc
 GRADE_CONFIG := grade/config.mk
@@ -12,22 +11,22 @@ GRADE_VARIANT := 1ghz
 GRADE_RESULTS = $(FLOW_WORK)/results/asap7/tellin_cpe/$(GRADE_VARIANT)
 GRADE_CHECKS = $(CHECKS_DIR)/grade
 
-.PHONY: grade-sources grade-lint grade-sim grade-synth grade-place grade-flow-gates grade-equivalence \
-	grade-early grade-floorplan grade-final
+.PHONY: grade-sources grade-lint grade-sim grade-sim-random grade-xreset grade-synth grade-place grade-flow-gates \
+	grade-equivalence grade-early grade-floorplan grade-final
 
 # made again on every call and synchronized by content, as the late change's copy is
 grade-sources: metal-sources
-	rm -rf $(GRADE_STAGE)
-	mkdir -p $(GRADE_STAGE) $(GRADE_SRC)
-	cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(GRADE_STAGE)/
+	mkdir -p $(GRADE_SRC)
+	stage=$$(mktemp -d $(GRADE_DIR)/stage.XXXXXX); \
+	cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $$stage/ && \
 	for file in $(GRADE_PATCHES); do \
 	  if grep -E '^(\+\+\+|---) ' $$file | grep -v -E '^(\+\+\+|---) [ab]/rtl/'; then \
 	    echo "$$file touches more than the RTL"; exit 1; fi; \
-	  patch -p1 --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch -s -d $(GRADE_STAGE) < $$file \
+	  patch -p1 --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch -s -d $$stage < $$file \
 	  || { echo "$$file does not apply"; exit 1; }; \
-	done
-	rsync -r --checksum --delete $(GRADE_STAGE)/ $(GRADE_SRC)/
-	rm -rf $(GRADE_STAGE)
+	done && \
+	rsync -r --checksum --delete $$stage/ $(GRADE_SRC)/ && \
+	rm -rf $$stage
 
 grade_rtl_files = $$(echo $(GRADE_SRC)/rtl/*.sv)
 
@@ -41,6 +40,15 @@ $(GRADE_DIR)/sim/bench.f: override TB_FILES := $(METAL_TB_DEFINES) $(TB_FILES)
 grade-sim: grade-sources
 	$(MAKE) --no-print-directory sim SIM_DIR=$(GRADE_DIR)/sim RTL_FILES="$(grade_rtl_files)" TB_PERIOD_NS=1.000 \
 	TB_FILES="$(addprefix $(GRADE_SRC)/,$(TB_FILES))" TB_MODELS="$(addprefix $(GRADE_SRC)/,$(TB_MODELS))"
+
+# resets from random start states, in the four-state simulator
+grade-sim-random: grade-sources
+	$(MAKE) --no-print-directory sim-random SIM_DIR=$(GRADE_DIR)/sim RTL_FILES="$(grade_rtl_files)" TB_PERIOD_NS=1.000 \
+	TB_FILES="$(addprefix $(GRADE_SRC)/,$(TB_FILES))" TB_MODELS="$(addprefix $(GRADE_SRC)/,$(TB_MODELS))"
+
+# no unknown control output after each reset, from an all-X start, and the skipped reset that must fail
+grade-xreset: grade-sources
+	$(MAKE) --no-print-directory check-xreset check-xreset-negative RTL_FILES="$(grade_rtl_files)" CHECKS_DIR=$(GRADE_CHECKS)
 
 grade-synth: grade-sources
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(GRADE_DIR)/synth RTL_FILES="$(grade_rtl_files)" FUNC_SDC=$(GRADE_SDC)

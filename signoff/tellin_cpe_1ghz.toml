@@ -15,3 +15,9 @@ sdc = ["flow/constraints/shift.sdc"]
 synth = "build/grade/synth/tellin_cpe.v"
 def = "build/flow/results/asap7/tellin_cpe/1ghz/6_final_reserved.def"
 gds = "build/flow/results/asap7/tellin_cpe/1ghz/6_final.gds"
+
+# a drop-in part: the outline and the pins of release 1.1, in the same places and order
+[frozen]
+start = "build/flow/results/asap7/tellin_cpe/metal/6_final_reserved.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the grade is laid out afresh from its RTL, so its cells and wires differ from release 1.1's everywhere; only the outline and the pins stay, so that either instance on the chip can take it"

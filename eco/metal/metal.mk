@@ -2,22 +2,21 @@
 
 METAL_DIR := build/metal
 METAL_SRC := $(METAL_DIR)/src
-METAL_STAGE := $(METAL_DIR)/stage
 METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
 
 .PHONY: metal-sources metal-lint metal-sim metal-sim-eco metal-synth
 
 # made again on every call and synchronized by content, as the late change's copy is
 metal-sources: eco-sources
-	rm -rf $(METAL_STAGE)
-	mkdir -p $(METAL_STAGE) $(METAL_SRC)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(METAL_STAGE)/
+	mkdir -p $(METAL_SRC)
+	stage=$$(mktemp -d $(METAL_DIR)/stage.XXXXXX); \
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $$stage/ && \
 	for file in $(METAL_PATCHES); do \
-	  patch -p1 --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch -s -d $(METAL_STAGE) < $$file \
+	  patch -p1 --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch -s -d $$stage < $$file \
 	  || { echo "$$file does not apply"; exit 1; }; \
-	done
-	rsync -r --checksum --delete $(METAL_STAGE)/ $(METAL_SRC)/
-	rm -rf $(METAL_STAGE)
+	done && \
+	rsync -r --checksum --delete $$stage/ $(METAL_SRC)/ && \
+	rm -rf $$stage
 
 metal_rtl_files = $$(echo $(METAL_SRC)/rtl/*.sv)
 
