@@ -26,9 +26,17 @@ include formal/formal.mk
 SIGNOFF_JOBS ?= 8
 CI_THREADS ?= 6
 
+# The halves run as two shell jobs rather than under make -j, which would run the targets of each
+# half's own make calls side by side as well; the released half's log follows the grade's.
 ci:
 	$(MAKE) --no-print-directory grade-sources
-	$(MAKE) --no-print-directory -j 2 ci-released ci-grade
+	@mkdir -p build
+	@$(MAKE) --no-print-directory ci-released > build/ci_released.log 2>&1 & released=$$!; \
+	$(MAKE) --no-print-directory ci-grade; grade=$$?; \
+	wait $$released; status=$$?; \
+	echo "released levels (build/ci_released.log):"; cat build/ci_released.log; \
+	echo "ci: grade half exit $$grade, released half exit $$status"; \
+	test $$grade -eq 0 && test $$status -eq 0
 
 .PHONY: ci-released ci-grade
 
