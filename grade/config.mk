@@ -10,3 +10,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/grade/route_repair.tcl
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export PORT_HOLD_CELL = HB2xp67_ASAP7_75t_L
+
+# clock tree
+# Hold buffers follow the skew: at 47 ps of register skew at SS the grade took 5,237, at 36 ps
+# 3,768. The tree is built and repaired to 20 ps instead of 30.
+export CTS_ARGS = -max_skew 20 -no_inverters -sink_clustering_size 24
+export TREE_MAX_SKEW = 20

@@ -66,7 +66,7 @@ set_output_delay {*}$registers -max 1000 $csr_outputs
 set_output_delay {*}$registers -min 0 $csr_outputs
 
 # divider enable
-# The chip's clock controller launches clk_reg_en from clk and gives it half the cycle.
+# The chip's clock controller launches clk_reg_en from clk and gives it 555 ps, as at 900 MHz.
 set_input_delay {*}$core -max 555 [get_ports clk_reg_en]
 set_input_delay {*}$core -min 0 [get_ports clk_reg_en]
 

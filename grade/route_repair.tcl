@@ -5,6 +5,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Setup repair rebuilds cones up to the ports unless told to keep their buffers: in a first run
+# three dma_rid inputs met logic directly, which sign-off's port buffer check fails.
+set_opt_config -keep_port_buffers 1
+
 repair_design_helper
 global_route -start_incremental
 detailed_placement
