@@ -113,7 +113,7 @@ pictures-final:
 
 FLOORPLAN_DEF ?= $(PLACED_DEF)
 FLOORPLAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
-FLOORPLAN_CHECK = LAYOUT_DEF=$(FLOORPLAN_DEF) FLOW_CONFIG=flow/config.mk UTILIZATION_LIMIT=60 \
+FLOORPLAN_CHECK = LAYOUT_DEF=$(FLOORPLAN_DEF) FLOW_CONFIG="flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))" UTILIZATION_LIMIT=60 \
 	SCAN_CHAINS=$(FLOORPLAN_CHAINS) openroad -no_init -exit flow/checks/floorplan_targets.tcl
 
 check-floorplan: $(filter-out $(FINAL_DEF) $(ECO_FINAL_DEF),$(FLOORPLAN_DEF)) $(FLOORPLAN_CHAINS)
@@ -173,8 +173,8 @@ define run_checks
 	done
 endef
 
-# the frozen block, the late change on its layout and the metal revision on that, each with its
-# hand-off views and their checks
+# the frozen block, the late change on its layout, the metal revision on that and the 1 GHz speed
+# grade, each with its hand-off views and their checks
 signoff:
 	$(MAKE) --no-print-directory final
 	mkdir -p $(CHECKS_DIR)
@@ -184,6 +184,8 @@ signoff:
 	$(call run_checks,tellin_cpe_eco,$(ECO_SIGNOFF_CHECKS),$(ECO_VIEWS))
 	$(MAKE) --no-print-directory metal-layout
 	$(call run_checks,tellin_cpe_metal,$(METAL_SIGNOFF_CHECKS),$(METAL_VIEWS))
+	$(MAKE) --no-print-directory grade-final
+	$(call run_checks,tellin_cpe_1ghz,$(GRADE_SIGNOFF_CHECKS),$(GRADE_VIEWS))
 	@echo "sign-off summary"; cat $(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 # late change as an ECO on the signed-off layout: the changed RTL is synthesized, brought to the

@@ -76,3 +76,24 @@ grade-floorplan:
 
 grade-final: grade-synth
 	$(MAKE) --no-print-directory final $(GRADE_FLOW)
+
+# sign-off of the grade and the project's checks on its layout, the views first, because sign-off
+# compares the committed ones with them. The models carry the SDC's OCV in their check arcs, so the
+# layout is timed under the same OCV for the comparison.
+GRADE_FINAL_DEF = $(GRADE_RESULTS)/6_final_reserved.def
+GRADE_HOLD_BUFFER_LIMIT = 4000
+GRADE_VIEWS = $(GRADE_FLOW) SCAN_NETLIST=$(GRADE_RESULTS)/6_final.v SCAN_CHAINS=$(GRADE_RESULTS)/scan_chains_cts.txt \
+	FLOORPLAN_CHAINS=$(GRADE_RESULTS)/scan_chains_cts.txt VT_DEF=$(GRADE_FINAL_DEF) FLOORPLAN_DEF=$(GRADE_FINAL_DEF) \
+	CLOCK_ODB=$(GRADE_RESULTS)/6_final.odb RTL_FILES="$$(echo $(GRADE_SRC)/rtl/*.sv)" \
+	HANDOFF_DIR=build/handoff_1ghz HANDOFF_RESULTS=$(GRADE_RESULTS) HANDOFF_FUNC_SDC=$(GRADE_SDC) \
+	HOLD_ODB=$(GRADE_RESULTS)/6_final.odb HOLD_BUFFER_LIMIT=$(GRADE_HOLD_BUFFER_LIMIT) \
+	LIBERTY_DERATE_PCT=5 LIBERTY_TOLERANCE_PS=5
+GRADE_SIGNOFF_CHECKS = handoff-grade check-handoff-sdc check-handoff-sdc-negative signoff-command-grade check-scan \
+	check-xreset check-vt clock-report check-floorplan check-hold-buffers check-hold-buffers-negative check-lef \
+	check-lef-negative check-liberty check-liberty-negative
+
+.PHONY: signoff-command-grade
+
+signoff-command-grade:
+	signoff run signoff/tellin_cpe_1ghz.toml -j 8 $(SIGNOFF_FLAGS)
+	grep -q '"verdict": "PASS"' build/signoff/tellin_cpe_1ghz/report.json

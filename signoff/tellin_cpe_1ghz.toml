@@ -20,4 +20,18 @@ gds = "build/flow/results/asap7/tellin_cpe/1ghz/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/tellin_cpe/metal/6_final_reserved.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "the grade is laid out afresh from its RTL, so its cells and wires differ from release 1.1's everywhere; only the outline and the pins stay, so that either instance on the chip can take it"
+layers = ["M8", "V8", "M9", "V9"]
+reason = "the grade is laid out afresh from its RTL, so its cells and wires differ from release 1.1's everywhere; the outline, the pins and the supply grid above M7 stay, so that either instance on the chip can take it"
+
+# hand-off views, committed and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/1ghz/tellin_cpe.lef"
+built = "build/handoff_1ghz/tellin_cpe.lef"
+
+[[rebuilt]]
+committed = "views/1ghz/tellin_cpe_*.lib"
+built = "build/handoff_1ghz/tellin_cpe_*.lib"
+
+[[rebuilt]]
+committed = "views/1ghz/tellin_cpe_*.sdc"
+built = "build/handoff_1ghz/tellin_cpe_*.sdc"

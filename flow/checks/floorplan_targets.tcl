@@ -36,15 +36,17 @@ proc rect_of {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# flow settings
+# flow settings, the released block's first and a level's own after them
 set settings {}
-set config [open $::env(FLOW_CONFIG)]
-while {[gets $config line] >= 0} {
-  if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach file $::env(FLOW_CONFIG) {
+  set config [open $file]
+  while {[gets $config line] >= 0} {
+    if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
 }
-close $config
 
 # utilization
 set core_area [expr {double([$core dx]) * [$core dy]}]
