@@ -1,6 +1,9 @@
 # flow settings of the 1 GHz speed grade: the released block's, with the changes below
 include $(dir $(DESIGN_CONFIG))../flow/config.mk
 
+# floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/grade/floorplan_pre.tcl
+
 # hold
 # Hold is repaired once, on global-route parasitics, ahead of setup, and may take the kit's delay
 # cells there. The released flow repairs it at the tree on placement estimates and again after

@@ -1,13 +1,10 @@
 # repair on global-route parasitics, in place of the stock stage's: hold first, with the kit's delay
-# cells open to it alone, then setup and the electrical limits with the cells of the other stages
+# cells open to it alone, then setup and the electrical limits with the cells of the other stages,
+# then the wider hold margin of the input paths
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
-
-# Setup repair rebuilds cones up to the ports unless told to keep their buffers: in a first run
-# three dma_rid inputs met logic directly, which sign-off's port buffer check fails.
-set_opt_config -keep_port_buffers 1
 
 repair_design_helper
 global_route -start_incremental
@@ -21,13 +18,20 @@ estimate_parasitics -global_routing
 set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 unset_dont_use $delay_cells
 repair_timing_helper -hold
+set_dont_use $delay_cells
+
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+estimate_parasitics -global_routing
+repair_design_helper
 
 # hold at the data inputs
 # Input paths read about 25 ps less hold slack at the fast corner once extracted than on these
 # estimates, against 10 ps for the rest, so they alone get a wider margin, a delay cell at a time.
+# This comes last, because setup repair and repair_design take some of it back.
 set port_inputs [get_ports -filter "direction == input" {tcp_* dma_* csr_* clk_reg_en scan_in*}]
 set port_hold_cells 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -global_routing
   set paths [find_timing_paths -path_delay min -from $port_inputs -group_path_count 10000 \
     -endpoint_path_count 1 -slack_max $::env(PORT_HOLD_MARGIN)]
@@ -39,12 +43,6 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 utl::info FLW 975 "$port_hold_cells delay cells on input port paths for a hold margin of $::env(PORT_HOLD_MARGIN) ps"
-set_dont_use $delay_cells
-
-estimate_parasitics -global_routing
-repair_timing_helper -setup
-estimate_parasitics -global_routing
-repair_design_helper
 
 global_route -start_incremental
 detailed_placement
