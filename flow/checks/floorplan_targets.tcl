@@ -221,7 +221,7 @@ foreach net [$block getNets] {
 }
 result m7_power_vias [expr {$on_reserved == 0 && $power_vias > 0}] "$on_reserved of $power_vias power vias on M7 touch a reserved track"
 
-# scan chains: traced in the netlist, through repair buffers and inverters, and compared with the flow's list
+# scan chains: traced in the netlist, through repair buffers, delay cells and inverters, and compared with the flow's list
 proc scan_successors {net depth} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -230,7 +230,7 @@ proc scan_successors {net depth} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI"} {
       lappend found [list inst $inst]
-    } elseif {$depth < 40 && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    } elseif {$depth < 40 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend found {*}[scan_successors $output [expr {$depth + 1}]]
