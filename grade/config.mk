@@ -5,9 +5,10 @@ include $(dir $(DESIGN_CONFIG))../flow/config.mk
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/grade/floorplan_pre.tcl
 
 # hold
-# Hold is repaired once, on global-route parasitics, ahead of setup, and may take the kit's delay
-# cells there. The released flow repairs it at the tree on placement estimates and again after
-# global routing, with BUFx2 of 12 ps at the fast corner against needs of a few picoseconds.
+# Hold is repaired on global-route parasitics, ahead of setup, and may take the kit's delay cells
+# there. The released flow repairs it at the tree on placement estimates and again after global
+# routing, with BUFx2 of 12 ps at the fast corner against needs of a few picoseconds. Setup repair
+# at the tree still mends the hold misses that it finds, with buffers, which no setting stops.
 export CTS_HOLD_REPAIR = 0
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/grade/route_repair.tcl

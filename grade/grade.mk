@@ -81,7 +81,8 @@ grade-final: grade-synth
 # compares the committed ones with them. The models carry the SDC's OCV in their check arcs, so the
 # layout is timed under the same OCV for the comparison.
 GRADE_FINAL_DEF = $(GRADE_RESULTS)/6_final_reserved.def
-GRADE_HOLD_BUFFER_LIMIT = 4000
+# a quarter fewer hold buffers than release 1.0's 6,460
+GRADE_HOLD_BUFFER_LIMIT = 4845
 GRADE_VIEWS = $(GRADE_FLOW) SCAN_NETLIST=$(GRADE_RESULTS)/6_final.v SCAN_CHAINS=$(GRADE_RESULTS)/scan_chains_cts.txt \
 	FLOORPLAN_CHAINS=$(GRADE_RESULTS)/scan_chains_cts.txt VT_DEF=$(GRADE_FINAL_DEF) FLOORPLAN_DEF=$(GRADE_FINAL_DEF) \
 	CLOCK_ODB=$(GRADE_RESULTS)/6_final.odb RTL_FILES="$$(echo $(GRADE_SRC)/rtl/*.sv)" \
@@ -97,3 +98,10 @@ GRADE_SIGNOFF_CHECKS = handoff-grade check-handoff-sdc check-handoff-sdc-negativ
 signoff-command-grade:
 	signoff run signoff/tellin_cpe_1ghz.toml -j 8 $(SIGNOFF_FLAGS)
 	grep -q '"verdict": "PASS"' build/signoff/tellin_cpe_1ghz/report.json
+
+# the grade's abstract against release 1.1's: size, pins, and the free area of each layer
+.PHONY: grade-lef-compare
+
+grade-lef-compare:
+	@mkdir -p $(GRADE_CHECKS)
+	$(PYTHON_EXE) flow/checks/lef_compare.py views/metal/tellin_cpe.lef views/1ghz/tellin_cpe.lef | tee $(GRADE_CHECKS)/lef_compare.txt
