@@ -79,3 +79,39 @@ check-mutant-environment-negative:
 	@line=$$(grep '^ENVIRONMENT ' $(FORMAL_DIR)/bench_negative/set_conflict.log | tail -n 1); \
 	if echo "$$line" | grep -qE ' violations=[1-9][0-9]*$$'; then echo "PASS negative set_conflict $$line"; \
 	else echo "FAIL negative set_conflict $${line:-no ENVIRONMENT line}"; exit 1; fi
+
+# the grade's changed units against release 1.1: the parked queue as a miter, and the registers
+# that copy a decoded or next-state value
+.PHONY: prove-grade
+
+GRADE_FORMAL := $(FORMAL_DIR)/grade
+GRADE_PROOFS := grade_registers_choice_select grade_registers_write_window grade_park_proof
+GRADE_NEGATIVES := grade_registers_choice_select_late grade_registers_choice_select_free_window \
+	grade_registers_write_window_reset grade_park_first_grant grade_park_free_mode
+
+# Each negative copy must differ from the grade's unit, so a line that no longer matches stops the run.
+prove-grade: grade-sources
+	mkdir -p $(GRADE_FORMAL)/late $(GRADE_FORMAL)/reset_high $(GRADE_FORMAL)/first_grant
+	sed 's/^module cpe_park_queue /module cpe_park_queue_release /' $(METAL_SRC)/rtl/cpe_park_queue.sv \
+	  > $(GRADE_FORMAL)/cpe_park_queue_release.sv
+	sed "s/^    choice_select <= N'(1) << pick_entry;/    choice_select <= N'(1) << choice_entry;/" \
+	  $(GRADE_SRC)/rtl/cpe_migrate.sv > $(GRADE_FORMAL)/late/cpe_migrate.sv
+	sed "s/^      write_window <= 1'b0;/      write_window <= 1'b1;/" \
+	  $(GRADE_SRC)/rtl/cpe_req_pipe.sv > $(GRADE_FORMAL)/reset_high/cpe_req_pipe.sv
+	sed 's/^  assign grant = |eligible_after ? grant_after : grant_first;/  assign grant = grant_first;/' \
+	  $(GRADE_SRC)/rtl/cpe_park_queue.sv > $(GRADE_FORMAL)/first_grant/cpe_park_queue.sv
+	! cmp -s $(METAL_SRC)/rtl/cpe_park_queue.sv $(GRADE_FORMAL)/cpe_park_queue_release.sv
+	! cmp -s $(GRADE_SRC)/rtl/cpe_migrate.sv $(GRADE_FORMAL)/late/cpe_migrate.sv
+	! cmp -s $(GRADE_SRC)/rtl/cpe_req_pipe.sv $(GRADE_FORMAL)/reset_high/cpe_req_pipe.sv
+	! cmp -s $(GRADE_SRC)/rtl/cpe_park_queue.sv $(GRADE_FORMAL)/first_grant/cpe_park_queue.sv
+	cd formal && sby -f -j $(FORMAL_JOBS) --prefix ../$(FORMAL_DIR)/grade_registers grade_registers.sby \
+	  > ../$(FORMAL_DIR)/grade_registers.log 2>&1; echo $$? > ../$(FORMAL_DIR)/grade_registers.rc
+	cd formal && sby -f -j $(FORMAL_JOBS) --prefix ../$(FORMAL_DIR)/grade_park grade_park.sby \
+	  > ../$(FORMAL_DIR)/grade_park.log 2>&1; echo $$? > ../$(FORMAL_DIR)/grade_park.rc
+	@failed=0; \
+	for job in grade_registers grade_park; do \
+	  if [ "$$(cat $(FORMAL_DIR)/$$job.rc)" != 0 ]; then echo "FAIL $$job: sby exit status $$(cat $(FORMAL_DIR)/$$job.rc)"; failed=1; fi; \
+	done; \
+	$(foreach task,$(GRADE_PROOFS),$(call formal_verdict,$(task),PASS);) \
+	$(foreach task,$(GRADE_NEGATIVES),$(call formal_verdict,$(task),FAIL);) \
+	exit $$failed
