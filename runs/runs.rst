@@ -228,3 +228,62 @@ Figures that rest on the macros' typical-only views are estimates.
      - 0 router violations, 0 DRC
      - 10,681 / 10,817 / 10,817 (sign-off)
      - ``release.rst``
+   * - 21
+     - 9803395, release 1.1's RTL at 1.000 ns (speed grade)
+     - ``make grade-place`` and ``make grade-final`` with the released flow
+       settings, then the whole sign-off run; every check passed but slack
+       (FF hold) and record
+     - -42.3 (placement, ideal clocks); +29.7 (sign-off)
+     - 0
+     - -0.4 (sign-off, FF)
+     - 369 tracks, 306 after repair
+     - 0 router violations, 0 DRC, LVS clean
+     - 10,734 (sign-off)
+     - ``grade_trial.rst``
+   * - 22
+     - 9803395 netlist, seven hold plans
+     - the trial's netlist laid out again with one change of the hold plan
+       at a time; hold buffers counted by class, sign-off of slack and
+       electrical on three
+     - not read
+     - not read
+     - -15.8 (sign-off, FF, the plan taken)
+     - 143 to 474 tracks after repair
+     - 0 router violations
+     - not read
+     - ``grade_hold.rst``
+   * - 24
+     - 14a28ba, the grade's RTL
+     - the hold plan of run 22 with input paths padded to 30 ps; sign-off of
+       slack and electrical
+     - not read
+     - not read
+     - passes (sign-off)
+     - not read
+     - 0 router violations
+     - not read
+     - ``grade_hold.rst``
+   * - 25
+     - 8820cd1, the tree to 20 ps
+     - register skew 46.7 to 35.9 ps at SS, hold buffers 5,237 to 3,699;
+       sign-off of the whole layout stopped with three ports without
+       buffers and eight input hold misses
+     - not read
+     - 0
+     - -8.4 (sign-off, FF)
+     - 303 tracks after repair
+     - 0 router violations
+     - not read
+     - ``grade_hold.rst``
+   * - 26
+     - 1994943 (speed grade)
+     - port buffers kept from the floorplan on, input paths padded last;
+       sign-off of slack and electrical, then the whole run with
+       ``--record``
+     - +33.3 (sign-off)
+     - 0
+     - +2.8 (sign-off, FF)
+     - 242 tracks after repair
+     - 0 router violations
+     - see ``signoff.csv``
+     - ``grade_hold.rst``, ``signoff.csv``

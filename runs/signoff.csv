@@ -18,6 +18,26 @@ tellin_cpe,setup_slack_ns,0.089416
 tellin_cpe,synth_cells,50681
 tellin_cpe,timed_endpoints,64892
 tellin_cpe,wire_length_um,1.07231e+06
+tellin_cpe_1ghz,bench_fetches_per_us,19.62
+tellin_cpe_1ghz,bench_forward_latency_cycles,24
+tellin_cpe_1ghz,bench_hit_latency_cycles,5
+tellin_cpe_1ghz,bench_hit_stream_end_ns,21090.5
+tellin_cpe_1ghz,bench_hit_stream_start_ns,8895.5
+tellin_cpe_1ghz,bench_lookup_mps,500
+tellin_cpe_1ghz,bench_update_mps,500
+tellin_cpe_1ghz,cell_area_um2,10745.3
+tellin_cpe_1ghz,core_area_um2,54777
+tellin_cpe_1ghz,die_area_um2,56900.6
+tellin_cpe_1ghz,excepted_endpoints,4372
+tellin_cpe_1ghz,exceptions,9
+tellin_cpe_1ghz,hold_slack_ns,0.00238
+tellin_cpe_1ghz,max_delays_ns,13
+tellin_cpe_1ghz,period_ns,1
+tellin_cpe_1ghz,power_mw,128.209
+tellin_cpe_1ghz,setup_slack_ns,0.03329
+tellin_cpe_1ghz,synth_cells,53136
+tellin_cpe_1ghz,timed_endpoints,65413
+tellin_cpe_1ghz,wire_length_um,1.08456e+06
 tellin_cpe_eco,bench_fetches_per_us,17.66
 tellin_cpe_eco,bench_forward_latency_cycles,24
 tellin_cpe_eco,bench_hit_latency_cycles,5
