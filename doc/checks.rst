@@ -172,6 +172,30 @@ and any net routed again with the same pins, and fails on any cell added,
 removed, resized or moved, filler cells included. ``make
 check-metal-count-negative`` moves one filler cell by a site and gives one
 spare buffer another size, and must see the count fail on exactly those two.
+Hold buffers
+------------
+
+``make check-hold-buffers`` counts the buffers that hold repair inserted in
+a layout, by their names (``hold*``, ``port_hold_*``, ``eco_hold_*``), and
+classes each by the endpoints behind its chain: into macro pins, scan shift
+(a scan flop's SI, or from ``scan_in``), port paths (from an input port
+within four gate levels, or to an output port) and register to register, in
+that order of precedence. A chain that ends at a gate is followed through up
+to six gate levels. A buffer that fits no class fails the check, as does a
+count over ``HOLD_BUFFER_LIMIT`` or no limit at all.
+``make check-hold-buffers-negative`` passes only when the check fails with
+no limit, with a limit one below the count, and on a copy with a buffer of a
+hold name in front of a clock pin (``tests/cases/hold_buffer_on_clock.tcl``).
+
+Clock tree
+----------
+
+``make clock-report`` reads each clock's register clock pins at SS, TT and
+FF, one corner a session: the earliest, mean and latest arrival, the skew,
+the largest deviation of the port registers from their mean, the range of
+the SRAM clock pins, and the worst slew over every pin of the tree with the
+pin that has it. It reports and fails only when a session fails.
+
 ``make metal-overflow`` routes each of the two final databases again as a
 whole with the flow's layer settings, in a session that writes nothing, and
 fails unless both overflow lines are read.
@@ -184,10 +208,19 @@ size, every pin's layer and shape to the database unit (the supply pins by
 their layers), an obstruction on each of M1 to M7, and no M7 obstruction on
 a reserved track. ``make check-lef-negative`` blocks M7 over the whole
 abstract and moves the clock pin by one track, and both items must fail.
-``make check-liberty`` times six input and six output port paths under one
-plain constraint set, on the layout with its SPEF and through each corner's
-timing model, one corner a session, and prints how far the slacks agree. It
-fails only when a path is missing in one view.
+``make check-liberty`` times 20 port paths under one plain constraint set,
+on the layout with its SPEF and through each corner's timing model, one
+corner a session, and prints how far the slacks agree: inputs and outputs of
+the TCP, DMA and register bus ports, the divider enable and scan. It fails
+when a path is missing in one view and, with ``LIBERTY_TOLERANCE_PS``, when
+a slack differs by more than that. The models carry the functional SDC's OCV
+in their setup and hold arcs and leave clock-to-output nominal for the
+reader to derate, so the layout alone is timed under the same OCV when
+``LIBERTY_DERATE_PCT`` is 5; timed without OCV, the layout reads 12 to 29 ps
+more input slack than the models. ``make check-liberty-negative`` moves the
+slow model's ``tcp_lkp_valid`` setup arc by 6 ps
+(``tests/cases/liberty_shifted_arc.py``) and passes only when that row, and
+no other, is over a tolerance of 5 ps.
 
 Hand-off constraints
 --------------------

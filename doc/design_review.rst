@@ -569,3 +569,211 @@ order, the shift mode and ``test_mode`` are those of ``tellin_cpe_eco``.
        AOI22 gates used as NORs and four NAND3 gates, so there are more of
        them than the ten counted here.
      - scan shift simulation of the metal netlist (chains unchanged)
+
+Speed grade
+-----------
+
+The plan of the speed grade and its locked limits were reviewed by reading,
+against the requirements and the records of the released levels, with the
+budgets recomputed at 1.000 ns. No requirement was eased. The clocks and
+their modes, the uncertainty, the port budgets and their arithmetic, the
+scaled macro power (IR drop near 1.0% of 3%), the throughput goals (the
+testbench computes 500.00 M/s at 1.000 ns, and the goal's minimum is
+inclusive), the resets counted in cycles, the port register skew limit (50
+ps at 1.000 ns against 27.6 ps measured), hold at the fast corner and scan
+shift were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Finding and failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 48
+     - The drop-in outline was not locked. A die of 300.00 x 189.60 um
+       (56,880 um2) passes the area goal but does not fit the slot of
+       291.32 x 195.32 um on the chip. The pins, their order and the layers
+       rested on a frozen check that the grade's configuration could leave
+       out.
+     - serious
+     - Goals on ``die_width_um`` (291.31 to 291.33) and ``die_height_um``
+       (195.31 to 195.33) join the area goal in the grade's locked limits. A
+       frozen check keeps pins, pin order and outline against the final
+       layout of release 1.1.
+     - To be covered by the goals ``die_width_um`` and ``die_height_um`` and
+       the frozen check of ``tellin_cpe_1ghz`` in the release run.
+   * - 49
+     - The budget table rested on release 1.0. The grade builds release 1.1,
+       whose worst path, ``dma_rvalid`` to the read data clock gate, has
+       +69.4 ps (run 19) and is about 42 ps short at 1.000 ns, with about
+       156 ps to the gate's enable against a data path of 197.5 ps. The late
+       change's youngest-entry finder, 78 ps inside the estimate of synthesis
+       at 1.111 ns, is about 33 ps short. A flip-flop on ``dma_rvalid`` would
+       answer every fetch in 28 + L cycles, which the testbench of release
+       1.1 fails.
+     - serious
+     - The table is taken from release 1.1's paths, the finder included
+       (Tellin-CPE specification, Speed grade). RTL changes are limited to
+       forms that keep every capture edge, and the trial at 1.000 ns reads
+       every endpoint that release 1.1 leaves within 111 ps of failing (222
+       ps on ``clk_reg``).
+     - To be covered by the run records of the trial placement and the
+       routed trial at 1.000 ns, and by the testbench of release 1.1 on the
+       grade's RTL.
+   * - 50
+     - The fetch rate is measured at a shorter round trip. The testbench's
+       host read latency of 900 cycles is 0.9 us at 1.000 ns, so its figure
+       (release 1.1's 17.66 per us scaled by 1.111, about 19.6) is not the
+       requirement's figure at 1 us.
+     - minor
+     - The grade's documents give the figure at a 0.9 us round trip.
+     - To be covered by ``bench_fetches_per_us`` of ``tellin_cpe_1ghz`` in
+       the recorded sign-off figures.
+
+The grade's own plan was then reviewed by reading, in the same way: the
+Speed grade sections of the specification and the interface, the grade's
+settings, functional constraints, repair script, design description and RTL
+patch, its sign-off configuration with the locked and shared settings, the
+released flow settings with the clock tree, tree repair and pin scripts, and
+the records of runs 21 and 22. The patch was applied to a copy of release
+1.1's RTL and read against it. The budgets were recomputed at both corners
+and compared with the logs of the grade's layout of commit 14a28ba and the
+timing reports and frozen-check listings of its first whole sign-off run.
+No requirement was eased.
+
+Found sound were the three RTL changes, which keep every port cycle (the
+one-hot grant takes the entry that the binary pointer took, wrap and reset
+included, the free search takes the lowest free slot, ``head_now`` equals the
+released head in every cycle, the link written behind a freed tail is never
+read, ``write_window`` equals ``window_open`` from reset on, and
+``choice_select`` loads with ``choice_entry`` in every cycle with the window
+closed), the port budgets of 522, 412 and 967 ps and their reference to the
+mean register arrival, the register bus and its crossings into ``clk`` (+62.8
+ps at the slow corner, the worst setup path), hold at the fast corner on that
+layout (+7.7 ps, and +15.3 ps on inputs), the electrical limits (254.9 ps of
+slew against 320 ps), the port register skew limit of 50 ps, the routing (only
+the 107 minimum-step markers on the M9 ground straps) and the pins, whose
+1,528 signal pin shapes, layers and edge order equal release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Finding and failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 51
+     - The release run does not carry the grade. ``make signoff`` builds and
+       signs off ``tellin_cpe``, ``tellin_cpe_eco`` and ``tellin_cpe_metal``
+       only. Nothing runs ``signoff/tellin_cpe_1ghz.toml`` to a required
+       PASS, and none of the project's own checks runs on the grade's final
+       layout and netlist: the scan shift simulation through every chain,
+       the four-state reset simulation, the SLVT share, the clock report,
+       the floorplan targets with ``m7_reserved`` and ``m7_power_vias``, and
+       the abstract, Liberty and hand-off SDC checks. CI checks the M7
+       reservation and the SLVT share on the placed layout alone, before the
+       tree, repair and routing, and the grade's configuration lists no
+       committed views under ``[[rebuilt]]``. A grade whose grid or repair
+       put metal on a reserved M7 track after placement, or whose abstract
+       blocked M7, is seen by no check of the release run.
+     - serious
+     - A grade stage in ``make signoff`` after the metal stage, whose final
+       layout is the frozen start: ``grade-final``, ``handoff-grade``, the
+       grade's sign-off command with PASS required, and ``check-scan``,
+       ``check-xreset``, ``check-vt``, ``clock-report``, ``check-floorplan``,
+       ``check-lef``, ``check-lef-negative``, ``check-liberty`` and
+       ``check-handoff-sdc`` on the grade's results, chains and hand-off
+       folder. The grade's views are committed and listed under
+       ``[[rebuilt]]``.
+     - open: the grade's stage of the release run from a clean checkout
+   * - 52
+     - The frozen check compares signal pins only. Its ``pins``,
+       ``pin_order`` and ``outline`` cover the shapes of every signal pin on
+       their layers, the order on each edge and the die and core, and leave
+       out the supply ports. The M9 pins of ``VDD`` and ``VSS``, where the
+       chip's grid lands, the M8 and M9 straps and the M7 blockages are not
+       compared with release 1.1. In the present layout they are equal (the
+       DEF pin entries of both supplies match line for line, and both
+       layouts hold 1,517 M7 routing blockages), but a change of the grid
+       settings for the grade would pass.
+     - minor
+     - ``layers = ["M8", "V8", "M9", "V9"]`` in the grade's ``[frozen]``,
+       where only the grid runs, so that the supply pins and straps stay
+       those of release 1.1. The M7 reservation is held by the floorplan
+       and abstract checks of row 51.
+     - open: the frozen check of ``tellin_cpe_1ghz`` with these layers
+   * - 53
+     - The grade's floorplan check reads the released settings.
+       ``FLOORPLAN_CHECK`` names ``flow/config.mk`` itself, so ``make
+       grade-floorplan`` holds the grade's placed layout to the released
+       file and never reads ``grade/config.mk``. A grade setting of
+       ``MAX_ROUTING_LAYER`` (M8, say) would pass the check of settings in
+       CI. The script parses one file and does not follow ``include``, so
+       handing it ``grade/config.mk`` alone would lose every released
+       setting.
+     - minor
+     - ``FLOORPLAN_CHECK`` takes ``$(FLOW_CONFIG)``, and the script reads an
+       included file where the include stands, so that a later setting wins
+       as in make.
+     - open: ``make grade-floorplan`` with a negative case in which the
+       grade's settings raise the top routing layer
+   * - 54
+     - Hold is not repaired once. The plan repairs it on global-route
+       parasitics alone, with the delay cells, but the tree stage's setup
+       repair ran a hold pass of its own on placement estimates. In the
+       layout of 14a28ba it found 97 endpoints at -59.4 ps and added 261
+       hold buffers from the cells open at that stage, without delay cells,
+       and the setup repair after global routing added 8 more once the
+       delay cells were barred again. These are the coarse steps on early
+       estimates that run 22 set out to remove, and the settings and the
+       record say otherwise.
+     - minor
+     - The help of the layout tool's repair names no switch that keeps hold
+       out of setup repair, so the settings' comment and the record say
+       that the tree's setup repair pads hold misses on placement
+       estimates, and the grade's record gives the hold buffers of each
+       stage.
+     - open: the tree and global-route logs and ``make check-hold-buffers``
+       of the grade's final layout in its record
+   * - 55
+     - Hold has no check between the last repair and sign-off. The repair
+       on global-route parasitics keeps 10 ps on register paths and 30 ps
+       on inputs, against about 10 ps and 25 ps that run 22 measured between
+       that estimate and extraction, and detailed routing follows with no
+       timing step. The layout of 14a28ba meets at the fast corner with +7.7
+       ps (``u_pipe.stage2_tag[18]`` into the descriptor macro) and +7.8 ps on
+       scan inputs, but run 21 missed by 0.4 ps and run 22's last variant by
+       15.8 ps, each seen only in a whole sign-off run. A drift 8 ps larger
+       on one class fails the release run.
+     - minor
+     - After detailed routing the flow times the extracted layout at the
+       fast corner alone (``read_spef -corner``) and logs the worst hold of
+       each class, and the layout goes through ``signoff run --only
+       slack,electrical`` before the release run. Ends under 0 are mended by
+       ``insert_buffer -load_pins`` with a delay cell and an incremental
+       route.
+     - open: hold at the fast corner in both modes of the grade's sign-off
+       in the release run
+   * - 56
+     - Two budget figures are off at 1.000 ns. The specification takes 256
+       ps for a clock gate's early clock and setup, so 156 ps from a DMA
+       input. In the layout of 14a28ba the store gate behind
+       ``tcp_rsp_ready`` is clocked 190.2 ps ahead of the reference register
+       and takes 86.6 ps of setup, 276.8 ps in all, which leaves a DMA input
+       about 135 ps and a TCP input about 245 ps. The TCP row reads "not
+       read", although that path is the second worst of the layout at +63.8
+       ps. ``grade/func.sdc`` also says that the chip's clock controller
+       gives ``clk_reg_en`` half the cycle, while its 555 ps are 55% of 1.000
+       ns (that path reads +91.3 ps).
+     - minor
+     - The table gives 277 ps for a gate's early clock and setup, a TCP row
+       with the store gates, and the three worst endpoints of the routed
+       layout. The constraint's comment says that the 555 ps are kept in
+       picoseconds, as for the DMA ports.
+     - open: the specification's table against the setup paths of the
+       grade's sign-off run

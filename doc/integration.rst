@@ -149,10 +149,15 @@ Liberty models and the SDC are also committed in ``views/``, and sign-off
 compares them with the rebuilt ones. Each timing model is written in a
 session with only its corner loaded, from the SDC without driving cells, so
 that the fast model keeps the fast clock-to-output. The kit has one set of
-extraction rules, so the three SPEF files carry the same parasitics. On a
-few port paths the models agree with the block's own timing within 1 ps at
-the outputs and are 12 to 29 ps pessimistic at the inputs, in both setup and
-hold (``make check-liberty``).
+extraction rules, so the three SPEF files carry the same parasitics. The
+model writer folds the SDC's 5% OCV into the setup and hold arcs of the
+inputs and into the clock's period and pulse width, and leaves the
+clock-to-output arcs nominal for the chip's timer to derate. On 20 port
+paths the models agree with the block's own timing under the same OCV
+within 0.8 ps at every corner (``make check-liberty`` with
+``LIBERTY_DERATE_PCT=5``). Timed without OCV, the block reads 12 to 29 ps
+more input slack than the models, which is the OCV the arcs carry and no
+pessimism of the models. The released views are therefore not issued again.
 
 Constraints
 -----------
@@ -194,6 +199,30 @@ Liberty and SDC. The LEF differs from release 1.0 only in the obstructions on
 M1 to M5. The Liberty models are written again from the new layout and
 differ from release 1.0 in the index points and values of their tables. The
 SDC files are the same as release 1.0's.
+
+Speed grade
+-----------
+
+Release 1.2 adds the 1 GHz speed grade, ``tellin_cpe_1ghz``, as a second
+part that either instance can take. Its function at the ports is release
+1.1's, cycle for cycle (Tellin-CPE interface, Speed grade). For the chip it
+changes the clocks and nothing at the pins:
+
+- ``clk`` runs at 1.000 ns. ``clk_reg_en`` is still high in every other
+  cycle, so ``clk_reg`` and the AXI4-Lite master of the register bus run at
+  500 MHz.
+- The port budgets stay in picoseconds: 445 ps of the neighbouring TCP
+  engine, 555 ps of the DMA path and 555 ps of ``clk_reg_en``, and 1,000 ps
+  of the register bus's 2,000. The chip's side of each must meet those
+  figures at the faster clock.
+- The outline, every pin with its layer, shape, position and order, the
+  reserved M7 tracks and the M8 and M9 grid are release 1.1's. The LEF
+  abstract has the same size, the same 1,530 pins and the same M1, M7, M8
+  and M9 obstructions. On M2 to M6 the free patches inside the block differ,
+  as its cells and wires are placed anew (``make grade-lef-compare``).
+- ``make handoff`` writes the grade's views to ``build/handoff_1ghz/``, and
+  ``views/1ghz/`` holds its LEF, Liberty and SDC. The SDC has the 1.000 ns
+  clock and the reset bounds of 1,000 and 2,000 ps.
 
 Not modelled
 ------------

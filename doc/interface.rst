@@ -16,7 +16,8 @@ from a record still waiting for its write to host memory. Both form release
 (release 1.1), which adds two status bits and a revision field to the
 registers. Ports and formats are the same in all three. Where the behaviour
 differs, the rule names the level (see Misses against a held write-back and
-Registers).
+Registers). The speed grade ``tellin_cpe_1ghz`` is release 1.1 with a faster
+clock (see Speed grade).
 
 Ports
 -----
@@ -37,7 +38,8 @@ the two resets, which go to their synchronizers, and the test inputs
    * - ``clk``
      - in
      - 1
-     - Core clock, 900 MHz (1.111 ns). Shift clock (100 MHz) in scan mode.
+     - Core clock, 900 MHz (1.111 ns), 1 GHz in the speed grade (see Speed
+       grade). Shift clock (100 MHz) in scan mode.
    * - ``clk_reg_en``
      - in
      - 1
@@ -656,3 +658,32 @@ the chip reset time, or not at all.
 At power-up, ``clk`` runs and ``clk_reg_en`` toggles while both resets are
 held low together for the chip reset time. They may then be released in
 either order.
+
+Speed grade
+-----------
+
+The speed grade, ``tellin_cpe_1ghz``, has the behaviour of
+``tellin_cpe_metal`` at every port in every cycle, with a faster core clock.
+Its ports and pins are those of release 1.1, in the same places and order on
+the same edges, and its formats, order rules, registers and resets are as
+specified above for ``tellin_cpe_metal``. PARAMETERS[31:24] reads 0x01, as in
+release 1.1. Every latency, length and interval given in ``clk`` or
+``clk_reg`` cycles holds in the same number of cycles at the grade's clocks.
+
+.. list-table:: Clocks of the speed grade
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Function
+   * - ``clk``
+     - 1.000 ns (1 GHz)
+     - Core clock on port ``clk``.
+   * - ``clk_reg``
+     - 2.000 ns (500 MHz)
+     - Register bus clock, opened by ``clk_reg_en`` in every other ``clk``
+       cycle as in release 1.1. The chip's register bus master runs at 500
+       MHz from the same enable.
+   * - ``clk_shift``
+     - 10 ns (100 MHz)
+     - Scan shift clock on port ``clk``, unchanged.

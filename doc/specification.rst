@@ -9,8 +9,9 @@ with 19 SRAM macros and about 50,000 standard cells placed flat, in ASAP7 at
 900 MHz. The late change is a second level, ``tellin_cpe_eco``, made on the
 frozen database (see Late change), and the metal revision a third,
 ``tellin_cpe_metal``, made on the released database of the second (see Metal
-revision). The ports and registers are specified in
-Tellin-CPE interface.
+revision). The speed grade, ``tellin_cpe_1ghz``, lays out the metal revision
+afresh from its RTL for a 1 GHz core clock (see Speed grade). The ports and
+registers are specified in Tellin-CPE interface.
 This document describes the structure behind them, the floorplan and the
 clocking.
 
@@ -1074,6 +1075,184 @@ taps in the tracker, 140 um west of the spares, and their routes on M2 to M5
 did not close with the other nets held. The live count is one ``clk`` cycle
 behind the entries, which the interface states.
 
+Speed grade
+-----------
+
+The speed grade, ``tellin_cpe_1ghz``, is release 1.1 with a core clock of 1
+GHz. At the ports it behaves as ``tellin_cpe_metal`` in every cycle, with the
+late change's forward, STATUS[2] and STATUS[3] as in release 1.1 and the
+revision field at 0x01. It is laid out afresh from the RTL of release 1.1,
+with RTL changes of its own (see RTL changes below), its own functional
+constraints, flow settings added to those of the released block, and a
+sign-off configuration of its own with locked limits. The metal revision's
+terms are therefore synthesized from the RTL with the rest of the logic
+rather than built from spare gates. The testbench of release 1.1, with the
+cases of the late change and the metal revision, runs on the grade
+unchanged. The released levels keep their RTL, scripts and settings and
+rebuild as before.
+
+.. list-table:: Clocks of the speed grade
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 1.000 ns
+     - port ``clk``
+   * - ``clk_reg``
+     - 2.000 ns
+     - the divider's clock gate, opened by ``clk_reg_en`` in every other
+       ``clk`` cycle, as in release 1.1
+   * - ``clk_shift``
+     - 10 ns
+     - port ``clk``, shift mode only
+
+The modes, the clock uncertainty, OCV and the corners are those of release
+1.1. The input and output delays of the ports stay the same in picoseconds,
+because the delays of the neighbouring engines and of the chip's pipeline
+flops do not shrink with this block's clock. The limits of the grade differ
+from those of release 1.1 only in the clock periods, in two goals on the
+die's width and height (see Drop-in rules), and where the clock enters a
+target. The sustained hit workload of one lookup and one update every two
+cycles gives 500 M/s of each, the hit latency stays 5 cycles against the
+bound of 8, and the macro power for IR analysis is scaled with the clock to
+3.34 mW per 256x128 macro and 1.12 mW per other macro.
+
+Budgets at 1.000 ns
+~~~~~~~~~~~~~~~~~~~
+
+At the slow corner a path of release 1.1 loses the 111 ps by which the
+period shrinks, so its slack at 1.000 ns is its slack at 1.111 ns less
+111 ps. The released budgets are given in Timing budgets. The table gives
+those of the grade against the worst paths of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Available at 1.000 ns
+     - Release 1.1 at 1.111 ns
+     - At 1.000 ns
+   * - Register to register: 1,000 - 33
+     - 967 ps less OCV
+     - Tracker match and park decision, from ``u_tracker.state`` to
+       ``u_park.head``, +89.4 ps (the worst path of ``tellin_cpe``)
+     - about 22 ps short
+   * - Register to register, late change
+     - 967 ps less OCV
+     - Youngest-entry finder in W3, 78 ps left in the estimate of synthesis
+       (see Late change, Timing)
+     - about 33 ps short
+   * - TCP port paths: 1,000 - 445 - 33
+     - 522 ps to a register, about 245 ps to a clock gate enable
+     - not read
+     - ``tcp_rsp_ready`` into the store gate, +63.8 ps in the grade's
+       layout (run 24)
+   * - DMA port paths: 1,000 - 555 - 33
+     - 412 ps to a register, about 135 ps to a clock gate enable, whose
+       early clock and setup took 277 ps in the grade's layout (run 24)
+     - ``dma_rvalid`` to the enable of the DMA master's read data clock
+       gate, +69.4 ps (the worst path of ``tellin_cpe_metal``, run 19), with
+       197.5 ps of data path
+     - about 42 ps short
+   * - Register bus: 2,000 - 1,000 - 33, on ``clk_reg``
+     - 967 ps
+     - not read
+     - every path from ``clk_reg`` to ``clk_reg`` loses 222 ps
+
+The trial at 1.000 ns (run 21) showed that these estimates from release
+1.1's records do not fall short once the block is laid out afresh: the DMA
+read data gate, the finder and the tracker match were all over 60 ps in
+its routed timing. Its worst placed paths ended at the hot SRAMs' write
+data instead, and those are the cones that the RTL changes below shorten.
+Paths that cross between ``clk`` and ``clk_reg``, such as the status and
+occupancy terms read by the register block, keep one ``clk`` period and fall
+under the first row.
+
+Capture edges
+~~~~~~~~~~~~~
+
+The testbench of release 1.1 is held unchanged and checks the port cycles
+exactly. Among them are the hit latency of 5 cycles, a forward answered in
+24 cycles and a fetch answered in 27 cycles plus the host's read latency
+(see Late change, Latency). No register stage may therefore be added on a
+path that a port can see. A change may restructure a cone, move logic across
+an internal register or copy a register, as long as every output port still
+changes at the same edge as in release 1.1 for the same inputs. A flip-flop
+on ``dma_rvalid`` ahead of the read data clock gate, for example, would
+answer every fetch in 28 cycles plus the read latency, which the testbench
+fails.
+
+The testbench's fetch-rate run keeps its host read latency of 900 cycles.
+At 1.000 ns that is a round trip of 0.9 us, so the grade's fetches per
+microsecond are measured at 0.9 us and not at the 1 us of release 1.1's
+figure.
+
+Drop-in rules
+~~~~~~~~~~~~~
+
+Either instance on the chip can take the grade in place of release 1.1. The
+grade keeps these as release 1.1 has them:
+
+- the die of RTL freeze, held by sign-off goals on its area, width and
+  height,
+- every pin, with its layer, position and order on its edge,
+- the layer plan of Floorplan, with signals on M1 to M7, power on M8 and M9
+  and one M7 track in three reserved over the whole outline for the chip's
+  packet bus,
+- the ports, clocks and modes by name.
+
+Pins, pin order and outline must equal those of the final layout of release
+1.1. The macros, standard cells and wiring inside the outline are placed and
+routed afresh.
+
+RTL changes
+~~~~~~~~~~~
+
+The grade's RTL is that of release 1.1 with the changes below, applied as a
+patch to a copy, so that the released RTL is not edited. Each entry names
+the path that it shortens, what the change does, and why no port cycle or
+capture edge moves. The placed worst slack went from -42.3 ps to +21.4 ps
+with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Change
+     - Port cycles and capture edges
+   * - ``u_migrate.choice_entry`` to the hot SRAMs' write data
+     - ``choice_select`` holds ``choice_entry`` decoded to one bit per
+       tracker entry. It is loaded at the same edge as ``choice_entry``,
+       from the same clock gate, and the tracker selects the window record
+       with an AND-OR of it in place of a 16-way multiplexer on the binary
+       index.
+     - ``choice_select`` equals the decoded ``choice_entry`` in every cycle,
+       so the same record reaches the write bus in the same cycle.
+   * - ``u_pipe.window_state`` to the hot SRAMs' write data
+     - ``write_window`` is a flip-flop loaded with the next state's
+       ``window_open`` and drives the write bus selects in place of the
+       decode of the window state.
+     - ``write_window`` equals ``window_open`` in every cycle, reset
+       included, so the bus carries the same record in the same cycle.
+   * - ``u_tracker.state`` to ``u_park.head``, and the free map to the
+       tails
+     - The parked queue's round-robin grant is one-hot, with the pointer
+       kept as a mask of the entries after the last one read. A read that
+       leaves descriptors behind keeps the slot that it read in ``head``
+       and sets ``advance``, and the successor is looked up from registers
+       in the next cycle, so that the lookup leaves the grant's path. The
+       free search works in groups of eight. A link behind a tail that the
+       same cycle's read frees is written, and is never read.
+     - The head seen by every read (``head_now``) equals the released
+       head in every cycle, and every read, append and replay falls in the
+       same cycle as in release 1.1, so parked lookups are answered in the
+       same cycles and in the same order.
+
+The DMA read data gate and the finder, which the estimates above pointed
+at, were left as they are, because the routed trial met them with margin.
+
 Reference aging
 ---------------
 
@@ -1112,6 +1291,8 @@ Clocks, resets and modes
      - port ``clk``, shift mode only
      - 10 ns
      - every flip-flop
+
+The periods of the speed grade are given in Speed grade.
 
 ``clk_reg`` shares the root of ``clk``, so paths between them are timed as
 synchronous. ``clk_reg_en`` is timed on ``clk`` at the divider's clock gate.
@@ -1255,6 +1436,7 @@ Timing budgets
 At the slow corner the period of 1.111 ns less 33 ps of uncertainty leaves
 1,078 ps. Scan multiplexers, clock gates and 5% OCV are included in each
 estimate.
+The budgets of the speed grade at 1.000 ns are given in Speed grade.
 
 .. list-table::
    :header-rows: 1
