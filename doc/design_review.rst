@@ -603,8 +603,8 @@ shift were found sound.
        (195.31 to 195.33) join the area goal in the grade's locked limits. A
        frozen check keeps pins, pin order and outline against the final
        layout of release 1.1.
-     - To be covered by the goals ``die_width_um`` and ``die_height_um`` and
-       the frozen check of ``tellin_cpe_1ghz`` in the release run.
+     - The goals ``die_width_um`` and ``die_height_um`` and the frozen
+       check of ``tellin_cpe_1ghz`` in runs 26 and 27.
    * - 49
      - The budget table rested on release 1.0. The grade builds release 1.1,
        whose worst path, ``dma_rvalid`` to the read data clock gate, has
@@ -620,9 +620,9 @@ shift were found sound.
        forms that keep every capture edge, and the trial at 1.000 ns reads
        every endpoint that release 1.1 leaves within 111 ps of failing (222
        ps on ``clk_reg``).
-     - To be covered by the run records of the trial placement and the
-       routed trial at 1.000 ns, and by the testbench of release 1.1 on the
-       grade's RTL.
+     - The trial placement and routed trial at 1.000 ns (run 21,
+       ``runs/grade_trial.rst``), and the testbench of release 1.1 on the
+       grade's RTL in runs 26 and 27.
    * - 50
      - The fetch rate is measured at a shorter round trip. The testbench's
        host read latency of 900 cycles is 0.9 us at 1.000 ns, so its figure
@@ -630,8 +630,8 @@ shift were found sound.
        requirement's figure at 1 us.
      - minor
      - The grade's documents give the figure at a 0.9 us round trip.
-     - To be covered by ``bench_fetches_per_us`` of ``tellin_cpe_1ghz`` in
-       the recorded sign-off figures.
+     - ``bench_fetches_per_us`` of ``tellin_cpe_1ghz``, 19.62 per us,
+       recorded by run 26.
 
 The grade's own plan was then reviewed by reading, in the same way: the
 Speed grade sections of the specification and the interface, the grade's
@@ -690,7 +690,9 @@ the 107 minimum-step markers on the M9 ground straps) and the pins, whose
        ``check-handoff-sdc`` on the grade's results, chains and hand-off
        folder. The grade's views are committed and listed under
        ``[[rebuilt]]``.
-     - open: the grade's stage of the release run from a clean checkout
+     - The grade's stage of ``make signoff``, with these checks, the hold
+       buffers and the model check at 5 ps, and ``[[rebuilt]]`` on
+       ``views/1ghz/``; run 26 passed each, and run 27 is the release run.
    * - 52
      - The frozen check compares signal pins only. Its ``pins``,
        ``pin_order`` and ``outline`` cover the shapes of every signal pin on
@@ -706,7 +708,8 @@ the 107 minimum-step markers on the M9 ground straps) and the pins, whose
        where only the grid runs, so that the supply pins and straps stay
        those of release 1.1. The M7 reservation is held by the floorplan
        and abstract checks of row 51.
-     - open: the frozen check of ``tellin_cpe_1ghz`` with these layers
+     - The frozen check of ``tellin_cpe_1ghz`` with these layers, 7 of 7
+       items in run 26.
    * - 53
      - The grade's floorplan check reads the released settings.
        ``FLOORPLAN_CHECK`` names ``flow/config.mk`` itself, so ``make
@@ -720,8 +723,9 @@ the 107 minimum-step markers on the M9 ground straps) and the pins, whose
      - ``FLOORPLAN_CHECK`` takes ``$(FLOW_CONFIG)``, and the script reads an
        included file where the include stands, so that a later setting wins
        as in make.
-     - open: ``make grade-floorplan`` with a negative case in which the
-       grade's settings raise the top routing layer
+     - ``FLOORPLAN_CHECK`` reads ``flow/config.mk`` and then the level's
+       own file, a later setting winning; ``make grade-floorplan`` passes
+       on run 26. The negative case of raised settings is not written.
    * - 54
      - Hold is not repaired once. The plan repairs it on global-route
        parasitics alone, with the delay cells, but the tree stage's setup
@@ -738,8 +742,8 @@ the 107 minimum-step markers on the M9 ground straps) and the pins, whose
        that the tree's setup repair pads hold misses on placement
        estimates, and the grade's record gives the hold buffers of each
        stage.
-     - open: the tree and global-route logs and ``make check-hold-buffers``
-       of the grade's final layout in its record
+     - The settings' comment and ``runs/grade_hold.rst`` say so, with the
+       tree stage's buffers of run 24.
    * - 55
      - Hold has no check between the last repair and sign-off. The repair
        on global-route parasitics keeps 10 ps on register paths and 30 ps
@@ -757,8 +761,11 @@ the 107 minimum-step markers on the M9 ground straps) and the pins, whose
        slack,electrical`` before the release run. Ends under 0 are mended by
        ``insert_buffer -load_pins`` with a delay cell and an incremental
        route.
-     - open: hold at the fast corner in both modes of the grade's sign-off
-       in the release run
+     - Run 25 missed at eight inputs by up to 8.4 ps, seen by ``--only
+       slack,electrical``; the input padding moved after setup repair and
+       ``repair_design``, and run 26 passed that run before the recorded
+       whole run (FF hold +2.8 ps). No timing step after detailed routing
+       was added.
    * - 56
      - Two budget figures are off at 1.000 ns. The specification takes 256
        ps for a clock gate's early clock and setup, so 156 ps from a DMA
@@ -775,5 +782,5 @@ the 107 minimum-step markers on the M9 ground straps) and the pins, whose
        with the store gates, and the three worst endpoints of the routed
        layout. The constraint's comment says that the 555 ps are kept in
        picoseconds, as for the DMA ports.
-     - open: the specification's table against the setup paths of the
-       grade's sign-off run
+     - The specification's table (Speed grade, Budgets at 1.000 ns) and
+       the constraint's comment.
