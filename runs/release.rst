@@ -7,8 +7,9 @@ block, runs the sign-off command at the release bars and the project's
 checks on it, makes the late change on its final database, builds the
 hand-off views, and does the same for the changed block. From run 20 on it
 also makes the metal revision on the changed block's final database and
-does the same for it. Every sign-off run compares its figures with the ones
-recorded in ``runs/signoff.csv``.
+does the same for it, and from run 27 on it lays out the 1 GHz speed grade
+afresh and does the same for it. Every sign-off run compares its figures
+with the ones recorded in ``runs/signoff.csv``.
 
 Run 16
 ------
@@ -161,3 +162,56 @@ and on commit ce9c9ca, alone, in 18 minutes 21 seconds.
 It runs the metal revision's lock, design and bench checks and its early
 sign-off. Its mutants, coverage and layout checks run here, in ``make
 signoff``.
+
+Run 27
+------
+
+Release 1.2, commit a61e020, in a clean checkout. All four levels passed at
+the release bars, every one of the 51 project checks of the summary passed,
+and each level's figures were equal to the recorded ones (runs 13, 15, 19
+and 26). The run took 158 minutes at 8 threads.
+
+.. code-block:: text
+
+   SIGNOFF PASS tellin_cpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tellin_cpe_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_metal: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_1ghz: 31 passed; not applicable: antenna, levels, faults
+   PASS hold_buffers 4500 hold buffers in 68008 standard cells (limit 4845)
+   PASS liberty_ports: largest difference 0.8 ps over 40 port checks a corner, 0 over the 5 ps tolerance
+
+The final DEFs of the three released levels are byte for byte those of run
+20, by the SHA-256 sums that run 20's sign-off reports hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Final DEF, runs 20 and 27
+   * - ``tellin_cpe``
+     - 5b44c9e3ad922fe1...
+   * - ``tellin_cpe_eco``
+     - 4edeec2d4d5c4437...
+   * - ``tellin_cpe_metal``
+     - 74a9a7b068fd66a1...
+
+Their GDS files differ from those of the working build, whose DEFs are
+run 20's, only in the dates of the library and cell header records, compared
+record by record; run 20's own GDS files were not kept.
+The grade's final DEF (2e094d383b78984a...) is byte for byte run 26's, and
+its views equal the committed ones in ``views/1ghz/``.
+
+CI on a clean clone of a61e020 passed in 20 minutes 30 seconds, beside
+this run at the lowest priority. It now runs the grade's coverage, mutants,
+flow through placement, equivalence, early sign-off and floorplan, scan and
+Vt checks beside the released levels' lock, design and bench checks and
+early sign-off on their synthesized netlists. The released levels' coverage,
+mutants and placed-layout checks, which CI ran until release 1.1, run in
+``make signoff``.
+
+The commits after a61e020 change the documents and records, list the
+mutant that survives on the grade's RTL in ``tb/pending`` (a row of the
+project's own, which the sign-off command does not read as an open item),
+and name the grade's steps in ``tools/README.rst``; no built file changes
+with them.
+

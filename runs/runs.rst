@@ -287,3 +287,16 @@ Figures that rest on the macros' typical-only views are estimates.
      - 0 router violations
      - see ``signoff.csv``
      - ``grade_hold.rst``, ``signoff.csv``
+   * - 27
+     - a61e020 (four levels, release)
+     - clean checkout, ``make signoff`` at the release bars; SIGNOFF PASS
+       on all four levels, all 51 project checks passing, figures equal to
+       the recorded ones, the released levels' final DEFs those of run 20
+     - +89.4 / +73.3 / +69.4 / +33.3 (sign-off)
+     - 0
+     - +8.5 / +1.4 / +1.4 / +2.4 (sign-off, FF)
+     - 152 (frozen), 119 and 131 (whole-block route of 1.0 and 1.1), 242
+       after repair (grade)
+     - 0 router violations, 0 DRC
+     - 10,681 / 10,817 / 10,817 / 10,745 (sign-off)
+     - ``release.rst``
