@@ -211,7 +211,9 @@ mutants and placed-layout checks, which CI ran until release 1.1, run in
 
 The commits after a61e020 change the documents and records, list the
 mutant that survives on the grade's RTL in ``tb/pending`` (a row of the
-project's own, which the sign-off command does not read as an open item),
+project's own, keyed ``grade:``: a row keyed by a configuration's name must
+name one of its checks, and the mutants check passes, so such a row stopped
+the sign-off command before it ran),
 and name the grade's steps in ``tools/README.rst``; no built file changes
 with them.
 
