@@ -202,7 +202,8 @@ The grade's final DEF (2e094d383b78984a...) is byte for byte run 26's, and
 its views equal the committed ones in ``views/1ghz/``.
 
 CI on a clean clone of a61e020 passed in 20 minutes 30 seconds, beside
-this run at the lowest priority. It now runs the grade's coverage, mutants,
+this run at the lowest priority, and on commit 41d56ec, alone, in 8 minutes
+34 seconds. It now runs the grade's coverage, mutants,
 flow through placement, equivalence, early sign-off and floorplan, scan and
 Vt checks beside the released levels' lock, design and bench checks and
 early sign-off on their synthesized netlists. The released levels' coverage,
