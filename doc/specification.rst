@@ -1253,6 +1253,175 @@ with them.
 The DMA read data gate and the finder, which the estimates above pointed
 at, were left as they are, because the routed trial met them with margin.
 
+Compact derivative
+------------------
+
+The compact derivative, ``tellin_cpe_compact``, is release 1.1 laid out
+afresh in the next chip's slot, a die of 247.32 x 195.32 um (48,307 um2)
+in place of 291.32 x 195.32 um, 15% less area. Its function is that of
+``tellin_cpe_metal`` in every cycle: the RTL is release 1.1's with the late
+change's and the metal revision's patches, unchanged, and release 1.1's
+testbench runs on it with both of its defines at 1.111 ns. Clocks, modes,
+budgets and port names are the released ones. The released levels and the
+speed grade keep their RTL, scripts and settings.
+
+Outline
+~~~~~~~
+
+The slot keeps the released height, so the core is 243 x 191 um (4,500
+sites by 707 rows) with 2.16 um to the die edge on every side. The west
+(``tcp_*``) and east (``dma_*``) pins keep release 1.1's heights, layers
+and order, and the north pins keep their order over the narrower edge.
+Signals use M1 to M7 and supplies M8 and M9, and one M7 track in three is
+kept free over the whole outline, as in the released block.
+
+Requirement 7 (about 1.5 to 1 at 50% starting utilization, fixed at RTL
+freeze) set the released outline, which stays in every released level. No
+core 15% smaller can keep 50%, and at 1.5 to 1 the core would be 175.9 um
+tall, under the 176.9 um that the two macro rows and their channels need.
+The derivative is a second part whose outline the next chip's slot sets,
+and it departs from requirement 7 for that reason alone.
+
+.. list-table:: Outline of the compact derivative
+   :header-rows: 1
+
+   * - Figure
+     - Released
+     - Compact
+   * - Core
+     - 287 x 191 um, 54,817 um2
+     - 243 x 191 um, 46,413 um2
+   * - Aspect
+     - 1.50 to 1
+     - 1.27 to 1
+   * - Starting utilization (8,192 um2 of synthesized cells and 19,078 um2
+       of macros)
+     - 49.7%
+     - 58.8%
+   * - Final utilization (about 10,700 um2 of placed cells)
+     - about 54%
+     - about 64%
+   * - Utilization limit of the floorplan check
+     - 60%
+     - 68%
+
+The final figure adds the growth of release 1.1 from synthesis to routing
+(buffers, hold cells, clock tree and taps, about 30% of the cell area). The
+compact's floorplan check holds utilization to 68%, which leaves about one
+tenth of the cell area above that figure for repair and no more.
+
+Channel plan
+~~~~~~~~~~~~
+
+Area is not the limit; routing at the macros is. Over the SRAMs only M5 to
+M7 carry signals, and M7 has lost a third to the reserved tracks, so M6 is
+the one horizontal layer there and M5 and M7 the vertical ones. Each
+channel between the halves of a way pair must carry, where the two rows
+meet, the 256 read bits of one row to the gather gates of the other and the
+256 write bits from the row gap to both rows, with the address and strobes:
+about 530 nets across the channel's width. The tracks free in a channel of
+width w, after the router's adjustments (25% on M2 to M4, 10% on M5 and
+M6, 5% on M7) and the reserved M7 tracks, are w / 0.036 x 0.75 on M3,
+w / 0.048 x 0.9 on M5 and w / 0.064 x 2/3 x 0.95 on M7.
+
+.. list-table:: Channel plan
+   :header-rows: 1
+
+   * - Crossing
+     - Nets
+     - Free tracks
+     - Load
+   * - Way-pair channel at the row gap, 15 um (released)
+     - about 530
+     - 741 (M3 312, M5 281, M7 148)
+     - 72%
+   * - Way-pair channel at the row gap, 18 um (compact)
+     - about 530
+     - 890 (M3 375, M5 337, M7 178)
+     - 60%
+   * - Block's east edge, between the victim column and the east band
+     - about 1,540 (hot and victim reads, record read, update record,
+       both window records, address and control)
+     - about 2,800 (M6 over both rows 2,362; M2, M4 and M6 in the south
+       channel and the row gap 450)
+     - 55%
+   * - Block's west edge, between the west band and hot ways 0 and 1
+     - about 540 (record read, update record, address and control)
+     - about 2,800
+     - 19%
+   * - South channel under the south row, 4.32 um
+     - the south row's read pins lie in its lowest 37 um and leave on M2
+       and M4 under the row
+     - 200 (M2 90, M4 67, M6 61)
+     - local
+   * - Band edges beside the block, 40 to 45 um wide bands
+     - the record buses above, at the block's edges
+     - M3, M5 and M7 over the band's width
+     - local
+
+The compact's data block therefore keeps the released arrangement (two rows
+of three way pairs, hot ways 0 and 2 and victim way 0 in the south row,
+each column gathering its two ways) and widens each way-pair channel from
+15 to 18 um, which brings the load where the rows meet from about 72% to
+60%. The block grows from 147 to 156 um, and the bands shrink to about 43.5
+um each. The gather runs west to the response register and east to the
+migration buffers, with the victim column nearest the east band, where both
+of the migration buffers' read buses end.
+
+- Pin access: a placement blockage 1 um wide runs along every pin edge of a
+  data macro, so that the router reaches each M4 pin through free rows.
+- Channel mouths: the ends of each way-pair channel at the row gap, and at
+  the south channel, take no cells, by hard placement blockages 4 um deep
+  over the channel's width, so that neither placement nor repair fills the
+  tracks where the buses turn into the channel.
+- Macros at the band edges: the tag SRAMs and the parked-queue macro stand
+  against the west edge of the block next to the pipeline, and the
+  write-back macros against its east edge next to the DMA master.
+
+A floorplan is judged at placement and at global routing. The flow's own
+global route must end with no overflow at its first route and after each of
+its repairs, counted by the project's overflow check.
+
+Hold and clocks
+~~~~~~~~~~~~~~~
+
+Hold and the clock tree follow the speed grade's flow: hold repaired once
+on global-route parasitics with the kit's delay cells, the input ports
+padded last, and the tree built and repaired to a 20 ps skew target. The
+hold-buffer limit is set by class before the first routed run, from the
+speed grade's run 26 at the released clock, and is not moved afterwards.
+
+.. list-table:: Hold-buffer limits of the compact derivative
+   :header-rows: 1
+
+   * - Class
+     - Speed grade, run 26
+     - Limit
+   * - Into macro pins
+     - 594
+     - 700
+   * - Scan shift
+     - 1,990
+     - 1,200
+   * - Port paths
+     - 1,428
+     - 1,500
+   * - Register to register
+     - 488
+     - 600
+   * - Total
+     - 4,500
+     - 4,000
+
+The scan limit counts on a chain order that enters the tracker's gated
+record registers without a hold miss at each leaf joint, which removes most
+of the grade's 1,096 buffers there. Every pin of the clock tree, the
+macros' clock buffers and pins included, stays within 100 ps of slew at
+SS, the slew of the tree's leaves in releases 1.0 and 1.2.
+
+A spare-gate pool of release 1.0's kinds and count stands in an ECO region
+of about 2,000 um2 beside the write-back macros, for later metal revisions.
+
 Reference aging
 ---------------
 
