@@ -16,6 +16,7 @@ include flow/checks/checks.mk
 include eco/eco.mk
 include eco/metal/metal.mk
 include grade/grade.mk
+include compact/compact.mk
 include formal/formal.mk
 
 # continuous integration, in two halves side by side. The released levels: their function checks and

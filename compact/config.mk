@@ -1,0 +1,32 @@
+# flow settings of the compact derivative: the released block's, with the changes below
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../flow/config.mk)
+
+# floorplan: 243 x 191 um core, 2.16 um (8 rows) to the die edge
+export DIE_AREA = 0 0 247.32 195.32
+export CORE_AREA = 2.16 2.16 245.16 193.16
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/grade/floorplan_pre.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/compact/floorplan.tcl
+
+# data block, sized by the channel plan of the specification
+export DATA_PAIR_CHANNEL = 18.0
+export DATA_SOUTH_CHANNEL = 4.32
+export DATA_ROW_GAP = 4.0
+export DATA_MOUTH_DEPTH = 4.0
+
+# rows stop 1.4 um short of every macro, so that the router reaches each M4 pin through free rows
+export MACRO_PLACE_HALO = 1.4 0.54
+export MACRO_ROWS_HALO_X = 1.4
+
+# hold
+# As in the speed grade: hold is repaired once, on global-route parasitics, with the kit's delay
+# cells; the input ports are padded last. Setup repair at the tree still mends the hold misses
+# that it finds, with buffers.
+export CTS_HOLD_REPAIR = 0
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/grade/route_repair.tcl
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export PORT_HOLD_CELL = HB2xp67_ASAP7_75t_L
+
+# clock tree, built and repaired to 20 ps as in the speed grade
+export CTS_ARGS = -max_skew 20 -no_inverters -sink_clustering_size 24
+export TREE_MAX_SKEW = 20
