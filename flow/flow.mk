@@ -82,18 +82,22 @@ final: route
 	$(MAKE) --no-print-directory PLACED_ODB=$(FLOW_RESULTS)/6_final.odb PLACED_DEF=$(FINAL_DEF) \
 		PLACED_NETLIST=$(FLOW_RESULTS)/6_final_reserved.v $(FINAL_DEF)
 
-# clock insertion and skew at the three corners, one corner a session
+# clock insertion and skew at the three corners, one corner a session; with TREE_SLEW_LIMIT_PS
+# given, a corner fails where any pin of the tree is slower than that, and the others still run
 CLOCK_ODB ?= $(FLOW_RESULTS)/4_cts.odb
 
 clock-report: $(CLOCK_ODB)
 	mkdir -p $(CHECKS_DIR)
 	for corner in slow typical fast; do \
 		case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+		rm -f $(CHECKS_DIR)/clock_tree_$$corner.txt; \
 		CORNER=$$corner CORNER_LIBS="$$libs" LAYOUT_ODB=$< CLOCK_SDC=$(FLOW_SDC) PLATFORM_DIR=$(KIT_DIR) \
-		FLOW_SCRIPTS=flow/scripts CLOCK_REPORT=$(CHECKS_DIR)/clock_tree_$$corner.txt \
-		$(LAYOUT_TOOL) -exit flow/checks/clock_tree.tcl > $(CHECKS_DIR)/clock_tree_$$corner.log 2>&1 || exit 1; \
+		FLOW_SCRIPTS=flow/scripts CLOCK_REPORT=$(CHECKS_DIR)/clock_tree_$$corner.txt TREE_SLEW_LIMIT_PS=$(TREE_SLEW_LIMIT_PS) \
+		$(LAYOUT_TOOL) -exit flow/checks/clock_tree.tcl > $(CHECKS_DIR)/clock_tree_$$corner.log 2>&1 || \
+		grep -qs '^FAIL tree_slew' $(CHECKS_DIR)/clock_tree_$$corner.txt || exit 1; \
 	done
 	cat $(CHECKS_DIR)/clock_tree_slow.txt; tail -n +2 $(CHECKS_DIR)/clock_tree_typical.txt; tail -n +2 $(CHECKS_DIR)/clock_tree_fast.txt
+	! grep -q '^FAIL tree_slew' $(CHECKS_DIR)/clock_tree_slow.txt $(CHECKS_DIR)/clock_tree_typical.txt $(CHECKS_DIR)/clock_tree_fast.txt
 
 picture: $(PLACED_DEF)
 	mkdir -p doc/images
@@ -113,7 +117,9 @@ pictures-final:
 
 FLOORPLAN_DEF ?= $(PLACED_DEF)
 FLOORPLAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
-FLOORPLAN_CHECK = LAYOUT_DEF=$(FLOORPLAN_DEF) FLOW_CONFIG="flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))" UTILIZATION_LIMIT=60 \
+FLOORPLAN_UTILIZATION_LIMIT ?= 60
+FLOORPLAN_SETTINGS = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
+FLOORPLAN_CHECK = LAYOUT_DEF=$(FLOORPLAN_DEF) FLOW_CONFIG="$(FLOORPLAN_SETTINGS)" UTILIZATION_LIMIT=$(FLOORPLAN_UTILIZATION_LIMIT) \
 	SCAN_CHAINS=$(FLOORPLAN_CHAINS) openroad -no_init -exit flow/checks/floorplan_targets.tcl
 
 check-floorplan: $(filter-out $(FINAL_DEF) $(ECO_FINAL_DEF),$(FLOORPLAN_DEF)) $(FLOORPLAN_CHAINS)
@@ -127,6 +133,24 @@ check-floorplan-negative: $(filter-out $(FINAL_DEF) $(ECO_FINAL_DEF),$(FLOORPLAN
 		$(FLOORPLAN_CHECK) > $(CHECKS_DIR)/floorplan_flipped.log 2>&1; then \
 		echo "the flipped macro passed the floorplan check"; exit 1; fi
 	grep "^FAIL orientation" $(CHECKS_DIR)/floorplan_flipped.txt
+
+.PHONY: check-floorplan-utilization-negative check-floorplan-settings-negative
+
+# cells added until the core is filled two points over the level's limit must fail the utilization
+check-floorplan-utilization-negative: $(filter-out $(FINAL_DEF) $(ECO_FINAL_DEF),$(FLOORPLAN_DEF))
+	mkdir -p $(CHECKS_DIR)
+	if CHECK_REPORT=$(CHECKS_DIR)/floorplan_filled.txt CHECK_MUTATION=tests/cases/floorplan_added_cells.tcl \
+		$(FLOORPLAN_CHECK) > $(CHECKS_DIR)/floorplan_filled.log 2>&1; then \
+		echo "the filled core passed the floorplan check"; exit 1; fi
+	grep "^FAIL utilization .*limit $(FLOORPLAN_UTILIZATION_LIMIT)%)$$" $(CHECKS_DIR)/floorplan_filled.txt
+
+# the level's settings with signal routing raised to M8, read after its own file, must fail the layer
+check-floorplan-settings-negative: FLOORPLAN_SETTINGS += tests/cases/floorplan_raised_layer.mk
+check-floorplan-settings-negative: $(filter-out $(FINAL_DEF) $(ECO_FINAL_DEF),$(FLOORPLAN_DEF))
+	mkdir -p $(CHECKS_DIR)
+	if CHECK_REPORT=$(CHECKS_DIR)/floorplan_raised.txt $(FLOORPLAN_CHECK) > $(CHECKS_DIR)/floorplan_raised.log 2>&1; then \
+		echo "the raised signal layer passed the floorplan check"; exit 1; fi
+	grep "^FAIL max_signal_layer *MAX_ROUTING_LAYER M8$$" $(CHECKS_DIR)/floorplan_raised.txt
 
 # core size from the synthesized area: cells and macros at 50% of the core, 1.5 wide to 1 tall
 MACRO_AREA_UM2 = 19080

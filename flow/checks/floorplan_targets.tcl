@@ -86,12 +86,20 @@ foreach {pattern count orientation} $planned {
 }
 result macro_count [expr {$matched == [llength $macros] && $matched == 19}] "$matched planned of [llength $macros] macros"
 
-# the south row holds hot ways 0 and 2 and victim way 0, 4.32 um above the core edge, and the
-# north row the other way of each column, 4.56 um above it
+# the south row holds hot ways 0 and 2 and victim way 0, and the north row the other way of each
+# column. The released rows stand 4.32 um above the core edge and 4 um apart, and a level may set
+# its own; each row's bottom is on the 2.16 um grid of the macros' origins.
+proc on_grid {value} {
+  return [expr {round(ceil($value / 2.16 - 1e-6) * 2.16 * 1000) / 1000.0}]
+}
+set south_channel [expr {[dict exists $settings DATA_SOUTH_CHANNEL] ? [dict get $settings DATA_SOUTH_CHANNEL] : 4.32}]
+set row_gap [expr {[dict exists $settings DATA_ROW_GAP] ? [dict get $settings DATA_ROW_GAP] : 4.0}]
+set south_um [on_grid [expr {[um [$core yMin]] + $south_channel}]]
+set north_um [on_grid [expr {$south_um + 84.0 + $row_gap}]]
 set south_row [lmap inst $macros {expr {[regexp {u_(hot_w[02]|vic_w0)_(lo|hi)[./]u_ram$} [$inst getName]] ? $inst : [continue]}}]
 set north_row [lmap inst $macros {expr {[regexp {u_(hot_w[13]|vic_w1)_(lo|hi)[./]u_ram$} [$inst getName]] ? $inst : [continue]}}]
-set south_y [expr {[$core yMin] + [ord::microns_to_dbu 4.32]}]
-set north_y [expr {$south_y + [ord::microns_to_dbu [expr {84.0 + 4.56}]]}]
+set south_y [ord::microns_to_dbu $south_um]
+set north_y [ord::microns_to_dbu $north_um]
 set off [lmap inst $south_row {expr {[[$inst getBBox] yMin] == $south_y ? [continue] : [$inst getName]}}]
 lappend off {*}[lmap inst $north_row {expr {[[$inst getBBox] yMin] == $north_y ? [continue] : [$inst getName]}}]
 foreach {south north} {hot_w0 hot_w1 hot_w2 hot_w3 vic_w0 vic_w1} {
@@ -102,7 +110,8 @@ foreach {south north} {hot_w0 hot_w1 hot_w2 hot_w3 vic_w0 vic_w1} {
   }
 }
 result data_block_rows [expr {[llength $south_row] == 6 && [llength $north_row] == 6 && [llength $off] == 0}] \
-  "south row 4.32 um and north row 92.88 um above the core edge, ways paired in columns, off: [join $off {, }]"
+  [format "south row %.2f um and north row %.2f um above the core edge, ways paired in columns, off: %s" \
+    [expr {$south_um - [um [$core yMin]]}] [expr {$north_um - [um [$core yMin]]}] [join $off {, }]]
 
 set halo_x [ord::microns_to_dbu [dict get $settings MACRO_ROWS_HALO_X]]
 set halo_y [ord::microns_to_dbu [dict get $settings MACRO_ROWS_HALO_Y]]

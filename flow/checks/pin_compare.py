@@ -1,0 +1,237 @@
+#!/usr/bin/env python3
+"""usage: pin_compare.py REFERENCE.def LAYOUT.def REPORT"""
+
+import re
+import sys
+
+ORIENT = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
+LAYER_RULES = {"MASK", "SPACING", "DESIGNRULEWIDTH"}
+SHOWN = 8
+
+
+class Unreadable(Exception):
+    pass
+
+
+def side_of(name):
+    if name.startswith("tcp_"):
+        return "west"
+    if name.startswith("dma_"):
+        return "east"
+    return "north"
+
+
+def point(tokens, index):
+    if tokens[index] != "(" or tokens[index + 3] != ")":
+        raise Unreadable(" ".join(tokens[index:index + 4]))
+    return int(tokens[index + 1]), int(tokens[index + 2])
+
+
+def parse_pin(statement):
+    tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
+    if len(tokens) < 2 or tokens[0] != "-":
+        raise Unreadable(statement.strip()[:80])
+    name = tokens[1].replace("\\", "")
+    use = "SIGNAL"
+    ports = [[[], None]]
+    index = 2
+    while index < len(tokens):
+        if tokens[index] != "+" or index + 1 >= len(tokens):
+            raise Unreadable(f"{name}: {' '.join(tokens[index:index + 4])}")
+        key = tokens[index + 1]
+        if key in ("NET", "DIRECTION"):
+            index += 3
+        elif key == "USE":
+            use = tokens[index + 2]
+            index += 3
+        elif key == "SPECIAL":
+            index += 2
+        elif key == "PORT":
+            if ports[-1][0] or ports[-1][1]:
+                ports.append([[], None])
+            index += 2
+        elif key == "LAYER":
+            layer = tokens[index + 2]
+            index += 3
+            while tokens[index] in LAYER_RULES:
+                index += 2
+            first, second = point(tokens, index), point(tokens, index + 4)
+            ports[-1][0].append((layer, first, second))
+            index += 8
+        elif key in ("PLACED", "FIXED", "COVER"):
+            ports[-1][1] = (point(tokens, index + 2), tokens[index + 6])
+            if tokens[index + 6] not in ORIENT:
+                raise Unreadable(f"{name}: orientation {tokens[index + 6]}")
+            index += 7
+        else:
+            raise Unreadable(f"{name}: + {key}")
+    shapes = []
+    for rects, placement in ports:
+        if rects and placement is None:
+            raise Unreadable(f"{name}: a port without a placement")
+        for layer, (x0, y0), (x1, y1) in rects:
+            (origin_x, origin_y), orient = placement
+            ax, ay = ORIENT[orient](x0, y0)
+            bx, by = ORIENT[orient](x1, y1)
+            shapes.append((layer, min(ax, bx) + origin_x, min(ay, by) + origin_y,
+                           max(ax, bx) + origin_x, max(ay, by) + origin_y))
+    return name, use, sorted(shapes)
+
+
+def read_pins(path):
+    die = None
+    declared = None
+    statements = []
+    inside = False
+    pending = ""
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                if line.startswith("DIEAREA"):
+                    corners = [int(value) for value in re.findall(r"-?\d+", line)]
+                    if len(corners) != 4:
+                        raise Unreadable(f"DIEAREA is not a rectangle: {line.strip()}")
+                    die = corners
+                match = re.match(r"PINS (\d+) ;", line)
+                if match:
+                    declared = int(match.group(1))
+                    inside = True
+                continue
+            if line.startswith("END PINS"):
+                break
+            pending += line
+            while ";" in pending:
+                statement, _, pending = pending.partition(";")
+                statements.append(statement)
+    if die is None:
+        raise Unreadable("no DIEAREA")
+    if declared is None or not inside:
+        raise Unreadable("no PINS section")
+    if pending.strip():
+        raise Unreadable(f"unfinished pin statement: {pending.strip()[:80]}")
+    pins = {}
+    for statement in statements:
+        name, use, shapes = parse_pin(statement)
+        pins[name] = (use, shapes)
+    if len(pins) != declared:
+        raise Unreadable(f"read {len(pins)} of {declared} pins")
+    return die, pins
+
+
+def on_edge(side, shapes, die):
+    left, bottom, right, top = die
+    if side == "west":
+        return all(x0 == left for layer, x0, y0, x1, y1 in shapes)
+    if side == "east":
+        return all(x1 == right for layer, x0, y0, x1, y1 in shapes)
+    return all(y1 == top for layer, x0, y0, x1, y1 in shapes)
+
+
+# the die may be narrower than the reference's, so x is held only to the pin's own edge
+def fault(side, reference_shapes, shapes, die):
+    if not shapes:
+        return "not placed"
+    layers = sorted(shape[0] for shape in shapes)
+    reference_layers = sorted(shape[0] for shape in reference_shapes)
+    if layers != reference_layers:
+        return f"on {'/'.join(layers)}, not {'/'.join(reference_layers)}"
+    if sorted((layer, x1 - x0, y1 - y0) for layer, x0, y0, x1, y1 in shapes) != \
+            sorted((layer, x1 - x0, y1 - y0) for layer, x0, y0, x1, y1 in reference_shapes):
+        return "another shape"
+    if not on_edge(side, shapes, die):
+        return f"off the {side} edge"
+    heights = sorted((y0 + y1) / 2 for layer, x0, y0, x1, y1 in shapes)
+    reference_heights = sorted((y0 + y1) / 2 for layer, x0, y0, x1, y1 in reference_shapes)
+    if side != "north" and heights != reference_heights:
+        return f"y {heights[0] / 1000:.3f} um, not {reference_heights[0] / 1000:.3f} um"
+    return None
+
+
+def listing(names):
+    shown = ", ".join(names[:SHOWN])
+    return shown + (f" and {len(names) - SHOWN} more" if len(names) > SHOWN else "")
+
+
+def main():
+    if len(sys.argv) != 4:
+        sys.exit(__doc__)
+    reference_path, layout_path, report_path = sys.argv[1:]
+    lines = []
+
+    def finish(failed):
+        with open(report_path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        print("\n".join(lines))
+        sys.exit(1 if failed else 0)
+
+    try:
+        reference_die, reference_pins = read_pins(reference_path)
+        die, pins = read_pins(layout_path)
+    except (OSError, Unreadable, ValueError, IndexError) as error:
+        lines.append(f"FAIL pins: {error}")
+        finish(True)
+
+    def size(corners):
+        return f"{(corners[2] - corners[0]) / 1000:.3f} x {(corners[3] - corners[1]) / 1000:.3f} um"
+    lines.append(f"reference: {reference_path}")
+    lines.append(f"die: reference {size(reference_die)}, layout {size(die)}")
+    supplies = sorted(name for name, (use, shapes) in {**reference_pins, **pins}.items()
+                      if use in ("POWER", "GROUND"))
+    lines.append(f"supply pins outside the check: {', '.join(supplies) if supplies else 'none'}")
+
+    reference_signals = {name: shapes for name, (use, shapes) in reference_pins.items()
+                         if use not in ("POWER", "GROUND")}
+    signals = {name: shapes for name, (use, shapes) in pins.items() if use not in ("POWER", "GROUND")}
+    results = []
+
+    # same names
+    missing = sorted(set(reference_signals) - set(signals))
+    extra = sorted(set(signals) - set(reference_signals))
+    if missing or extra:
+        results.append(("FAIL", "pin_set", f"{len(missing)} missing: {listing(missing)}; "
+                        f"{len(extra)} extra: {listing(extra)}"))
+    else:
+        results.append(("PASS", "pin_set", f"{len(signals)} signal pins, the same names in both"))
+
+    # edges, layers and shapes
+    common = sorted(set(reference_signals) & set(signals))
+    for side, text in (("west", "tcp_* pins at the reference's y, layer and shape on the west edge"),
+                       ("east", "dma_* pins at the reference's y, layer and shape on the east edge"),
+                       ("north", "pins on the north edge with the reference's layer and shape")):
+        names = [name for name in common if side_of(name) == side]
+        faults = [(name, fault(side, reference_signals[name], signals[name], die)) for name in names]
+        faults = [f"{name} ({reason})" for name, reason in faults if reason]
+        if faults or not names:
+            results.append(("FAIL", f"pin_{side}", f"{len(faults)} of {len(names)} moved, on another layer "
+                            f"or of another shape: {listing(faults)}"))
+        else:
+            results.append(("PASS", f"pin_{side}", f"{len(names)} {text}"))
+
+    # north order
+    north = [name for name in common if side_of(name) == "north"]
+
+    def left_to_right(shapes_of):
+        return sorted(north, key=lambda name: (min((shape[1] for shape in shapes_of[name]), default=0), name))
+    reference_order = left_to_right(reference_signals)
+    order = left_to_right(signals)
+    out_of_order = [name for index, name in enumerate(reference_order) if order[index] != name]
+    if out_of_order or not north:
+        results.append(("FAIL", "pin_order", f"{len(out_of_order)} of {len(north)} north pins out of the "
+                        f"reference's order: {listing(out_of_order)}"))
+    else:
+        results.append(("PASS", "pin_order", f"{len(north)} north pins in the reference's order from left to right"))
+
+    lines += [f"{verdict} {rule}: {detail}" for verdict, rule, detail in results]
+    failed = [rule for verdict, rule, detail in results if verdict == "FAIL"]
+    if failed:
+        lines.append(f"FAIL pins: {', '.join(failed)}")
+    else:
+        lines.append(f"PASS pins: {len(signals)} signal pins placed as in the reference")
+    finish(failed)
+
+
+if __name__ == "__main__":
+    main()
