@@ -2,6 +2,9 @@ foreach lib $::env(CORNER_LIBS) {
   read_liberty $lib
 }
 read_db $::env(LAYOUT_ODB)
+if {[info exists ::env(CHECK_MUTATION)] && $::env(CHECK_MUTATION) ne ""} {
+  source $::env(CHECK_MUTATION)
+}
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
@@ -95,6 +98,7 @@ foreach clock [all_clocks] {
 set slew_pins 0
 set worst_slew 0.0
 set worst_slew_pin -
+set tree_slews {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   foreach iterm [$net getITerms] {
@@ -102,6 +106,7 @@ foreach net [$block getNets] {
     if {$pin eq ""} continue
     incr slew_pins
     set slew [get_property $pin slew_max]
+    lappend tree_slews [list $slew [$iterm getName]]
     if {$slew > $worst_slew} {
       set worst_slew $slew
       set worst_slew_pin [$iterm getName]
@@ -111,4 +116,69 @@ foreach net [$block getNets] {
 set line [format "%-8s %-8s %8d %8s %8s %8.1f %8s %8s %6s %s" $::env(CORNER) slew $slew_pins - - $worst_slew - - - $worst_slew_pin]
 puts $report $line
 puts $line
+
+# slew limit over the tree
+set limit [expr {[info exists ::env(TREE_SLEW_LIMIT_PS)] ? $::env(TREE_SLEW_LIMIT_PS) : ""}]
+if {$limit eq ""} {
+  close $report
+  exit 0
+}
+if {![string is double -strict $limit] || $limit <= 0} {
+  set line "FAIL tree_slew $::env(CORNER): TREE_SLEW_LIMIT_PS is not a positive number ($limit)"
+  puts $report $line
+  puts $line
+  close $report
+  exit 1
+}
+
+set rank 0
+foreach entry [lrange [lsort -real -decreasing -index 0 [lsearch -all -inline -not -index 0 $tree_slews {}]] 0 4] {
+  set line [format "%-8s %-8s %8d %8s %8s %8.1f %8s %8s %6s %s" $::env(CORNER) tree_pin [incr rank] - - \
+    [lindex $entry 0] - - - [lindex $entry 1]]
+  puts $report $line
+  puts $line
+}
+
+# the leaves: clock pins of the standard-cell registers
+set leaf_pins 0
+set leaf_slew 0.0
+set leaf_pin -
+foreach pin [all_registers -clock_pins] {
+  regsub -all {\\} [get_name [get_property $pin instance]] {} inst
+  if {[[[$block findInst $inst] getMaster] getType] eq "BLOCK"} continue
+  incr leaf_pins
+  set slew [get_property $pin slew_max]
+  if {$slew > $leaf_slew} {
+    set leaf_slew $slew
+    set leaf_pin [get_full_name $pin]
+  }
+}
+set line [format "%-8s %-8s %8d %8s %8s %8.1f %8s %8s %6s %s" $::env(CORNER) leaves $leaf_pins - - $leaf_slew - - - $leaf_pin]
+puts $report $line
+puts $line
+
+# verdict
+set over 0
+set unread 0
+foreach entry $tree_slews {
+  set slew [lindex $entry 0]
+  if {![string is double -strict $slew]} {
+    incr unread
+  } elseif {$slew > $limit} {
+    incr over
+  }
+}
+set leaves [format "register clock pins up to %.1f ps at %s" $leaf_slew $leaf_pin]
+if {$slew_pins == 0 || $leaf_pins == 0 || $unread} {
+  set line "FAIL tree_slew $::env(CORNER): $slew_pins tree pins, $unread of them without a slew, and $leaf_pins register clock pins read"
+} elseif {$over} {
+  set line [format "FAIL tree_slew %s: %d of %d pins over %s ps, %s, worst %.1f ps at %s" $::env(CORNER) $over $slew_pins \
+    $limit $leaves $worst_slew $worst_slew_pin]
+} else {
+  set line [format "PASS tree_slew %s: %d pins within %s ps, %s, worst %.1f ps at %s" $::env(CORNER) $slew_pins $limit \
+    $leaves $worst_slew $worst_slew_pin]
+}
+puts $report $line
+puts $line
 close $report
+exit [expr {[string match PASS* $line] ? 0 : 1}]

@@ -172,6 +172,7 @@ foreach class [concat $classes unclassed] {
     incr class_total $count($class,$family)
   }
   incr total $class_total
+  set class_totals($class) $class_total
   report_line [format "%-10s %8d %6.2f%%   %7d %9d %8d" $class $class_total \
     [expr {$cells ? 100.0 * $class_total / $cells : 0.0}] {*}[lmap family $families {set count($class,$family)}]]
 }
@@ -183,11 +184,31 @@ foreach entry [lrange $unclassified 0 9] {
   report_line "unclassed $entry"
 }
 
+# limits by class
+set classes_over {}
+set limits_unread {}
+if {[info exists ::env(HOLD_CLASS_LIMITS)]} {
+  foreach entry $::env(HOLD_CLASS_LIMITS) {
+    if {![regexp {^([a-z]+)=([0-9]+)$} $entry -> class class_limit] || $class ni $classes} {
+      report_line "FAIL hold_class $entry is not a class limit (CLASS=COUNT, CLASS one of $classes)"
+      lappend limits_unread $entry
+      continue
+    }
+    if {$class_totals($class) > $class_limit} {
+      report_line "FAIL hold_class $class $class_totals($class) hold buffers (limit $class_limit)"
+      lappend classes_over $class
+    } else {
+      report_line "PASS hold_class $class $class_totals($class) hold buffers (limit $class_limit)"
+    }
+  }
+}
+
 # verdict
 set limit [expr {[info exists ::env(HOLD_BUFFER_LIMIT)] ? $::env(HOLD_BUFFER_LIMIT) : ""}]
 set detail "$total hold buffers in $cells standard cells"
 if {[string is digit -strict $limit]} {
-  set ok [expr {$cells > 0 && $total <= $limit && [llength $unclassified] == 0}]
+  set ok [expr {$cells > 0 && $total <= $limit && [llength $unclassified] == 0 && [llength $classes_over] == 0
+    && [llength $limits_unread] == 0}]
   append detail " (limit $limit)"
 } else {
   set ok 0
@@ -195,6 +216,12 @@ if {[string is digit -strict $limit]} {
 }
 if {[llength $unclassified]} {
   append detail ", [llength $unclassified] of no class ([lindex [split [lindex $unclassified 0]] 0] first)"
+}
+if {[llength $classes_over]} {
+  append detail ", over the class limit: [join $classes_over {, }]"
+}
+if {[llength $limits_unread]} {
+  append detail ", class limits not read: [join $limits_unread {, }]"
 }
 report_line "[expr {$ok ? "PASS" : "FAIL"}] hold_buffers $detail"
 close $report
