@@ -52,9 +52,9 @@ HANDOFF_RESULTS ?= $(FLOW_WORK)/results/asap7/tellin_cpe/eco
 HANDOFF_ODB = $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_DEF = $(HANDOFF_RESULTS)/6_final_reserved.def
 
-.PHONY: handoff handoff-eco handoff-metal handoff-grade
+.PHONY: handoff handoff-eco handoff-metal handoff-grade handoff-compact
 
-handoff: handoff-eco handoff-metal handoff-grade
+handoff: handoff-eco handoff-metal handoff-grade handoff-compact
 
 handoff-eco: $(HANDOFF_ODB)
 	$(call handoff_views,$(HANDOFF_RESULTS),$(HANDOFF_DIR))
@@ -65,3 +65,7 @@ handoff-metal: $(FLOW_WORK)/results/asap7/tellin_cpe/metal/6_final.odb
 # the 1 GHz speed grade, laid out as its own flow variant
 handoff-grade: $(FLOW_WORK)/results/asap7/tellin_cpe/1ghz/6_final.odb
 	$(call handoff_views,$(FLOW_WORK)/results/asap7/tellin_cpe/1ghz,build/handoff_1ghz,grade/func.sdc,the 1 GHz speed grade)
+
+# the compact derivative, laid out as its own flow variant with the released constraints
+handoff-compact: $(FLOW_WORK)/results/asap7/tellin_cpe/compact/6_final.odb
+	$(call handoff_views,$(FLOW_WORK)/results/asap7/tellin_cpe/compact,build/handoff_compact,,the compact derivative)
