@@ -53,6 +53,17 @@ proc input_net {inst} {
 # data inputs at every corner, and their write paths have setup to spare.
 set macro_clock_advance 1
 set db [ord::get_db]
+
+# A level may give the macro buffers a master of their own. Repair sized the copies of the leaf
+# buffers down to BUFx2, whose 25 fF macro pin then read 157 ps of slew at SS, so such buffers
+# are also kept from repair.
+set macro_clock_master NULL
+if {[info exists ::env(MACRO_CLOCK_BUFFER)] && $::env(MACRO_CLOCK_BUFFER) ne ""} {
+  set macro_clock_master [$db findMaster $::env(MACRO_CLOCK_BUFFER)]
+  if {$macro_clock_master eq "NULL"} {
+    utl::error FLW 972 "no cell $::env(MACRO_CLOCK_BUFFER) for the macro clock buffers"
+  }
+}
 set hung 0
 foreach entry $::macro_clock_pins {
   lassign $entry iterm net_name
@@ -77,7 +88,8 @@ foreach entry $::macro_clock_pins {
     set source [input_net [$parent getInst]]
   }
   set name "clkbuf_macro_$hung"
-  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  set master [expr {$macro_clock_master ne "NULL" ? $macro_clock_master : [$best getMaster]}]
+  set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   set input [lindex [lmap input [$best getITerms] {expr {[[$input getMTerm] getIoType] eq "INPUT" && [$input getSigType] eq "SIGNAL" ? $input : [continue]}}] 0]
@@ -92,6 +104,9 @@ foreach entry $::macro_clock_pins {
   set side [expr {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x ? -1 : 1}]
   $buffer setLocation [expr {$pin_x + $side * [ord::microns_to_dbu 1.0]}] $pin_y
   $buffer setPlacementStatus PLACED
+  if {$macro_clock_master ne "NULL"} {
+    $buffer setDoNotTouch 1
+  }
   incr hung
 }
 global_connect
