@@ -12,6 +12,8 @@ export DATA_PAIR_CHANNEL = 18.0
 export DATA_SOUTH_CHANNEL = 4.32
 export DATA_ROW_GAP = 4.0
 export DATA_MOUTH_DEPTH = 4.0
+export DATA_SOUTH_FLIP = 0
+export DATA_SOUTH_CHANNEL_ROWS = 1
 
 # rows stop 1.4 um short of every macro, so that the router reaches each M4 pin through free rows
 export MACRO_PLACE_HALO = 1.4 0.54
@@ -23,10 +25,14 @@ export MACRO_ROWS_HALO_X = 1.4
 # that it finds, with buffers.
 export CTS_HOLD_REPAIR = 0
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/grade/route_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/compact/route_repair.tcl
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export PORT_HOLD_CELL = HB2xp67_ASAP7_75t_L
 
 # clock tree, built and repaired to 20 ps as in the speed grade
 export CTS_ARGS = -max_skew 20 -no_inverters -sink_clustering_size 24
 export TREE_MAX_SKEW = 20
+
+# The SRAMs' own clock buffers: in the speed grade repair sized them down to BUFx2, whose 25 fF
+# macro pin read 157 ps of slew at SS against about 40 ps at the registers.
+export MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L

@@ -60,14 +60,19 @@ set row_y(south) [snap [expr {$core_y0 + $south_channel}] $y_grid]
 set row_y(north) [snap [expr {$row_y(south) + $data_height + $row_gap}] $y_grid]
 set block_y1 [expr {$row_y(north) + $data_height}]
 
+# The read pins lie in a macro's lowest 37 um. With the south row flipped upside down, the read
+# pins of both rows face the row gap, where each column gathers its two ways.
+set orientations(north) {MY R0}
+set orientations(south) [expr {$::env(DATA_SOUTH_FLIP) ? {R180 MX} : {MY R0}}]
 foreach row {south north} ways [list $south_ways $north_ways] {
+  lassign $orientations($row) low_orientation high_orientation
   set index 0
   foreach way $ways {
     set x [expr {$block_x0 + $index * ($pair_width + $back_gap)}]
     set low [macros_matching "u_${way}_lo\[./\]u_ram\$"]
     set high [macros_matching "u_${way}_hi\[./\]u_ram\$"]
-    place $low $x $row_y($row) MY
-    place $high [expr {$x + $data_width + $channel}] $row_y($row) R0
+    place $low $x $row_y($row) $low_orientation
+    place $high [expr {$x + $data_width + $channel}] $row_y($row) $high_orientation
     incr index
   }
 }
@@ -157,6 +162,14 @@ proc cut_rows_in {x0 y0 x1 y1} {
       odb::dbRow_create $block ${name}_e $site $start $origin_y $orient HORIZONTAL $sites $width
     }
   }
+}
+
+# With the south row upside down its read pins face the row gap, and the south channel serves only
+# as routing under the block, so a level may take its rows out.
+if {!$::env(DATA_SOUTH_CHANNEL_ROWS) && $row_y(south) > $core_y0} {
+  set channel_area [list $block_x0 $core_y0 $block_x1 $row_y(south)]
+  cut_rows_in {*}$channel_area
+  lappend gaps $channel_area
 }
 
 set mouth_depth $::env(DATA_MOUTH_DEPTH)

@@ -7,3 +7,16 @@ design = "compact/design.json"
 synth = "build/compact/synth/tellin_cpe.v"
 def = "build/flow/results/asap7/tellin_cpe/compact/6_final_reserved.def"
 gds = "build/flow/results/asap7/tellin_cpe/compact/6_final.gds"
+
+# hand-off views, committed and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/compact/tellin_cpe.lef"
+built = "build/handoff_compact/tellin_cpe.lef"
+
+[[rebuilt]]
+committed = "views/compact/tellin_cpe_*.lib"
+built = "build/handoff_compact/tellin_cpe_*.lib"
+
+[[rebuilt]]
+committed = "views/compact/tellin_cpe_*.sdc"
+built = "build/handoff_compact/tellin_cpe_*.sdc"

@@ -1,0 +1,53 @@
+# repair on global-route parasitics, in place of the stock stage's: hold first, with the kit's delay
+# cells open to it alone, then setup and the electrical limits with the cells of the other stages,
+# then the wider hold margin of the input paths. Each incremental route is verbose, because a
+# quiet one prints no overflow figure when it has none, and the overflow check reads every route.
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set_dont_use $::env(DONT_USE_CELLS)
+
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -verbose
+estimate_parasitics -global_routing
+
+# HB1xp67 to HB4xp67 give 10 to 30 ps at the fast corner for 80% to 140% of a BUFx2's area. Setup
+# repair and repair_design would take them as weak buffers in front of large loads, so they stay
+# barred there.
+set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
+
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+estimate_parasitics -global_routing
+repair_design_helper
+
+# hold at the data inputs
+# Input paths read about 25 ps less hold slack at the fast corner once extracted than on these
+# estimates, against 10 ps for the rest, so they alone get a wider margin, a delay cell at a time.
+# This comes last, because setup repair and repair_design take some of it back.
+set port_inputs [get_ports -filter "direction == input" {tcp_* dma_* csr_* clk_reg_en scan_in*}]
+set port_hold_cells 0
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -global_routing
+  set paths [find_timing_paths -path_delay min -from $port_inputs -group_path_count 10000 \
+    -endpoint_path_count 1 -slack_max $::env(PORT_HOLD_MARGIN)]
+  if {![llength $paths]} break
+  foreach path $paths {
+    insert_buffer -buffer_cell $::env(PORT_HOLD_CELL) -load_pins [get_property $path endpoint] \
+      -buffer_name port_hold_$port_hold_cells -net_name port_hold_net_$port_hold_cells
+    incr port_hold_cells
+  }
+}
+utl::info FLW 975 "$port_hold_cells delay cells on input port paths for a hold margin of $::env(PORT_HOLD_MARGIN) ps"
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
