@@ -69,13 +69,26 @@ result utilization [expr {$utilization <= $utilization_limit}] [format "%.1f%% (
   $utilization [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}] [expr {$core_area / 1e6}] $utilization_limit]
 
 # macros: count, orientation and keep-outs
-set planned {
-  {u_(hot|vic)_w\d_lo[./]u_ram$} 6 MY
-  {u_(hot|vic)_w\d_hi[./]u_ram$} 6 R0
+# a level may turn its south row of data macros upside down
+set south_flip [expr {[dict exists $settings DATA_SOUTH_FLIP] && [dict get $settings DATA_SOUTH_FLIP]}]
+if {$south_flip} {
+  set data_planned {
+    {u_(hot_w[02]|vic_w0)_lo[./]u_ram$} 3 R180
+    {u_(hot_w[02]|vic_w0)_hi[./]u_ram$} 3 MX
+    {u_(hot_w[13]|vic_w1)_lo[./]u_ram$} 3 MY
+    {u_(hot_w[13]|vic_w1)_hi[./]u_ram$} 3 R0
+  }
+} else {
+  set data_planned {
+    {u_(hot|vic)_w\d_lo[./]u_ram$} 6 MY
+    {u_(hot|vic)_w\d_hi[./]u_ram$} 6 R0
+  }
+}
+set planned [concat $data_planned {
   {u_pipe[./]u_(hot|vic)_tag[./]u_ram$} 2 R0
   {u_park[./]u_desc[./]u_ram$} 1 R0
   {u_wb[./]u_data\d[./]u_ram$} 4 MY
-}
+}]
 set matched 0
 foreach {pattern count orientation} $planned {
   set found [lmap inst $macros {expr {[regexp $pattern [$inst getName]] ? $inst : [continue]}}]
@@ -100,8 +113,10 @@ set south_row [lmap inst $macros {expr {[regexp {u_(hot_w[02]|vic_w0)_(lo|hi)[./
 set north_row [lmap inst $macros {expr {[regexp {u_(hot_w[13]|vic_w1)_(lo|hi)[./]u_ram$} [$inst getName]] ? $inst : [continue]}}]
 set south_y [ord::microns_to_dbu $south_um]
 set north_y [ord::microns_to_dbu $north_um]
-set off [lmap inst $south_row {expr {[[$inst getBBox] yMin] == $south_y ? [continue] : [$inst getName]}}]
-lappend off {*}[lmap inst $north_row {expr {[[$inst getBBox] yMin] == $north_y ? [continue] : [$inst getName]}}]
+# a flipped macro's origin may sit less than one M4 pitch above its row, so that its pins stay on track
+set pitch [ord::microns_to_dbu 0.048]
+set off [lmap inst $south_row {expr {[[$inst getBBox] yMin] >= $south_y && [[$inst getBBox] yMin] < $south_y + $pitch ? [continue] : [$inst getName]}}]
+lappend off {*}[lmap inst $north_row {expr {[[$inst getBBox] yMin] >= $north_y && [[$inst getBBox] yMin] < $north_y + $pitch ? [continue] : [$inst getName]}}]
 foreach {south north} {hot_w0 hot_w1 hot_w2 hot_w3 vic_w0 vic_w1} {
   set below [$block findInst "u_banks.u_${south}_lo.u_ram"]
   set above [$block findInst "u_banks.u_${north}_lo.u_ram"]
