@@ -51,7 +51,7 @@ proc input_net {inst} {
 # at no register's expense. The buffer is fed from the net that feeds the parent of the nearest
 # leaf buffer, one buffer stage ahead of the registers: the macros ask 50 ps of hold at their
 # data inputs at every corner, and their write paths have setup to spare.
-set macro_clock_advance 1
+set macro_clock_advance [expr {[info exists ::env(MACRO_CLOCK_ADVANCE)] ? $::env(MACRO_CLOCK_ADVANCE) : 1}]
 set db [ord::get_db]
 
 # A level may give the macro buffers a master of their own. Repair sized the copies of the leaf
@@ -89,11 +89,35 @@ foreach entry $::macro_clock_pins {
   }
   set name "clkbuf_macro_$hung"
   set master [expr {$macro_clock_master ne "NULL" ? $macro_clock_master : [$best getMaster]}]
+  set input [lindex [lmap input [$best getITerms] {expr {[[$input getMTerm] getIoType] eq "INPUT" && [$input getSigType] eq "SIGNAL" ? $input : [continue]}}] 0]
+  set input_name [[$input getMTerm] getName]
+
+  # A buffer beside the pin hangs its input on the whole run from the tree's buffer above, which
+  # read 112 ps of slew at SS in the compact's trials, and one beside that buffer leaves the run to
+  # its output (287 ps at the pin). With a repeater halfway, each of three stages drives a part.
+  set source_driver [driver_of $source]
+  if {$macro_clock_master ne "NULL" && [info exists ::env(MACRO_CLOCK_REPEATER)] && $::env(MACRO_CLOCK_REPEATER)
+      && $source_driver ne "NULL"} {
+    lassign [[$source_driver getInst] getLocation] source_x source_y
+    set repeater [odb::dbInst_create $block $master ${name}_repeater]
+    set repeated [odb::dbNet_create $block ${name}_repeater_net]
+    $repeated setSigType CLOCK
+    [$repeater findITerm $input_name] connect $source
+    foreach output [$repeater getITerms] {
+      if {[[$output getMTerm] getIoType] eq "OUTPUT"} {
+        $output connect $repeated
+      }
+    }
+    $repeater setLocation [expr {($source_x + $pin_x) / 2}] [expr {($source_y + $pin_y) / 2}]
+    $repeater setPlacementStatus PLACED
+    $repeater setDoNotTouch 1
+    set source $repeated
+  }
+
   set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  set input [lindex [lmap input [$best getITerms] {expr {[[$input getMTerm] getIoType] eq "INPUT" && [$input getSigType] eq "SIGNAL" ? $input : [continue]}}] 0]
-  [$buffer findITerm [[$input getMTerm] getName]] connect $source
+  [$buffer findITerm $input_name] connect $source
   foreach output [$buffer getITerms] {
     if {[[$output getMTerm] getIoType] eq "OUTPUT"} {
       $output connect $net
