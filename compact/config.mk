@@ -6,6 +6,7 @@ export DIE_AREA = 0 0 247.32 195.32
 export CORE_AREA = 2.16 2.16 245.16 193.16
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/grade/floorplan_pre.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/compact/floorplan.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/compact/taps.tcl
 
 # data block, sized by the channel plan of the specification
 export DATA_PAIR_CHANNEL = 18.0
@@ -14,6 +15,7 @@ export DATA_ROW_GAP = 4.0
 export DATA_MOUTH_DEPTH = 4.0
 export DATA_SOUTH_FLIP = 0
 export DATA_SOUTH_CHANNEL_ROWS = 1
+export DATA_ROW_GAP_ROWS = 1
 
 # rows stop 1.4 um short of every macro, so that the router reaches each M4 pin through free rows
 export MACRO_PLACE_HALO = 1.4 0.54
@@ -36,3 +38,4 @@ export TREE_MAX_SKEW = 20
 # The SRAMs' own clock buffers: in the speed grade repair sized them down to BUFx2, whose 25 fF
 # macro pin read 157 ps of slew at SS against about 40 ps at the registers.
 export MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+export MACRO_CLOCK_REPEATER = 1

@@ -165,11 +165,16 @@ proc cut_rows_in {x0 y0 x1 y1} {
 }
 
 # With the south row upside down its read pins face the row gap, and the south channel serves only
-# as routing under the block, so a level may take its rows out.
+# as routing under the block, so a level may keep cells out of it. Its rows stay for the supply
+# rails, and the taps that land there are taken out after the tap stage.
 if {!$::env(DATA_SOUTH_CHANNEL_ROWS) && $row_y(south) > $core_y0} {
-  set channel_area [list $block_x0 $core_y0 $block_x1 $row_y(south)]
-  cut_rows_in {*}$channel_area
-  lappend gaps $channel_area
+  lappend gaps [list $block_x0 $core_y0 $block_x1 $row_y(south)]
+}
+
+# The row gap carries the gathered reads east to the migration buffers and west to the response
+# register, and the write records back, so a level may keep cells out of it as well.
+if {!$::env(DATA_ROW_GAP_ROWS)} {
+  lappend gaps [list $block_x0 [expr {$row_y(south) + $data_height}] $block_x1 $row_y(north)]
 }
 
 set mouth_depth $::env(DATA_MOUTH_DEPTH)
