@@ -73,3 +73,31 @@ check-xreset-negative:
 	@if grep -q '^chip reset: unknown .*csr_awready' $(XRESET_SKIPPED_DIR)/reset_xcheck.log; then \
 		echo "PASS reset_xcheck_negative: without the register reset the csr outputs stay unknown"; \
 	else echo "FAIL reset_xcheck_negative: the failure is not the skipped reset's, see $(XRESET_SKIPPED_DIR)/reset_xcheck.log"; exit 1; fi
+
+# total global-route overflow after the first route and after each incremental route of the stage
+OVERFLOW_LOGS ?= $(FLOW_LOGS)/5_1_grt.log
+
+.PHONY: check-overflow check-overflow-negative
+
+check-overflow:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 tools/route_overflow.py $(OVERFLOW_LOGS) $(CHECKS_DIR)/route_overflow.txt
+
+# run 26's routes, which all left overflow, must fail; the same lines with the figure of the stock
+# stage's incremental route taken out must fail on that route, which then shows no figure
+OVERFLOW_CASE = tools/cases/route_overflow_grade.log
+
+check-overflow-negative:
+	@mkdir -p $(CHECKS_DIR)/overflow_negative
+	@if python3 tools/route_overflow.py $(OVERFLOW_CASE) $(CHECKS_DIR)/overflow_negative/grade.txt \
+		> $(CHECKS_DIR)/overflow_negative/grade.log 2>&1; then \
+		echo "FAIL route_overflow_negative: routes with overflow passed"; exit 1; fi
+	@grep -q '^FAIL route_overflow: 4 global routes, overflow 115, 115, 124, 242 tracks$$' $(CHECKS_DIR)/overflow_negative/grade.txt || \
+		{ echo "FAIL route_overflow_negative: not the four figures of run 26, see $(CHECKS_DIR)/overflow_negative/grade.txt"; exit 1; }
+	@grep -v 'by 115 tracks' $(OVERFLOW_CASE) > $(CHECKS_DIR)/overflow_negative/silent.log
+	@if python3 tools/route_overflow.py $(CHECKS_DIR)/overflow_negative/silent.log $(CHECKS_DIR)/overflow_negative/silent.txt \
+		> $(CHECKS_DIR)/overflow_negative/silent_check.log 2>&1; then \
+		echo "FAIL route_overflow_negative: a route without a figure passed"; exit 1; fi
+	@if grep -q 'route 2: no overflow figure after the route$$' $(CHECKS_DIR)/overflow_negative/silent.txt; then \
+		echo "PASS route_overflow_negative: overflow of 115, 115, 124 and 242 tracks failed, and a route without a figure failed"; \
+	else echo "FAIL route_overflow_negative: the route without a figure was not named, see $(CHECKS_DIR)/overflow_negative/silent.txt"; exit 1; fi
