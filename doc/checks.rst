@@ -172,6 +172,79 @@ and any net routed again with the same pins, and fails on any cell added,
 removed, resized or moved, filler cells included. ``make
 check-metal-count-negative`` moves one filler cell by a site and gives one
 spare buffer another size, and must see the count fail on exactly those two.
+
+Floorplan targets
+-----------------
+
+``flow/checks/floorplan_targets.tcl`` holds a placed or final DEF and the
+flow's settings to the floorplan and scan targets: utilization, macro count,
+orientation and rows, keep-outs, the eco region, pin sides and layers, the
+highest signal layer, the reserved M7 tracks and the scan chains against the
+flow's list. It reads ``flow/config.mk`` and then the level's own settings
+file (``FLOW_CONFIG``), a later setting winning, and does not follow
+``include``. The utilization limit is ``FLOORPLAN_UTILIZATION_LIMIT``, 60%
+unless a level gives its own.
+
+Each negative case runs the check on a changed copy and passes only when the
+row named below fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Change
+     - Row
+   * - ``make check-floorplan-negative``
+     - The low macro of hot way 0 turned to R0
+       (``tests/cases/floorplan_flipped_macro.tcl``)
+     - ``orientation``
+   * - ``make check-floorplan-utilization-negative``
+     - ``DFFHQNx3`` cells added until cells and macros fill the core two
+       points over the limit (``tests/cases/floorplan_added_cells.tcl``)
+     - ``utilization``
+   * - ``make check-floorplan-settings-negative``
+     - ``MAX_ROUTING_LAYER = M8`` read after the level's settings
+       (``tests/cases/floorplan_raised_layer.mk``)
+     - ``max_signal_layer``
+
+Pins against release 1.1
+------------------------
+
+``flow/checks/pin_compare.py`` compares the signal pins of a DEF
+(``PIN_DEF``, the level's final DEF unless given) with those of release 1.1's
+final DEF (``PIN_REFERENCE_DEF``). The die under test may be narrower than
+release 1.1's, so x is held only to the pin's own die edge. Supply pins are
+not compared. ``make check-pins`` prints one line per row and ``PASS pins``
+or ``FAIL pins``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Pins
+     - Held to release 1.1
+   * - ``pin_set``
+     - Every signal pin
+     - The same names, none missing or extra
+   * - ``pin_west``
+     - ``tcp_*``
+     - y, layer and shape, on the west edge
+   * - ``pin_east``
+     - ``dma_*``
+     - y, layer and shape, on the east edge
+   * - ``pin_north``
+     - All other signal pins
+     - Layer and shape, on the north edge
+   * - ``pin_order``
+     - All other signal pins
+     - Order from left to right
+
+A failing row names its pins, and a pin section that cannot be read fails
+the check. ``make check-pins-negative`` moves ``tcp_lkp_valid`` one track of
+its layer lower and swaps ``clk`` and ``csr_rst_n`` in the DEF under test
+(``tests/cases/pin_moved.py``). It passes only when ``pin_west`` names the
+first pin, ``pin_order`` names the other two, and no other row fails.
+
 Hold buffers
 ------------
 
@@ -187,6 +260,16 @@ count over ``HOLD_BUFFER_LIMIT`` or no limit at all.
 no limit, with a limit one below the count, and on a copy with a buffer of a
 hold name in front of a clock pin (``tests/cases/hold_buffer_on_clock.tcl``).
 
+``HOLD_CLASS_LIMITS`` can also give each class a count of its own (for
+example ``macro=700 scan=1200 port=1500 register=600``). Each class given is
+then reported on a ``PASS hold_class`` or ``FAIL hold_class`` line, and a
+class over its count fails the check, as does an entry that is not such a
+pair. The total limit still applies. ``make check-hold-classes-negative``
+reads the class counts of the layout and passes only when two runs fail: the
+largest class given one below its count, with the other classes and the
+total at theirs, must fail on that class alone, and every class at its count
+with the total one below must fail on the total.
+
 Clock tree
 ----------
 
@@ -196,9 +279,56 @@ the largest deviation of the port registers from their mean, the range of
 the SRAM clock pins, and the worst slew over every pin of the tree with the
 pin that has it. It reports and fails only when a session fails.
 
+With ``TREE_SLEW_LIMIT_PS`` given, each corner's report also lists the five
+slowest pins of the tree and the slowest register clock pin, and ends with a
+``PASS tree_slew`` or ``FAIL tree_slew`` line that names the slowest pin.
+Every pin of the tree is held to the limit: buffer and gate pins, register
+clock pins and the SRAM clock pins. A pin without a slew fails the corner.
+The other corners still run after a failure, and the rule then fails.
+``make clock-report-negative`` times the slow corner with the buffer in front
+of the first 256x128 SRAM's clock pin swapped for ``BUFx2_ASAP7_75t_R``
+(``tests/cases/clock_weak_macro_buffer.tcl``), and passes only when the
+corner fails with a pin of that buffer's net the slowest. It fails when no
+limit is given.
+
+On the speed grade's final layout (run 26) at 100 ps, the slow corner fails
+with 12 pins over the limit, the worst 157.4 ps at the output of
+``clkbuf_macro_5``, a BUFx2 in front of the clock pin of
+``u_banks.u_hot_w2_lo.u_ram``. Its register clock pins reach 37.5 ps. The
+typical corner fails at 103.3 ps and the fast corner passes at 93.0 ps. With
+the swapped buffer the slow corner reads 193.5 ps at that buffer's output.
+
 ``make metal-overflow`` routes each of the two final databases again as a
 whole with the flow's layer settings, in a session that writes nothing, and
 fails unless both overflow lines are read.
+
+Global-route overflow
+---------------------
+
+The overflow check reads the logs of the global route stage and lists the
+total overflow in tracks after the first route and after each later route,
+in order. It stands with the layout tool's own files, as it reads that
+tool's messages. A route is known by its command line in the log, or, in a
+hook that does not echo its commands, by the router's opening message of a
+full or an incremental route. Its overflow is the Total row of the router's
+congestion table or the track count of its summary of the gcell edges over
+capacity, and where both are printed they must agree. A route that prints
+neither but writes a congestion report counts the entries of that report,
+provided the digest that the log gives for it matches (an empty report
+reads zero). The check fails on any overflow, on a log without a route, on
+a route followed by no figure, and on a table, summary or router error that
+it cannot read.
+
+The router prints no figure after an incremental route that leaves no
+overflow unless the route is run with ``-verbose`` or writes a congestion
+report, so the compact derivative's own repair runs each of its routes with
+``-verbose``. A hook's route that prints nothing at all is not seen.
+
+``make check-overflow`` reads ``OVERFLOW_LOGS``, by default the level's
+``5_1_grt.log``. ``make check-overflow-negative`` reads lines of the speed
+grade's log of run 26, which must fail with 115, 115, 124 and 242 tracks,
+and then the same lines without the figure of the second route, which must
+fail on that route.
 
 Hand-off views
 --------------

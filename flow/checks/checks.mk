@@ -185,6 +185,7 @@ check-handoff-sdc-negative:
 	else echo "FAIL handoff_sdc_negative: no read failure, see $(HANDOFF_SDC_DIR)_negative/check.log"; exit 1; fi
 
 # hold buffers of a layout by the class of path they sit on, against a count given in HOLD_BUFFER_LIMIT
+# and, where HOLD_CLASS_LIMITS gives them (macro=700 scan=1200, say), against counts by class
 HOLD_ODB ?= $(FLOW_RESULTS)/6_final.odb
 HOLD_CHECK = $(LAYOUT_TOOL) -exit flow/checks/hold_buffers.tcl
 
@@ -193,8 +194,8 @@ HOLD_CHECK = $(LAYOUT_TOOL) -exit flow/checks/hold_buffers.tcl
 check-hold-buffers:
 	@mkdir -p $(CHECKS_DIR)
 	@test -f $(HOLD_ODB) || { echo "FAIL hold_buffers: $(HOLD_ODB) is missing"; exit 1; }
-	@HOLD_ODB=$(HOLD_ODB) HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) CHECK_REPORT=$(CHECKS_DIR)/hold_buffers.txt \
-		$(HOLD_CHECK) > $(CHECKS_DIR)/hold_buffers.log 2>&1; \
+	@HOLD_ODB=$(HOLD_ODB) HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) HOLD_CLASS_LIMITS="$(HOLD_CLASS_LIMITS)" \
+		CHECK_REPORT=$(CHECKS_DIR)/hold_buffers.txt $(HOLD_CHECK) > $(CHECKS_DIR)/hold_buffers.log 2>&1; \
 	status=$$?; cat $(CHECKS_DIR)/hold_buffers.txt 2>/dev/null; \
 	if [ $$status -ne 0 ] || ! grep -q '^PASS hold_buffers' $(CHECKS_DIR)/hold_buffers.txt; then \
 		grep -qs '^FAIL' $(CHECKS_DIR)/hold_buffers.txt || echo "FAIL hold_buffers: exit $$status, see $(CHECKS_DIR)/hold_buffers.log"; exit 1; fi
@@ -205,22 +206,133 @@ check-hold-buffers-negative:
 	@mkdir -p $(CHECKS_DIR)/hold_negative
 	@test -f $(HOLD_ODB) || { echo "FAIL hold_buffers_negative: $(HOLD_ODB) is missing"; exit 1; }
 	@rm -f $(CHECKS_DIR)/hold_negative/*.txt
-	@if env -u HOLD_BUFFER_LIMIT HOLD_ODB=$(HOLD_ODB) CHECK_REPORT=$(CHECKS_DIR)/hold_negative/no_limit.txt \
+	@if env -u HOLD_BUFFER_LIMIT -u HOLD_CLASS_LIMITS HOLD_ODB=$(HOLD_ODB) CHECK_REPORT=$(CHECKS_DIR)/hold_negative/no_limit.txt \
 		$(HOLD_CHECK) > $(CHECKS_DIR)/hold_negative/no_limit.log 2>&1; then \
 		echo "FAIL hold_buffers_negative: the check passed without a limit"; exit 1; fi
 	@grep -q '^FAIL hold_buffers .*no limit given' $(CHECKS_DIR)/hold_negative/no_limit.txt || \
 		{ echo "FAIL hold_buffers_negative: no failure for the missing limit, see $(CHECKS_DIR)/hold_negative/no_limit.log"; exit 1; }
 	@count=$$(sed -n 's/^FAIL hold_buffers \([0-9]*\) hold buffers.*/\1/p' $(CHECKS_DIR)/hold_negative/no_limit.txt); \
 	[ -n "$$count" ] || { echo "FAIL hold_buffers_negative: no count in $(CHECKS_DIR)/hold_negative/no_limit.txt"; exit 1; }; \
-	if HOLD_ODB=$(HOLD_ODB) HOLD_BUFFER_LIMIT=$$((count - 1)) CHECK_REPORT=$(CHECKS_DIR)/hold_negative/below.txt \
+	if env -u HOLD_CLASS_LIMITS HOLD_ODB=$(HOLD_ODB) HOLD_BUFFER_LIMIT=$$((count - 1)) CHECK_REPORT=$(CHECKS_DIR)/hold_negative/below.txt \
 		$(HOLD_CHECK) > $(CHECKS_DIR)/hold_negative/below.log 2>&1; then \
 		echo "FAIL hold_buffers_negative: $$count buffers passed a limit of $$((count - 1))"; exit 1; fi; \
 	grep -q "^FAIL hold_buffers $$count hold buffers .*(limit $$((count - 1)))$$" $(CHECKS_DIR)/hold_negative/below.txt || \
 		{ echo "FAIL hold_buffers_negative: no count failure, see $(CHECKS_DIR)/hold_negative/below.log"; exit 1; }; \
-	if HOLD_ODB=$(HOLD_ODB) HOLD_BUFFER_LIMIT=$$((count + 1)) CHECK_MUTATION=tests/cases/hold_buffer_on_clock.tcl \
+	if env -u HOLD_CLASS_LIMITS HOLD_ODB=$(HOLD_ODB) HOLD_BUFFER_LIMIT=$$((count + 1)) CHECK_MUTATION=tests/cases/hold_buffer_on_clock.tcl \
 		CHECK_REPORT=$(CHECKS_DIR)/hold_negative/clock_pin.txt $(HOLD_CHECK) > $(CHECKS_DIR)/hold_negative/clock_pin.log 2>&1; then \
 		echo "FAIL hold_buffers_negative: a buffer on a clock pin passed"; exit 1; fi; \
 	grep -q "^FAIL hold_buffers $$((count + 1)) hold buffers .*(limit $$((count + 1))), 1 of no class (hold999999 first)$$" \
 		$(CHECKS_DIR)/hold_negative/clock_pin.txt || \
 		{ echo "FAIL hold_buffers_negative: the buffer on a clock pin was not named, see $(CHECKS_DIR)/hold_negative/clock_pin.log"; exit 1; }; \
 	echo "PASS hold_buffers_negative: no limit, a limit of $$((count - 1)) for $$count buffers and hold999999 on a clock pin all failed"
+
+# scan inputs and their hold buffers by the clock leaves that launch and capture them, with the clock
+# arrivals at the fast corner. The layout's own SPEF is read where one lies beside it, and global-route
+# or placement estimates serve otherwise.
+SCAN_HOLD_ODB ?= $(FLOW_RESULTS)/6_final.odb
+SCAN_HOLD_SPEF ?= $(wildcard $(SCAN_HOLD_ODB:.odb=.spef))
+SCAN_HOLD_CHECK = CORNER_LIBS="$(FAST_LIBS)" SCAN_HOLD_SDC=$(FLOW_SDC) TEST_PINS_FREE=1 PLATFORM_DIR=$(KIT_DIR) \
+	FLOW_SCRIPTS=flow/scripts $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/checks/scan_hold_classes.tcl
+
+.PHONY: scan-hold-classes scan-hold-classes-negative
+
+scan-hold-classes:
+	@mkdir -p $(CHECKS_DIR)
+	@test -f $(SCAN_HOLD_ODB) || { echo "FAIL scan_hold_classes: $(SCAN_HOLD_ODB) is missing"; exit 1; }
+	@SCAN_HOLD_ODB=$(SCAN_HOLD_ODB) SCAN_HOLD_SPEF=$(SCAN_HOLD_SPEF) CHECK_REPORT=$(CHECKS_DIR)/scan_hold_classes.txt \
+		$(SCAN_HOLD_CHECK) > $(CHECKS_DIR)/scan_hold_classes.log 2>&1; \
+	status=$$?; cat $(CHECKS_DIR)/scan_hold_classes.txt 2>/dev/null; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS scan_hold_classes' $(CHECKS_DIR)/scan_hold_classes.txt; then \
+		grep -qs '^FAIL' $(CHECKS_DIR)/scan_hold_classes.txt || echo "FAIL scan_hold_classes: exit $$status, see $(CHECKS_DIR)/scan_hold_classes.log"; exit 1; fi
+
+# a buffer under a hold repair name in front of a scan flop's clock pin leaves its leaf without a
+# class, and must fail
+scan-hold-classes-negative:
+	@mkdir -p $(CHECKS_DIR)/scan_hold_negative
+	@test -f $(SCAN_HOLD_ODB) || { echo "FAIL scan_hold_classes_negative: $(SCAN_HOLD_ODB) is missing"; exit 1; }
+	@rm -f $(CHECKS_DIR)/scan_hold_negative/clock_pin.txt
+	@if SCAN_HOLD_ODB=$(SCAN_HOLD_ODB) SCAN_HOLD_SPEF=$(SCAN_HOLD_SPEF) CHECK_MUTATION=tests/cases/hold_buffer_on_clock.tcl \
+		CHECK_REPORT=$(CHECKS_DIR)/scan_hold_negative/clock_pin.txt $(SCAN_HOLD_CHECK) \
+		> $(CHECKS_DIR)/scan_hold_negative/clock_pin.log 2>&1; then \
+		echo "FAIL scan_hold_classes_negative: a hold buffer on a clock pin passed"; exit 1; fi
+	@grep -q '^FAIL scan_hold_classes .* not classified (hold999999 first)$$' $(CHECKS_DIR)/scan_hold_negative/clock_pin.txt || \
+		{ echo "FAIL scan_hold_classes_negative: the buffer on a clock pin was not named, see $(CHECKS_DIR)/scan_hold_negative/clock_pin.log"; exit 1; }
+	@echo "PASS scan_hold_classes_negative: $$(grep '^FAIL scan_hold_classes' $(CHECKS_DIR)/scan_hold_negative/clock_pin.txt | cut -d' ' -f3-)"
+
+# signal pins of a layout against release 1.1's, whose die may be wider
+PIN_REFERENCE_DEF ?= $(METAL_FINAL_DEF)
+PIN_DEF ?= $(FINAL_DEF)
+
+.PHONY: check-pins check-pins-negative
+
+check-pins:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 flow/checks/pin_compare.py $(PIN_REFERENCE_DEF) $(PIN_DEF) $(CHECKS_DIR)/pin_compare.txt
+
+# the layout with tcp_lkp_valid one track lower and clk and csr_rst_n swapped must fail on both
+check-pins-negative:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 tests/cases/pin_moved.py $(PIN_DEF) tcp_lkp_valid clk csr_rst_n > $(CHECKS_DIR)/pin_moved.def || \
+		{ echo "FAIL pins_negative: the pins of $(PIN_DEF) could not be moved"; exit 1; }
+	@if python3 flow/checks/pin_compare.py $(PIN_REFERENCE_DEF) $(CHECKS_DIR)/pin_moved.def $(CHECKS_DIR)/pin_moved.txt \
+		> $(CHECKS_DIR)/pin_moved.log 2>&1; then echo "FAIL pins_negative: the moved and swapped pins passed"; exit 1; fi
+	@if grep -q '^FAIL pin_west: 1 of .*: tcp_lkp_valid (y [0-9.]* um, not [0-9.]* um)$$' $(CHECKS_DIR)/pin_moved.txt \
+		&& grep -q '^FAIL pin_order: 2 of .*: \(clk, csr_rst_n\|csr_rst_n, clk\)$$' $(CHECKS_DIR)/pin_moved.txt \
+		&& [ $$(grep -c '^FAIL' $(CHECKS_DIR)/pin_moved.txt) -eq 3 ]; then \
+		echo "PASS pins_negative: $$(sed -n 's/^FAIL \(pin_west\|pin_order\): /\1 /p' $(CHECKS_DIR)/pin_moved.txt | paste -s -d ';' | sed 's/;/; /')"; \
+	else echo "FAIL pins_negative: not the expected failures, see $(CHECKS_DIR)/pin_moved.txt"; exit 1; fi
+
+.PHONY: check-hold-classes-negative clock-report-negative
+
+# the largest class given a limit one below its count, the others theirs and the total its own,
+# must fail that class alone; every class at its count and the total one below must fail the total
+check-hold-classes-negative:
+	@mkdir -p $(CHECKS_DIR)/hold_negative
+	@test -f $(HOLD_ODB) || { echo "FAIL hold_classes_negative: $(HOLD_ODB) is missing"; exit 1; }
+	@rm -f $(CHECKS_DIR)/hold_negative/class_*.txt
+	@env -u HOLD_CLASS_LIMITS HOLD_ODB=$(HOLD_ODB) HOLD_BUFFER_LIMIT=999999 CHECK_REPORT=$(CHECKS_DIR)/hold_negative/class_counts.txt \
+		$(HOLD_CHECK) > $(CHECKS_DIR)/hold_negative/class_counts.log 2>&1 || \
+		{ echo "FAIL hold_classes_negative: no class counts, see $(CHECKS_DIR)/hold_negative/class_counts.log"; exit 1; }
+	@counts=$$(awk '$$1 ~ /^(macro|scan|port|register)$$/ { printf "%s=%s ", $$1, $$2 }' $(CHECKS_DIR)/hold_negative/class_counts.txt); \
+	total=$$(awk '$$1 == "total" { print $$2 }' $(CHECKS_DIR)/hold_negative/class_counts.txt); \
+	largest=$$(awk '$$1 ~ /^(macro|scan|port|register)$$/ && $$2 > most { most = $$2; name = $$1 } END { print name }' \
+		$(CHECKS_DIR)/hold_negative/class_counts.txt); \
+	[ $$(echo $$counts | wc -w) -eq 4 ] && [ -n "$$total" ] && [ -n "$$largest" ] || \
+		{ echo "FAIL hold_classes_negative: no class counts in $(CHECKS_DIR)/hold_negative/class_counts.txt"; exit 1; }; \
+	count=$$(echo " $$counts" | sed -n "s/.* $$largest=\([0-9]*\).*/\1/p"); \
+	under=$$(echo " $$counts" | sed "s/ $$largest=[0-9]*/ $$largest=$$((count - 1))/"); \
+	if HOLD_ODB=$(HOLD_ODB) HOLD_BUFFER_LIMIT=$$total HOLD_CLASS_LIMITS="$$under" \
+		CHECK_REPORT=$(CHECKS_DIR)/hold_negative/class_under.txt $(HOLD_CHECK) > $(CHECKS_DIR)/hold_negative/class_under.log 2>&1; then \
+		echo "FAIL hold_classes_negative: $$count $$largest buffers passed a class limit of $$((count - 1))"; exit 1; fi; \
+	[ $$(grep -c '^FAIL hold_class ' $(CHECKS_DIR)/hold_negative/class_under.txt) -eq 1 ] && \
+	[ $$(grep -c '^PASS hold_class ' $(CHECKS_DIR)/hold_negative/class_under.txt) -eq 3 ] && \
+	grep -q "^FAIL hold_class $$largest $$count hold buffers (limit $$((count - 1)))$$" $(CHECKS_DIR)/hold_negative/class_under.txt && \
+	grep -q "^FAIL hold_buffers $$total hold buffers .*(limit $$total), over the class limit: $$largest$$" \
+		$(CHECKS_DIR)/hold_negative/class_under.txt || \
+		{ echo "FAIL hold_classes_negative: not the $$largest class alone, see $(CHECKS_DIR)/hold_negative/class_under.txt"; exit 1; }; \
+	if HOLD_ODB=$(HOLD_ODB) HOLD_BUFFER_LIMIT=$$((total - 1)) HOLD_CLASS_LIMITS="$$counts" \
+		CHECK_REPORT=$(CHECKS_DIR)/hold_negative/class_total.txt $(HOLD_CHECK) > $(CHECKS_DIR)/hold_negative/class_total.log 2>&1; then \
+		echo "FAIL hold_classes_negative: $$total buffers passed a total of $$((total - 1)) under class limits"; exit 1; fi; \
+	[ $$(grep -c '^PASS hold_class ' $(CHECKS_DIR)/hold_negative/class_total.txt) -eq 4 ] && \
+	grep -q "^FAIL hold_buffers $$total hold buffers .*(limit $$((total - 1)))$$" $(CHECKS_DIR)/hold_negative/class_total.txt || \
+		{ echo "FAIL hold_classes_negative: no total failure, see $(CHECKS_DIR)/hold_negative/class_total.txt"; exit 1; }; \
+	echo "PASS hold_classes_negative: $$largest at $$count over a limit of $$((count - 1)) failed alone, and $$total over a total of $$((total - 1)) failed with every class at its count"
+
+# the buffer in front of an SRAM's clock pin swapped for the smallest RVT buffer must fail the
+# tree's slew limit at the slow corner
+clock-report-negative:
+	@mkdir -p $(CHECKS_DIR)
+	@test -f $(CLOCK_ODB) || { echo "FAIL tree_slew_negative: $(CLOCK_ODB) is missing"; exit 1; }
+	@test -n "$(TREE_SLEW_LIMIT_PS)" || { echo "FAIL tree_slew_negative: no limit given in TREE_SLEW_LIMIT_PS"; exit 1; }
+	@rm -f $(CHECKS_DIR)/clock_tree_weak.txt
+	@if CORNER=slow CORNER_LIBS="$(SLOW_LIBS)" LAYOUT_ODB=$(CLOCK_ODB) CLOCK_SDC=$(FLOW_SDC) PLATFORM_DIR=$(KIT_DIR) \
+		FLOW_SCRIPTS=flow/scripts CLOCK_REPORT=$(CHECKS_DIR)/clock_tree_weak.txt TREE_SLEW_LIMIT_PS=$(TREE_SLEW_LIMIT_PS) \
+		CHECK_MUTATION=tests/cases/clock_weak_macro_buffer.tcl \
+		$(LAYOUT_TOOL) -exit flow/checks/clock_tree.tcl > $(CHECKS_DIR)/clock_tree_weak.log 2>&1; then \
+		echo "FAIL tree_slew_negative: a weak buffer on an SRAM clock pin passed"; exit 1; fi
+	@buffer=$$(sed -n 's/^weak clock buffer \([^ ]*\) .* drives \([^ ]*\)$$/\1/p' $(CHECKS_DIR)/clock_tree_weak.log); \
+	macro_pin=$$(sed -n 's/^weak clock buffer \([^ ]*\) .* drives \([^ ]*\)$$/\2/p' $(CHECKS_DIR)/clock_tree_weak.log); \
+	if [ -n "$$buffer" ] && grep -q -e "^FAIL tree_slew slow: .* at $$buffer/Y$$" -e "^FAIL tree_slew slow: .* at $$macro_pin$$" \
+		$(CHECKS_DIR)/clock_tree_weak.txt; then \
+		echo "PASS tree_slew_negative: $$(sed -n 's/^FAIL tree_slew slow: //p' $(CHECKS_DIR)/clock_tree_weak.txt)"; \
+	else echo "FAIL tree_slew_negative: the weak buffer was not the worst pin, see $(CHECKS_DIR)/clock_tree_weak.log"; exit 1; fi

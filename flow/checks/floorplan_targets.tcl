@@ -254,7 +254,7 @@ proc scan_successors {net depth} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI"} {
       lappend found [list inst $inst]
-    } elseif {$depth < 40 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    } elseif {$depth < 40 && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend found {*}[scan_successors $output [expr {$depth + 1}]]

@@ -16,6 +16,33 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
+# nearest clock gate above a leaf net other than the divider's, or empty for an ungated leaf
+proc clock_gate_of {net} {
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master] && ![regexp {u_clock_divider[./]} [$inst getName]]} {
+      return [$inst getName]
+    }
+    if {[regexp {^ICG} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|CLKBUF|HB|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# With SCAN_GATED_ORDER = 1, the leaves behind one clock gate follow each other, at the mean course
+# of all their flops. A shift from one gate's branch to another's is clocked by paths that part near
+# the root, whose on-chip variation the hold check does not take back, so it often needs delay cells.
+# Kept together, a gate's leaves have such shifts only at the two ends of their group.
+set gated_order [expr {[info exists ::env(SCAN_GATED_ORDER)] && $::env(SCAN_GATED_ORDER) eq "1"}]
+
 set rewired 0
 set report [open $::env(RESULTS_DIR)/scan_chains_cts.txt w]
 dict for {chain entry} $chains {
@@ -30,12 +57,26 @@ dict for {chain entry} $chains {
     incr index
   }
   set keyed {}
+  set gate_indices {}
   dict for {clock_name members} $groups {
-    set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members])}]
+    set indices [lmap member $members {lindex $member 0}]
+    set mean [expr {[tcl::mathop::+ {*}$indices] / double([llength $members])}]
     set domain [expr {[on_register_clock [$block findNet $clock_name]] ? 0 : 1}]
-    lappend keyed [list $domain $mean [lmap member $members {lindex $member 1}]]
+    set gate $clock_name
+    if {$gated_order && [set found [clock_gate_of [$block findNet $clock_name]]] ne ""} {
+      set gate $found
+    }
+    dict lappend gate_indices $gate {*}$indices
+    lappend keyed [list $domain $mean [lmap member $members {lindex $member 1}] $gate]
   }
   set keyed [lsort -real -index 1 $keyed]
+  if {$gated_order} {
+    set keyed [lmap group $keyed {
+      set indices [dict get $gate_indices [lindex $group 3]]
+      lreplace $group 1 1 [expr {[tcl::mathop::+ {*}$indices] / double([llength $indices])}]
+    }]
+    set keyed [lsort -real -index 1 [lsort -index 3 $keyed]]
+  }
   set keyed [lsort -integer -index 0 $keyed]
   set ordered [concat [list [lindex $insts 0]] {*}[lmap group $keyed {lindex $group 2}] [list [lindex $insts end]]]
 
