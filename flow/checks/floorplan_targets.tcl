@@ -69,20 +69,13 @@ result utilization [expr {$utilization <= $utilization_limit}] [format "%.1f%% (
   $utilization [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}] [expr {$core_area / 1e6}] $utilization_limit]
 
 # macros: count, orientation and keep-outs
-# a level may turn its south row of data macros upside down
-set south_flip [expr {[dict exists $settings DATA_SOUTH_FLIP] && [dict get $settings DATA_SOUTH_FLIP]}]
-if {$south_flip} {
-  set data_planned {
-    {u_(hot_w[02]|vic_w0)_lo[./]u_ram$} 3 R180
-    {u_(hot_w[02]|vic_w0)_hi[./]u_ram$} 3 MX
-    {u_(hot_w[13]|vic_w1)_lo[./]u_ram$} 3 MY
-    {u_(hot_w[13]|vic_w1)_hi[./]u_ram$} 3 R0
-  }
-} else {
-  set data_planned {
-    {u_(hot|vic)_w\d_lo[./]u_ram$} 6 MY
-    {u_(hot|vic)_w\d_hi[./]u_ram$} 6 R0
-  }
+# a level may turn either row of data macros upside down
+set data_planned {}
+foreach row {south north} ways {{hot_w[02]|vic_w0} {hot_w[13]|vic_w1}} {
+  set key [expr {$row eq "south" ? "DATA_SOUTH_FLIP" : "DATA_NORTH_FLIP"}]
+  set flipped [expr {[dict exists $settings $key] && [dict get $settings $key]}]
+  lappend data_planned "u_($ways)_lo\[./\]u_ram\$" 3 [expr {$flipped ? "R180" : "MY"}]
+  lappend data_planned "u_($ways)_hi\[./\]u_ram\$" 3 [expr {$flipped ? "MX" : "R0"}]
 }
 set planned [concat $data_planned {
   {u_pipe[./]u_(hot|vic)_tag[./]u_ram$} 2 R0
