@@ -11,10 +11,10 @@ export TAPCELL_TCL = $(PROJECT_DIR)/compact/taps.tcl
 # data block, sized by the channel plan of the specification
 export DATA_PAIR_CHANNEL = 18.0
 export DATA_SOUTH_CHANNEL = 4.32
-export DATA_ROW_GAP = 4.0
+export DATA_ROW_GAP = 8.64
 export DATA_MOUTH_DEPTH = 4.0
-export DATA_SOUTH_FLIP = 0
-export DATA_SOUTH_CHANNEL_ROWS = 1
+export DATA_SOUTH_FLIP = 1
+export DATA_SOUTH_CHANNEL_ROWS = 0
 export DATA_ROW_GAP_ROWS = 1
 
 # rows stop 1.4 um short of every macro, so that the router reaches each M4 pin through free rows
@@ -39,3 +39,7 @@ export TREE_MAX_SKEW = 20
 # macro pin read 157 ps of slew at SS against about 40 ps at the registers.
 export MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export MACRO_CLOCK_REPEATER = 1
+export MACRO_CLOCK_ADVANCE = 3
+
+# scan chains enter the leaves behind one clock gate as one group
+export SCAN_GATED_ORDER = 1

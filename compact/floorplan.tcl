@@ -38,6 +38,8 @@ set core_x1 [um [$core xMax]]
 
 # data block: three way-pairs a row, each low half mirrored so its pins face the channel
 set channel $::env(DATA_PAIR_CHANNEL)
+# the victim pair, next to the east band, may take a wider channel
+set channels [list $channel $channel [expr {[info exists ::env(DATA_EAST_CHANNEL)] ? $::env(DATA_EAST_CHANNEL) : $channel}]]
 set back_gap [expr {2 * $::env(MACRO_ROWS_HALO_X)}]
 set row_gap $::env(DATA_ROW_GAP)
 set south_channel $::env(DATA_SOUTH_CHANNEL)
@@ -53,8 +55,13 @@ if {[llength $low_halves] != 6 || [llength $high_halves] != 6} {
   utl::error FLW 910 "expected 6 low and 6 high data macros, found [llength $low_halves] and [llength $high_halves]"
 }
 lassign [macro_size [lindex $low_halves 0]] data_width data_height
-set pair_width [expr {2 * $data_width + $channel}]
-set block_width [expr {3 * $pair_width + 2 * $back_gap}]
+set pair_x {}
+set x 0.0
+foreach width $channels {
+  lappend pair_x $x
+  set x [expr {$x + 2 * $data_width + $width + $back_gap}]
+}
+set block_width [expr {$x - $back_gap}]
 set block_x0 [snap [expr {$core_x0 + ($core_x1 - $core_x0 - $block_width) / 2}] 0.054]
 set row_y(south) [snap [expr {$core_y0 + $south_channel}] $y_grid]
 set row_y(north) [snap [expr {$row_y(south) + $data_height + $row_gap}] $y_grid]
@@ -62,17 +69,17 @@ set block_y1 [expr {$row_y(north) + $data_height}]
 
 # The read pins lie in a macro's lowest 37 um. With the south row flipped upside down, the read
 # pins of both rows face the row gap, where each column gathers its two ways.
-set orientations(north) {MY R0}
+set orientations(north) [expr {[info exists ::env(DATA_NORTH_FLIP)] && $::env(DATA_NORTH_FLIP) ? {R180 MX} : {MY R0}}]
 set orientations(south) [expr {$::env(DATA_SOUTH_FLIP) ? {R180 MX} : {MY R0}}]
 foreach row {south north} ways [list $south_ways $north_ways] {
   lassign $orientations($row) low_orientation high_orientation
   set index 0
   foreach way $ways {
-    set x [expr {$block_x0 + $index * ($pair_width + $back_gap)}]
+    set x [expr {$block_x0 + [lindex $pair_x $index]}]
     set low [macros_matching "u_${way}_lo\[./\]u_ram\$"]
     set high [macros_matching "u_${way}_hi\[./\]u_ram\$"]
     place $low $x $row_y($row) $low_orientation
-    place $high [expr {$x + $data_width + $channel}] $row_y($row) $high_orientation
+    place $high [expr {$x + $data_width + [lindex $channels $index]}] $row_y($row) $high_orientation
     incr index
   }
 }
@@ -108,7 +115,7 @@ set wb_y1 [expr {$y - $y_grid}]
 set gaps {}
 foreach row {south north} {
   for {set index 1} {$index < 3} {incr index} {
-    set x [expr {$block_x0 + $index * ($pair_width + $back_gap) - $back_gap}]
+    set x [expr {$block_x0 + [lindex $pair_x $index] - $back_gap}]
     lappend gaps [list $x $row_y($row) [expr {$x + $back_gap}] [expr {$row_y($row) + $data_height}]]
   }
 }
@@ -180,8 +187,8 @@ if {!$::env(DATA_ROW_GAP_ROWS)} {
 set mouth_depth $::env(DATA_MOUTH_DEPTH)
 if {$mouth_depth > 0} {
   for {set index 0} {$index < 3} {incr index} {
-    set x0 [expr {$block_x0 + $index * ($pair_width + $back_gap) + $data_width}]
-    set x1 [expr {$x0 + $channel}]
+    set x0 [expr {$block_x0 + [lindex $pair_x $index] + $data_width}]
+    set x1 [expr {$x0 + [lindex $channels $index]}]
     set mouths [list [list $x0 [expr {$row_y(south) + $data_height - $mouth_depth}] $x1 [expr {$row_y(north) + $mouth_depth}]] \
       [list $x0 $core_y0 $x1 [expr {$row_y(south) + $mouth_depth}]]]
     foreach mouth $mouths {
