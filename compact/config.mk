@@ -8,18 +8,32 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/grade/floorplan_pre.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/compact/floorplan.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/compact/taps.tcl
 
-# data block, sized by the channel plan of the specification
+# data block, from the channel plan and the trials of the specification: the north row upside down,
+# so that its read pins lie along the block's north edge and the south row's along its south edge,
+# and a wider channel for the victim pair next to the east band
 export DATA_PAIR_CHANNEL = 18.0
+export DATA_EAST_CHANNEL = 22.0
 export DATA_SOUTH_CHANNEL = 4.32
-export DATA_ROW_GAP = 8.64
+export DATA_ROW_GAP = 4.0
 export DATA_MOUTH_DEPTH = 4.0
-export DATA_SOUTH_FLIP = 1
+export DATA_SOUTH_FLIP = 0
+export DATA_NORTH_FLIP = 1
 export DATA_SOUTH_CHANNEL_ROWS = 0
 export DATA_ROW_GAP_ROWS = 1
 
 # rows stop 1.4 um short of every macro, so that the router reaches each M4 pin through free rows
 export MACRO_PLACE_HALO = 1.4 0.54
 export MACRO_ROWS_HALO_X = 1.4
+
+# placement: one site of padding on each side of every cell, where the last overflow sat on the
+# densest cells
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
+# global routing: the first route's overflow still fell at its 30th congestion iteration, and the
+# incremental routes after repair left a few tracks that a whole route takes away
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+export REPAIR_FULL_ROUTE = 1
 
 # hold
 # As in the speed grade: hold is repaired once, on global-route parasitics, with the kit's delay

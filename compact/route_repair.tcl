@@ -1,16 +1,29 @@
 # repair on global-route parasitics, in place of the stock stage's: hold first, with the kit's delay
 # cells open to it alone, then setup and the electrical limits with the cells of the other stages,
-# then the wider hold margin of the input paths. Each incremental route is verbose, because a
-# quiet one prints no overflow figure when it has none, and the overflow check reads every route.
+# then the wider hold margin of the input paths. Each route is verbose, because a quiet incremental
+# route prints no overflow figure when it has none, and the overflow check reads every route.
+
+# After a repair the incremental route reroutes the nets that changed and some around them, in a
+# fixed number of passes, and left a few tracks of overflow that a whole route takes away; with
+# REPAIR_FULL_ROUTE the layout is routed again as a whole after each repair.
+proc route_after_repair {args} {
+  if {[info exists ::env(REPAIR_FULL_ROUTE)] && $::env(REPAIR_FULL_ROUTE)} {
+    detailed_placement
+    set iterations [lindex $::env(GLOBAL_ROUTE_ARGS) [expr {[lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -congestion_iterations] + 1}]]
+    global_route -verbose -congestion_iterations $iterations {*}$args
+  } else {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -verbose {*}$args
+  }
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
 
 repair_design_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -verbose
+route_after_repair
 estimate_parasitics -global_routing
 
 # HB1xp67 to HB4xp67 give 10 to 30 ps at the fast corner for 80% to 140% of a BUFx2's area. Setup
@@ -45,9 +58,7 @@ for {set round 0} {$round < 6} {incr round} {
 }
 utl::info FLW 975 "$port_hold_cells delay cells on input port paths for a hold margin of $::env(PORT_HOLD_MARGIN) ps"
 
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+route_after_repair -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -1,0 +1,9 @@
+# trial AD: trial AB with 100 congestion iterations in the first route and the layout routed again
+# as a whole after each repair
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/config.mk
+export DATA_SOUTH_FLIP = 0
+export DATA_NORTH_FLIP = 1
+export DATA_ROW_GAP = 6.5
+export DATA_EAST_CHANNEL = 22.0
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+export REPAIR_FULL_ROUTE = 1
