@@ -300,3 +300,48 @@ Figures that rest on the macros' typical-only views are estimates.
      - 0 router violations, 0 DRC
      - 10,681 / 10,817 / 10,817 / 10,745 (sign-off)
      - ``release.rst``
+   * - 28
+     - release 1.1 (compact trial A, fecd801)
+     - global routing and its repairs, release 1.1's data block in the
+       compact outline
+     - +59.6 (global route)
+     - 0
+     - +10.3 (global route, FF)
+     - 101 first route, 153 after repair
+     - not run
+     - not read
+     - ``compact_trials.rst``
+   * - 29
+     - release 1.1 (compact trial B, fecd801)
+     - global routing, the channel plan's 18 um channels and cut mouths
+     - +59.5 (global route)
+     - 0
+     - -1.7 (global route, FF)
+     - 51 first route, 46 after repair
+     - not run
+     - not read
+     - ``compact_trials.rst``
+   * - 30 to 44
+     - release 1.1 (compact trials C to Q, working trees of a4ac1af to bd0e202)
+     - global routing: the south row upside down (D), a south channel
+       without cells (F), the SRAM clock buffers and the scan order by
+       clock gate (K, M), a row gap without cells (O, P)
+     - +17.4 to +76.5 (global route)
+     - 0
+     - -3.9 to +10.4 (global route, FF)
+     - 3 to 88 first route, 16 to 86 after repair
+     - not run
+     - not read
+     - ``compact_trials.rst``
+   * - 45 to 56
+     - release 1.1 (compact trials V to AG, working trees of bd0e202 to 763531e)
+     - global routing: the north row upside down (V), placement padding
+       (W), a 22 um channel for the victim pair (Y), 100 congestion
+       iterations and a whole route after each repair (AC)
+     - +13.0 to +67.8 (global route)
+     - 0
+     - +4.9 to +10.4 (global route, FF)
+     - 1 to 15 first route, 0 to 44 after repair; AC 1, 1, 4 and 0
+     - not run
+     - not read
+     - ``compact_trials.rst``
