@@ -1359,28 +1359,59 @@ w / 0.048 x 0.9 on M5 and w / 0.064 x 2/3 x 0.95 on M7.
      - M3, M5 and M7 over the band's width
      - local
 
-The compact's data block therefore keeps the released arrangement (two rows
-of three way pairs, hot ways 0 and 2 and victim way 0 in the south row,
-each column gathering its two ways) and widens each way-pair channel from
-15 to 18 um, which brings the load where the rows meet from about 72% to
-60%. The block grows from 147 to 156 um, and the bands shrink to about 43.5
-um each. The gather runs west to the response register and east to the
-migration buffers, with the victim column nearest the east band, where both
-of the migration buffers' read buses end.
+The plan widens each way-pair channel from 15 to 18 um, which brings the
+load where the rows meet from about 72% to 60%, and keeps the released
+arrangement of the block otherwise: two rows of three way pairs, hot ways 0
+and 2 and victim way 0 in the south row, each column gathering its two ways,
+the victim column nearest the east band, where the migration buffers' read
+buses end.
 
-- Pin access: a placement blockage 1 um wide runs along every pin edge of a
-  data macro, so that the router reaches each M4 pin through free rows.
-- Channel mouths: the ends of each way-pair channel at the row gap, and at
-  the south channel, take no cells, by hard placement blockages 4 um deep
-  over the channel's width, so that neither placement nor repair fills the
-  tracks where the buses turn into the channel.
-- Macros at the band edges: the tag SRAMs and the parked-queue macro stand
-  against the west edge of the block next to the pipeline, and the
-  write-back macros against its east edge next to the DMA master.
+Floorplan
+~~~~~~~~~
 
-A floorplan is judged at placement and at global routing. The flow's own
+The floorplan was designed from the plan and then judged at placement and at
+global routing in 29 trials (runs 28 to 56), from three arrangements of the
+data block: the released one, the south row upside down, and the north row
+upside down. The trials showed that the read pins, in the lowest 37 um of
+each data macro, set the horizontal load: with both rows upright the south
+row's reads crowd the south core edge, and with both facing the row gap the
+gathered reads, the write records and the migration buffers crowd the gap
+over the victim pair. The compact turns the north row upside down, so that
+the read pins of the two rows lie along the block's south and north edges
+and the gathered reads leave the columns in two bands.
+
+.. list-table:: Data block of the compact derivative
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - South row (hot ways 0 and 2, victim way 0)
+     - low halves MY, high halves R0, 4.32 um above the core edge
+   * - North row (hot ways 1 and 3, victim way 1)
+     - low halves R180, high halves MX, with a 4.56 um row gap above the
+       south row
+   * - Way-pair channels, west to east
+     - 18, 18 and 22 um (the victim pair)
+   * - Halos
+     - 1.4 um beside every macro, 0.54 um above and below; rows stop there,
+       so each M4 pin is reached through free tracks
+   * - South channel
+     - 4.32 um under the south row, without cells, for the south row's read
+       pins
+   * - Channel mouths
+     - rows cut 4 um deep at each end of a way-pair channel, at the row gap
+       and at the south channel, so that neither placement nor repair puts a
+       cell where the buses turn into the channel
+   * - Band macros
+     - tag SRAMs and the parked-queue macro against the block's west edge,
+       write-back macros against its east edge, ECO region beside them
+
+Every cell is placed with one site of padding on each side. The flow's first
+global route runs 100 congestion iterations, and the layout is routed again
+as a whole after each repair on global-route parasitics. The flow's own
 global route must end with no overflow at its first route and after each of
-its repairs, counted by the project's overflow check.
+its repairs, counted by the project's overflow check; the compact's ends with
+1, 1, 4 and 0 tracks (see Open items of the README).
 
 Hold and clocks
 ~~~~~~~~~~~~~~~
@@ -1415,9 +1446,16 @@ speed grade's run 26 at the released clock, and is not moved afterwards.
 
 The scan limit counts on a chain order that enters the tracker's gated
 record registers without a hold miss at each leaf joint, which removes most
-of the grade's 1,096 buffers there. Every pin of the clock tree, the
-macros' clock buffers and pins included, stays within 100 ps of slew at
-SS, the slew of the tree's leaves in releases 1.0 and 1.2.
+of the grade's 1,096 buffers there. Each chain therefore takes the leaves
+behind one clock gate as one group, so that a shift crosses from one gate's
+branch to another's only at the group's two ends.
+
+Every pin of the clock tree, the macros' clock buffers and pins included,
+stays within 100 ps of slew at SS, the slew of the tree's leaves in releases
+1.0 and 1.2. Each SRAM clock pin has a BUFx6f of its own beside it, kept
+from repair, fed through a second BUFx6f halfway along the run from the
+tree's buffer three stages above the registers' leaves, so that the SRAMs
+are clocked ahead of the registers, as their data inputs ask 50 ps of hold.
 
 A spare-gate pool of release 1.0's kinds and count stands in an ECO region
 of about 2,000 um2 beside the write-back macros, for later metal revisions.
