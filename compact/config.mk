@@ -45,7 +45,9 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/compact/route_repair.tcl
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export PORT_HOLD_CELL = HB2xp67_ASAP7_75t_L
 
-# clock tree, built and repaired to 20 ps as in the speed grade
+# clock tree, built and repaired to 20 ps as in the speed grade, with the ports' buffers held from
+# the setup repair that follows it
+export POST_CTS_TCL = $(PROJECT_DIR)/compact/cts_post.tcl
 export CTS_ARGS = -max_skew 20 -no_inverters -sink_clustering_size 24
 export TREE_MAX_SKEW = 20
 

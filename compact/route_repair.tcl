@@ -18,6 +18,8 @@ proc route_after_repair {args} {
   }
 }
 
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
@@ -35,7 +37,9 @@ repair_timing_helper -hold
 set_dont_use $delay_cells
 
 estimate_parasitics -global_routing
+hold_port_buffers 1
 repair_timing_helper -setup
+hold_port_buffers 0
 estimate_parasitics -global_routing
 repair_design_helper
 
