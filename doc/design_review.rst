@@ -720,12 +720,15 @@ the 107 minimum-step markers on the M9 ground straps) and the pins, whose
        handing it ``grade/config.mk`` alone would lose every released
        setting.
      - minor
-     - ``FLOORPLAN_CHECK`` takes ``$(FLOW_CONFIG)``, and the script reads an
-       included file where the include stands, so that a later setting wins
-       as in make.
+     - ``FLOORPLAN_CHECK`` hands the script ``flow/config.mk`` and then
+       ``$(FLOW_CONFIG)``, each parsed on its own, so that a later setting
+       wins as in make. The script does not follow ``include``.
      - ``FLOORPLAN_CHECK`` reads ``flow/config.mk`` and then the level's
-       own file, a later setting winning; ``make grade-floorplan`` passes
-       on run 26. The negative case of raised settings is not written.
+       own file, a later setting winning, and ``make grade-floorplan``
+       passes on run 26. ``make check-floorplan-settings-negative`` reads a
+       settings file with ``MAX_ROUTING_LAYER = M8`` after the level's own
+       and must fail ``max_signal_layer``. CI runs it on the compact
+       derivative's placed layout.
    * - 54
      - Hold is not repaired once. The plan repairs it on global-route
        parasitics alone, with the delay cells, but the tree stage's setup
@@ -784,3 +787,78 @@ the 107 minimum-step markers on the M9 ground straps) and the pins, whose
        picoseconds, as for the DMA ports.
      - The specification's table (Speed grade, Budgets at 1.000 ns) and
        the constraint's comment.
+
+Compact derivative
+------------------
+
+The plan of the compact derivative and its locked limits were reviewed by
+reading, against the requirements and the records of the released levels,
+with the budgets and limits recomputed for the smaller outline. No
+requirement was eased. Found sound were the die and core in sites (4,580
+and 4,500 sites wide, the core 40 sites inside the die), the two macro rows
+within the 191 um core, the west and east pin pitches at release 1.1's
+heights (0.59 and 0.52 um on each layer), the order of the north pins, the
+reserved M7 tracks on the track grid (1,288 of 3,864), the IR drop (near
+1.1% of 3%), the record buses against the free tracks across the columns
+and in the channels, and the clocks, budgets, macro power, layers and
+testbench goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Finding and failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 57
+     - The outline departs from requirement 7. The 243 x 191 um core is
+       1.27 to 1 at about 59% starting utilization, against about 1.5 to 1
+       at 50%. No core 15% smaller can keep 50%, and at 1.5 to 1 the core
+       would be 175.9 um tall, under the 176.9 um that the two macro rows
+       and their channels need.
+     - serious
+     - Requirement 7 stays on the released part, whose outline is unchanged
+       in every released level. The derivative is a second part whose
+       outline the next chip's slot sets, and the specification states it
+       as a departure from the released outline for that reason (Compact
+       derivative, Outline). The slot stays as locked.
+     - The goals ``die_area_um2`` (at most 48,307), ``die_width_um``
+       (247.31 to 247.33) and ``die_height_um`` (195.31 to 195.33) in the
+       locked limits of ``tellin_cpe_compact``, and the release record,
+       which compares the released levels' final DEFs with those of run
+       27. Both are to be recorded by the compact's closure run.
+   * - 58
+     - The floorplan check fails on every layout of the compact. It holds
+       utilization to 60%, and the compact reads about 63% after placement
+       and 64.4% at the end (release 1.1's cell area on 46,386 um2 of
+       rows).
+     - serious
+     - The compact's floorplan check takes a limit of its own, 68%,
+       derived in the specification from the slot (Compact derivative,
+       Outline). The released levels keep 60%.
+     - ``make check-floorplan`` at 68% on the compact's placed layout in CI
+       and on its final layout in ``make signoff``, and ``make
+       check-floorplan-utilization-negative`` in CI, which fills the core
+       two points over 68% and must fail ``utilization``. The figures are
+       to be recorded by the compact's closure run.
+   * - 59
+     - The hold plan rested on claims that the records contradict. The
+       tree stage's setup repair still runs a hold pass (261 BUFx2 in run
+       24), the 20 ps tree target gave 36.1 ps of register skew, and 16
+       chains over about 600 leaves cross at least 600 leaf joints in any
+       order, where the speed grade took 1,990 scan hold buffers.
+     - minor
+     - The claims are dropped. The specification takes the speed grade's
+       flow as built (Compact derivative, Hold and clocks) and sets the
+       hold-buffer limits by class from run 26's 4,500 before the first
+       routed run: 700 into macro pins, 1,200 in scan shift, 1,500 on port
+       paths, 600 register to register and 4,000 in all. The scan limit
+       counts on chains that enter the leaves behind each clock gate as one
+       group.
+     - ``make check-hold-buffers`` with these limits on the compact's final
+       layout in ``make signoff``, with ``make
+       check-hold-classes-negative``. The counts by class beside those of
+       the speed grade and release 1.0 are to be recorded by the compact's
+       closure run.

@@ -224,6 +224,53 @@ changes the clocks and nothing at the pins:
   ``views/1ghz/`` holds its LEF, Liberty and SDC. The SDC has the 1.000 ns
   clock and the reset bounds of 1,000 and 2,000 ps.
 
+Compact derivative
+------------------
+
+The compact derivative, ``tellin_cpe_compact``, is the 900 MHz part for a
+chip whose slot is narrower. Its function at the ports is release 1.1's,
+cycle for cycle, and PARAMETERS[31:24] reads 0x01 as in release 1.1
+(Tellin-CPE interface, Compact derivative). The clocks, resets, handshake
+rules, port budgets and scan pins are those given above. For the chip it
+differs as follows:
+
+- The die is 247.32 x 195.32 um, with the core 2.16 um inside it on each
+  side, and takes a slot 44 um narrower than release 1.1's. It may be
+  placed unrotated or mirrored on the same terms as the released block.
+- The ``tcp_*`` pins on the west edge and the ``dma_*`` pins on the east
+  edge keep release 1.1's heights, layers and order, so the buses of the
+  TCP engines and of the host interface's pipeline flip-flops line up as
+  they do with the released block. ``make check-pins`` holds them to
+  release 1.1's final layout.
+- The 144 north pins keep M5 and their order from west to east but are
+  spread over the narrower core, about 1.69 um apart instead of 1.99 um.
+  The chip's routes to the register bus, the clock, the resets and the scan
+  pins must be planned to the compact's abstract.
+- One M7 track in three is reserved over the whole outline, starting with
+  the second track of the M7 grid, as in the released block. The grid
+  starts at the same point of the die, so the packet bus's tracks fall on
+  the same chip tracks over both parts. Over the narrower die these are
+  1,288 tracks, and the LEF abstract leaves them free.
+- ``VDD`` and ``VSS`` come from the same grid settings as the released
+  block, with M9 straps 1.6 um wide alternating every 3.264 um over an M8
+  mesh. They lie at the same x from the west die edge as release 1.1's, so
+  the chip's grid feeds them at the same pitch.
+- The clock tree is built afresh, so the clock's latency to the registers
+  is not release 1.1's. The compact's Liberty models carry it.
+- A spare-gate pool of release 1.0's kinds stands beside the write-back
+  macros, so that later revisions can be made in metal alone, as for the
+  released block.
+
+``make handoff-compact`` writes the compact's views to
+``build/handoff_compact/``: the GDS, the LEF abstract, the routed netlist,
+the SPEF for each corner, a Liberty timing model for each of the slow,
+typical and fast corners, each written in a separate session, and the SDC
+of both modes. ``views/compact/`` holds its LEF, Liberty and SDC. The SDC
+files carry the released functional and shift constraints. They stand alone,
+as described in Constraints, and name reference registers of the compact's
+layout. The compact's figures against its targets are given in Tellin-CPE,
+Targets and results.
+
 Not modelled
 ------------
 

@@ -17,7 +17,8 @@ from a record still waiting for its write to host memory. Both form release
 registers. Ports and formats are the same in all three. Where the behaviour
 differs, the rule names the level (see Misses against a held write-back and
 Registers). The speed grade ``tellin_cpe_1ghz`` is release 1.1 with a faster
-clock (see Speed grade).
+clock (see Speed grade), and the compact derivative ``tellin_cpe_compact`` is
+release 1.1 in a smaller outline (see Compact derivative).
 
 Ports
 -----
@@ -687,3 +688,46 @@ release 1.1. Every latency, length and interval given in ``clk`` or
    * - ``clk_shift``
      - 10 ns (100 MHz)
      - Scan shift clock on port ``clk``, unchanged.
+
+Compact derivative
+------------------
+
+The compact derivative, ``tellin_cpe_compact``, has the behaviour of
+``tellin_cpe_metal`` at every port in every cycle. It is built from release
+1.1's RTL without change and laid out afresh in a smaller outline for
+another chip. Its ports, formats, order rules, registers and resets are as
+specified above for ``tellin_cpe_metal``, and PARAMETERS[31:24] reads 0x01,
+as in release 1.1. The clocks are release 1.1's (``clk`` at 1.111 ns,
+``clk_reg`` at 2.222 ns and ``clk_shift`` at 10 ns), as are the functional
+and scan shift modes, the port names and the input and output delays at
+every port.
+
+The outline and the north pins' positions differ. The die keeps release
+1.1's height and is 44 um narrower. The ``tcp_*`` and ``dma_*`` pins keep
+their heights, layers and order on the west and east edges. The north pins
+keep their layer and their order from west to east, and are spread over the
+narrower edge, so each has another x position.
+
+.. list-table:: Outline and pins of the compact derivative
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Compact derivative
+   * - Die
+     - 291.32 x 195.32 um
+     - 247.32 x 195.32 um (48,307 um2)
+   * - Core
+     - 287 x 191 um, (2.16, 2.16) to (289.16, 193.16) um
+     - 243 x 191 um, (2.16, 2.16) to (245.16, 193.16) um, 4,500 sites
+       wide
+   * - West edge, ``tcp_*`` (646)
+     - M4 and M6 in turn
+     - Release 1.1's heights, layers and order
+   * - East edge, ``dma_*`` (738)
+     - M4 and M6 in turn
+     - Release 1.1's heights, layers and order
+   * - North edge, 144 pins
+     - M5, spread over the core's width, about 1.99 um apart
+     - M5 in release 1.1's order, spread over the core's width, about
+       1.69 um apart
