@@ -19,37 +19,41 @@ include grade/grade.mk
 include compact/compact.mk
 include formal/formal.mk
 
-# continuous integration, in two halves side by side. The released levels: their function checks and
+# continuous integration, in three parts side by side. The released levels: their function checks and
 # early sign-off on each synthesized netlist, with the late change's bench on the frozen RTL. The
 # speed grade: its function checks with coverage and mutants, resets from random and unknown start
 # states, the flow through global placement with its gates, then detailed placement, equivalence of
 # the placed netlist, early sign-off on the placed layout and the floorplan, scan and Vt targets.
-SIGNOFF_JOBS ?= 8
-CI_THREADS ?= 6
+# The compact derivative: its function checks, the flow through placement with its gates, equivalence
+# of the placed netlist, early sign-off, and the floorplan, pin, scan and Vt targets.
+SIGNOFF_JOBS ?= 6
+CI_THREADS ?= 5
 
-# The halves run as two shell jobs rather than under make -j, which would run the targets of each
-# half's own make calls side by side as well; the released half's log follows the grade's.
+# The parts run as shell jobs rather than under make -j, which would run the targets of each part's
+# own make calls side by side as well; the other parts' logs follow the grade's.
 ci:
-	$(MAKE) --no-print-directory grade-sources
+	$(MAKE) --no-print-directory grade-sources compact-synth
 	@mkdir -p build
 	@$(MAKE) --no-print-directory ci-released > build/ci_released.log 2>&1 & released=$$!; \
+	$(MAKE) --no-print-directory ci-compact > build/ci_compact.log 2>&1 & compact=$$!; \
 	$(MAKE) --no-print-directory ci-grade; grade=$$?; \
-	wait $$released; status=$$?; \
+	wait $$released; released_status=$$?; wait $$compact; compact_status=$$?; \
 	echo "released levels (build/ci_released.log):"; cat build/ci_released.log; \
-	echo "ci: grade half exit $$grade, released half exit $$status"; \
-	test $$grade -eq 0 && test $$status -eq 0
+	echo "compact derivative (build/ci_compact.log):"; cat build/ci_compact.log; \
+	echo "ci: grade exit $$grade, released levels exit $$released_status, compact exit $$compact_status"; \
+	test $$grade -eq 0 && test $$released_status -eq 0 && test $$compact_status -eq 0
 
-.PHONY: ci-released ci-grade
+.PHONY: ci-released ci-grade ci-compact
 
 ci-released:
-	signoff run signoff/tellin_cpe.toml -j 4 --only lock,design,bench --out build/signoff/function
-	$(MAKE) --no-print-directory early-synth THREADS=4
-	$(MAKE) --no-print-directory eco-synth THREADS=4
-	signoff run signoff/tellin_cpe_eco.toml -j 4 --only lock,design,bench --out build/signoff/eco_function
+	signoff run signoff/tellin_cpe.toml -j 3 --only lock,design,bench --out build/signoff/function
+	$(MAKE) --no-print-directory early-synth THREADS=3
+	$(MAKE) --no-print-directory eco-synth THREADS=3
+	signoff run signoff/tellin_cpe_eco.toml -j 3 --only lock,design,bench --out build/signoff/eco_function
 	$(MAKE) --no-print-directory eco-sim-frozen
 	signoff run signoff/tellin_cpe_eco.toml --early build/eco/synth/tellin_cpe.v
-	$(MAKE) --no-print-directory metal-synth THREADS=4
-	signoff run signoff/tellin_cpe_metal.toml -j 4 --only lock,design,bench --out build/signoff/metal_function
+	$(MAKE) --no-print-directory metal-synth THREADS=3
+	signoff run signoff/tellin_cpe_metal.toml -j 3 --only lock,design,bench --out build/signoff/metal_function
 	signoff run signoff/tellin_cpe_metal.toml --early build/metal/synth/tellin_cpe.v
 
 ci-grade:
@@ -59,6 +63,13 @@ ci-grade:
 	$(MAKE) --no-print-directory grade-place THREADS=$(CI_THREADS)
 	$(MAKE) --no-print-directory grade-equivalence THREADS=$(CI_THREADS)
 	$(MAKE) --no-print-directory grade-early grade-floorplan
+
+ci-compact:
+	signoff run signoff/tellin_cpe_compact.toml -j 3 --only lock,design,bench --out build/signoff/compact_function
+	$(MAKE) --no-print-directory compact-flow-gates THREADS=$(CI_THREADS)
+	$(MAKE) --no-print-directory compact-place THREADS=$(CI_THREADS)
+	$(MAKE) --no-print-directory compact-equivalence THREADS=$(CI_THREADS)
+	$(MAKE) --no-print-directory compact-early compact-floorplan
 
 clean:
 	rm -rf build/*

@@ -72,5 +72,5 @@ COMPACT_SIGNOFF_CHECKS = handoff-compact check-handoff-sdc check-handoff-sdc-neg
 .PHONY: signoff-command-compact
 
 signoff-command-compact:
-	signoff run signoff/tellin_cpe_compact.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/tellin_cpe_compact.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
 	grep -q '"verdict": "PASS"' build/signoff/tellin_cpe_compact/report.json

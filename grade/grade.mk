@@ -96,7 +96,7 @@ GRADE_SIGNOFF_CHECKS = handoff-grade check-handoff-sdc check-handoff-sdc-negativ
 .PHONY: signoff-command-grade
 
 signoff-command-grade:
-	signoff run signoff/tellin_cpe_1ghz.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/tellin_cpe_1ghz.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
 	grep -q '"verdict": "PASS"' build/signoff/tellin_cpe_1ghz/report.json
 
 # the grade's abstract against release 1.1's: size, pins, and the free area of each layer
