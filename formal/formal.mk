@@ -85,15 +85,20 @@ check-mutant-environment-negative:
 .PHONY: prove-grade
 
 GRADE_FORMAL := $(FORMAL_DIR)/grade
-GRADE_PROOFS := grade_registers_choice_select grade_registers_write_window grade_park_proof
+GRADE_PROOFS := grade_registers_choice_select grade_registers_write_window \
+	grade_park_lists_counts grade_park_lists_heads grade_park_lists_tails grade_park_lists_used \
+	grade_park_lists_owner grade_park_lists_not_head grade_park_lists_single \
+	grade_park_miter_outputs grade_park_miter_lists
 GRADE_NEGATIVES := grade_registers_choice_select_late grade_registers_choice_select_free_window \
-	grade_registers_write_window_reset grade_park_first_grant grade_park_free_mode
+	grade_registers_write_window_reset grade_park_first_grant grade_park_free_mode grade_park_empty_link
 
 # Each negative copy must differ from the grade's unit, so a line that no longer matches stops the run.
 prove-grade: grade-sources
-	mkdir -p $(GRADE_FORMAL)/late $(GRADE_FORMAL)/reset_high $(GRADE_FORMAL)/first_grant
+	mkdir -p $(GRADE_FORMAL)/late $(GRADE_FORMAL)/reset_high $(GRADE_FORMAL)/first_grant $(GRADE_FORMAL)/empty_link
 	sed 's/^module cpe_park_queue /module cpe_park_queue_release /' $(METAL_SRC)/rtl/cpe_park_queue.sv \
 	  > $(GRADE_FORMAL)/cpe_park_queue_release.sv
+	sed 's/^             \&\& !list_empty\[append_entry\]$$/             \&\& 1'"'"'b1/' \
+	  $(GRADE_FORMAL)/cpe_park_queue_release.sv > $(GRADE_FORMAL)/empty_link/cpe_park_queue_release.sv
 	sed "s/^    choice_select <= N'(1) << pick_entry;/    choice_select <= N'(1) << choice_entry;/" \
 	  $(GRADE_SRC)/rtl/cpe_migrate.sv > $(GRADE_FORMAL)/late/cpe_migrate.sv
 	sed "s/^      write_window <= 1'b0;/      write_window <= 1'b1;/" \
@@ -104,6 +109,7 @@ prove-grade: grade-sources
 	! cmp -s $(GRADE_SRC)/rtl/cpe_migrate.sv $(GRADE_FORMAL)/late/cpe_migrate.sv
 	! cmp -s $(GRADE_SRC)/rtl/cpe_req_pipe.sv $(GRADE_FORMAL)/reset_high/cpe_req_pipe.sv
 	! cmp -s $(GRADE_SRC)/rtl/cpe_park_queue.sv $(GRADE_FORMAL)/first_grant/cpe_park_queue.sv
+	! cmp -s $(GRADE_FORMAL)/cpe_park_queue_release.sv $(GRADE_FORMAL)/empty_link/cpe_park_queue_release.sv
 	cd formal && sby -f -j $(FORMAL_JOBS) --prefix ../$(FORMAL_DIR)/grade_registers grade_registers.sby \
 	  > ../$(FORMAL_DIR)/grade_registers.log 2>&1; echo $$? > ../$(FORMAL_DIR)/grade_registers.rc
 	cd formal && sby -f -j $(FORMAL_JOBS) --prefix ../$(FORMAL_DIR)/grade_park grade_park.sby \
@@ -115,3 +121,48 @@ prove-grade: grade-sources
 	$(foreach task,$(GRADE_PROOFS),$(call formal_verdict,$(task),PASS);) \
 	$(foreach task,$(GRADE_NEGATIVES),$(call formal_verdict,$(task),FAIL);) \
 	exit $$failed
+
+# reference_clear loaded in every cycle (survivor 30 on the grade's RTL), against the grade's
+# cpe_migrate, whose record select is checked beside the release's miter
+.PHONY: prove-mutant-grade check-mutant-environment-grade check-mutant-environment-grade-negative
+
+GRADE_MUTANT_RTL := $(FORMAL_DIR)/grade_mutant_rtl
+GRADE_MUTANT_PROOFS := grade_mutant_proof
+GRADE_MUTANT_NEGATIVES := grade_mutant_free_scan_en grade_mutant_free_tag_read grade_mutant_free_flag_read \
+	grade_mutant_free_pins grade_mutant_select_late
+
+prove-mutant-grade: grade-sources
+	mkdir -p $(GRADE_MUTANT_RTL)/select_late
+	patch -s --fuzz=0 -o - $(GRADE_SRC)/rtl/cpe_migrate.sv formal/reference_clear.patch \
+	  > $(GRADE_MUTANT_RTL)/cpe_migrate_mutant.sv
+	sed "s/^    choice_select <= N'(1) << pick_entry;/    choice_select <= N'(1) << choice_entry;/" \
+	  $(GRADE_MUTANT_RTL)/cpe_migrate_mutant.sv > $(GRADE_MUTANT_RTL)/select_late/cpe_migrate_mutant.sv
+	! cmp -s $(GRADE_MUTANT_RTL)/cpe_migrate_mutant.sv $(GRADE_MUTANT_RTL)/select_late/cpe_migrate_mutant.sv
+	cd formal && GRADE_MUTANT_RTL=$(abspath $(GRADE_MUTANT_RTL)) \
+	  sby -f -j $(FORMAL_JOBS) --prefix $(abspath $(FORMAL_DIR))/grade_mutant grade_mutant.sby \
+	  > $(abspath $(FORMAL_DIR))/grade_mutant.log 2>&1; echo $$? > $(abspath $(FORMAL_DIR))/grade_mutant.rc
+	@failed=0; \
+	if [ "$$(cat $(FORMAL_DIR)/grade_mutant.rc)" != 0 ]; then \
+	  echo "FAIL grade_mutant: sby exit status $$(cat $(FORMAL_DIR)/grade_mutant.rc)"; failed=1; fi; \
+	$(foreach task,$(GRADE_MUTANT_PROOFS),$(call formal_verdict,$(task),PASS);) \
+	$(foreach task,$(GRADE_MUTANT_NEGATIVES),$(call formal_verdict,$(task),FAIL);) \
+	exit $$failed
+
+# the proof's constraints at the ports of the grade's cpe_migrate, in every run of the bench
+check-mutant-environment-grade: TB_PERIOD_NS := 1.000
+check-mutant-environment-grade: grade-sources
+	$(call environment_bench,$(FORMAL_DIR)/bench_grade,$(grade_rtl_files) \
+	  $(addprefix $(GRADE_SRC)/,$(TB_MODELS)) $(METAL_TB_DEFINES) $(addprefix $(GRADE_SRC)/,$(TB_FILES)))
+	@failed=0; \
+	$(call environment_runs,$(FORMAL_DIR)/bench_grade,grade); \
+	exit $$failed
+
+check-mutant-environment-grade-negative: TB_PERIOD_NS := 1.000
+check-mutant-environment-grade-negative: grade-sources
+	$(call environment_bench,$(FORMAL_DIR)/bench_grade_negative,+define+ENVIRONMENT_WITHOUT_AGING $(grade_rtl_files) \
+	  $(addprefix $(GRADE_SRC)/,$(TB_MODELS)) $(METAL_TB_DEFINES) $(addprefix $(GRADE_SRC)/,$(TB_FILES)))
+	$(FORMAL_DIR)/bench_grade_negative/obj/Vtellin_cpe_tb +test=set_conflict +period_ns=$(TB_PERIOD_NS) \
+	  > $(FORMAL_DIR)/bench_grade_negative/set_conflict.log 2>&1 || true
+	@line=$$(grep '^ENVIRONMENT ' $(FORMAL_DIR)/bench_grade_negative/set_conflict.log | tail -n 1); \
+	if echo "$$line" | grep -qE ' violations=[1-9][0-9]*$$'; then echo "PASS negative set_conflict $$line"; \
+	else echo "FAIL negative set_conflict $${line:-no ENVIRONMENT line}"; exit 1; fi

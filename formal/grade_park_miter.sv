@@ -97,11 +97,6 @@ module grade_park_miter #(
       assume (released.tail == grade.tail);
       assume (released.next_slot == grade.next_slot);
       assume (read_data_alike);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!started) begin
       assume (reset);
     end
   end
@@ -117,38 +112,32 @@ module grade_park_miter #(
   // The request pipeline admits a request only while the queue keeps a free descriptor for it
   // and for every request ahead of it in the stages (park_free > ports_in_stages), so no append
   // finds the queue full.
-`ifndef FREE_APPEND
   always_comb begin
     if (started) begin
       append_room: assume (!append || released.free_count != 7'd0);
     end
   end
-`endif
 
-  // owner of each descriptor, the entry of its last append
-  logic [ENTRY_BITS-1:0] owner [DESCRIPTORS];
-
-  always_ff @(posedge clk) begin
-    if (append) begin
-      owner[released.append_slot] <= append_entry;
-    end
-  end
-
-  // descriptors in use that have a successor
-  logic [DESCRIPTORS-1:0] is_tail;
-  logic [DESCRIPTORS-1:0] linked;
-
-  always_comb begin
-    for (int d = 0; d < DESCRIPTORS; d++) begin
-      is_tail[d] = 1'b0;
-      for (int e = 0; e < N; e++) begin
-        if (!released.list_empty[e] && released.tail[e] == 6'(d)) begin
-          is_tail[d] = 1'b1;
-        end
-      end
-      linked[d] = !released.free_map[d] && !is_tail[d];
-    end
-  end
+  // lists of the release copy, proved by the lists tasks
+  grade_park_lists #(
+    .TRACKER_ENTRIES (N)
+  ) lists (
+    .clk          (clk),
+    .reset        (reset),
+    .started      (started),
+    .append       (append),
+    .append_entry (append_entry),
+    .append_slot  (released.append_slot),
+    .read         (released.read),
+    .read_slot    (released.read_slot),
+    .link         (released.link),
+    .free_map     (released.free_map),
+    .free_count   (released.free_count),
+    .list_empty   (released.list_empty),
+    .head         (released.head),
+    .tail         (released.tail),
+    .next_slot    (released.next_slot)
+  );
 
   // pointer of the release copy as the grade's mask of the entries after the last read
   logic [N-1:0] round_robin_mask;
@@ -159,59 +148,70 @@ module grade_park_miter #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    outputs_equal: assert (`PARK_OUTPUTS(released) == `PARK_OUTPUTS(grade));
+  // relation of the two copies, each part as a bit that is true where it holds
+  logic outputs_ok;
+  logic ram_ok;
+  logic state_ok;
+  logic [N-1:0] head_ok;
+  logic [N-1:0] tail_ok;
+  logic [DESCRIPTORS-1:0] next_ok;
+  logic all_ok;
 
-    // descriptor RAM ports
-    ram_write_equal: assert (released.u_desc.write_port_enable == grade.u_desc.write_port_enable);
-    if (released.u_desc.write_port_enable) begin
-      ram_write_address_equal: assert (released.u_desc.write_addr == grade.u_desc.write_addr
-                                        && released.u_desc.write_data == grade.u_desc.write_data);
+  always_comb begin
+    outputs_ok = `PARK_OUTPUTS(released) == `PARK_OUTPUTS(grade);
+    ram_ok = released.u_desc.write_port_enable == grade.u_desc.write_port_enable
+          && (!released.u_desc.write_port_enable
+              || released.u_desc.write_addr == grade.u_desc.write_addr
+                 && released.u_desc.write_data == grade.u_desc.write_data)
+          && (read_alike || !released.u_desc.read_port_enable && !grade.u_desc.read_port_enable)
+          && (!released.flight_valid || read_data_alike);
+    state_ok = `PARK_STATE(released) == `PARK_STATE(grade) && grade.round_robin == round_robin_mask;
+    for (int e = 0; e < N; e++) begin
+      head_ok[e] = grade.head_now[e] == released.head[e];
+      tail_ok[e] = grade.tail[e] == released.tail[e];
     end
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      next_ok[d] = !lists.linked[d] || grade.next_slot[d] == released.next_slot[d];
+    end
+  end
 
-    // relation of the two copies
+  assign all_ok = outputs_ok && ram_ok && state_ok && &head_ok && &tail_ok && &next_ok;
+
+`ifdef MITER_STEP
+  // Each part is proved in every solver step from all parts holding in the step before, for one
+  // entry or descriptor chosen freely, as in grade_park_lists.
+  logic held_before;
+
+  grade_park_step u_held (
+    .d (!started || all_ok),
+    .q (held_before)
+  );
+
+  (* anyconst *) logic [ENTRY_BITS-1:0] pick_entry;
+  (* anyconst *) logic [5:0] pick_descriptor;
+
+  always_comb begin
+    earlier: assume (held_before);
+`ifdef MITER_OUTPUTS
+    outputs_equal: assert (outputs_ok);
+`endif
     if (started) begin
-      state_equal: assert (`PARK_STATE(released) == `PARK_STATE(grade));
-      round_robin_equal: assert (grade.round_robin == round_robin_mask);
-      ram_read_equal: assert (read_alike || !released.u_desc.read_port_enable && !grade.u_desc.read_port_enable);
-      read_data_used: assert (!released.flight_valid || read_data_alike);
-      advance_single: assert ((grade.advance & (grade.advance - 1'b1)) == '0);
-      free_count_equal: assert (released.free_count == 7'($countones(released.free_map)));
+`ifdef MITER_OUTPUTS
+      state_equal: assert (ram_ok && state_ok);
+`endif
+`ifdef MITER_LISTS
+      lists_equal: assert (head_ok[pick_entry] && tail_ok[pick_entry] && next_ok[pick_descriptor]);
+`endif
     end
   end
-
-  for (genvar e = 0; e < N; e++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if (started) begin
-        head_now_equal: assert (grade.head_now[e] == released.head[e]);
-        tail_equal: assert (grade.tail[e] == released.tail[e]);
-      end
-
-      // lists of the release copy: disjoint and acyclic over the descriptors in use
-      if (started && !released.list_empty[e]) begin
-        head_used: assert (!released.free_map[released.head[e]] && owner[released.head[e]] == ENTRY_BITS'(e));
-        tail_used: assert (!released.free_map[released.tail[e]] && owner[released.tail[e]] == ENTRY_BITS'(e));
-      end
+`else
+  always_comb begin
+    outputs_equal: assert (outputs_ok);
+    if (started) begin
+      state_equal: assert (ram_ok && state_ok);
+      lists_equal: assert (&head_ok && &tail_ok && &next_ok);
     end
   end
-
-  for (genvar d = 0; d < DESCRIPTORS; d++) begin : g_descriptor
-    always_ff @(posedge clk) begin
-      if (started && linked[d]) begin
-        next_equal: assert (grade.next_slot[d] == released.next_slot[d]);
-        successor_used: assert (!released.free_map[released.next_slot[d]]);
-        successor_owner: assert (owner[released.next_slot[d]] == owner[d]);
-        successor_not_head: assert (released.next_slot[d] != released.head[owner[d]]);
-      end
-    end
-
-    for (genvar other = d + 1; other < DESCRIPTORS; other++) begin : g_other
-      always_ff @(posedge clk) begin
-        if (started && linked[d] && linked[other]) begin
-          successor_single: assert (released.next_slot[d] != released.next_slot[other]);
-        end
-      end
-    end
-  end
+`endif
 
 endmodule
