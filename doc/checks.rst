@@ -211,8 +211,11 @@ Pins against release 1.1
 ------------------------
 
 ``flow/checks/pin_compare.py`` compares the signal pins of a DEF
-(``PIN_DEF``, the level's final DEF unless given) with those of release 1.1's
-final DEF (``PIN_REFERENCE_DEF``). The die under test may be narrower than
+(``PIN_DEF``, the level's final DEF unless given) with those of release 1.1
+(``PIN_REFERENCE_DEF``), read by default from its committed LEF abstract,
+``views/metal/tellin_cpe.lef``, whose pins the abstract check holds to
+release 1.1's final DEF; a DEF may be given instead. The die under test may
+be narrower than
 release 1.1's, so x is held only to the pin's own die edge. Supply pins are
 not compared. ``make check-pins`` prints one line per row and ``PASS pins``
 or ``FAIL pins``.

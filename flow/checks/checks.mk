@@ -259,8 +259,9 @@ scan-hold-classes-negative:
 		{ echo "FAIL scan_hold_classes_negative: the buffer on a clock pin was not named, see $(CHECKS_DIR)/scan_hold_negative/clock_pin.log"; exit 1; }
 	@echo "PASS scan_hold_classes_negative: $$(grep '^FAIL scan_hold_classes' $(CHECKS_DIR)/scan_hold_negative/clock_pin.txt | cut -d' ' -f3-)"
 
-# signal pins of a layout against release 1.1's, whose die may be wider
-PIN_REFERENCE_DEF ?= $(METAL_FINAL_DEF)
+# signal pins of a layout against release 1.1's, whose die may be wider, read from its committed abstract,
+# whose pins the abstract check holds to release 1.1's final DEF
+PIN_REFERENCE_DEF ?= views/metal/tellin_cpe.lef
 PIN_DEF ?= $(FINAL_DEF)
 
 .PHONY: check-pins check-pins-negative

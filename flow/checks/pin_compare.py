@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: pin_compare.py REFERENCE.def LAYOUT.def REPORT"""
+"""usage: pin_compare.py REFERENCE.def|REFERENCE.lef LAYOUT.def REPORT"""
 
 import re
 import sys
@@ -121,6 +121,47 @@ def read_pins(path):
     return die, pins
 
 
+# a LEF abstract as the reference: its pins in microns from the block's origin, taken to the
+# DEF's database units of 1,000 to the micron
+def read_lef_pins(path):
+    die = None
+    pins = {}
+    name = None
+    use = "SIGNAL"
+    layer = None
+    shapes = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "SIZE" and name is None and die is None:
+                if len(words) != 5 or words[2] != "BY":
+                    raise Unreadable(f"line {number}: SIZE {' '.join(words[1:])}")
+                die = [0, 0, round(float(words[1]) * 1000), round(float(words[3]) * 1000)]
+            elif words[0] == "PIN" and len(words) == 2:
+                name, use, layer, shapes = words[1].replace("\\", ""), "SIGNAL", None, []
+            elif name is not None and words[0] == "USE":
+                use = words[1].rstrip(";")
+            elif name is not None and words[0] == "LAYER":
+                layer = words[1].rstrip(";")
+            elif name is not None and words[0] == "RECT":
+                values = [float(value) for value in words[1:5]]
+                if len(words) < 6 or layer is None:
+                    raise Unreadable(f"line {number}: RECT {' '.join(words[1:])}")
+                shapes.append((layer, *[round(value * 1000) for value in values]))
+            elif name is not None and words[0] == "END" and len(words) == 2 and words[1] == name:
+                pins[name] = (use, sorted(shapes))
+                name = None
+    if die is None:
+        raise Unreadable("no SIZE")
+    if name is not None:
+        raise Unreadable(f"unfinished PIN {name}")
+    if not pins:
+        raise Unreadable("no PIN")
+    return die, pins
+
+
 def on_edge(side, shapes, die):
     left, bottom, right, top = die
     if side == "west":
@@ -168,7 +209,7 @@ def main():
         sys.exit(1 if failed else 0)
 
     try:
-        reference_die, reference_pins = read_pins(reference_path)
+        reference_die, reference_pins = (read_lef_pins if reference_path.endswith(".lef") else read_pins)(reference_path)
         die, pins = read_pins(layout_path)
     except (OSError, Unreadable, ValueError, IndexError) as error:
         lines.append(f"FAIL pins: {error}")
