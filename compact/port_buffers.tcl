@@ -1,6 +1,7 @@
-# The ports' own buffers, held from repair while it rebuilds cones. With -keep_port_buffers alone,
-# the setup repair after the clock tree rebuilt three dma_rdata inputs' buffers into the gates
-# behind them in the compact, which sign-off's port buffer check fails.
+# The ports' own buffers, inverters and delay cells, held from repair while it rebuilds cones. With
+# -keep_port_buffers alone, placement repair turned three dma_rdata inputs' buffers into
+# inverters, and the setup repair after the clock tree rebuilt those into the gates behind them,
+# which sign-off's port buffer check fails.
 proc port_buffers {} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -8,7 +9,7 @@ proc port_buffers {} {
     if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         lappend found $inst
       }
     }
