@@ -828,7 +828,8 @@ testbench goals.
        (247.31 to 247.33) and ``die_height_um`` (195.31 to 195.33) in the
        locked limits of ``tellin_cpe_compact``, and the release record,
        which compares the released levels' final DEFs with those of run
-       27. Both are to be recorded by the compact's closure run.
+       27. Run 59 met the three goals (a die of 247.32 x 195.32 um); the
+       comparison of the final DEFs is in the release record.
    * - 58
      - The floorplan check fails on every layout of the compact. It holds
        utilization to 60%, and the compact reads about 63% after placement
@@ -841,8 +842,8 @@ testbench goals.
      - ``make check-floorplan`` at 68% on the compact's placed layout in CI
        and on its final layout in ``make signoff``, and ``make
        check-floorplan-utilization-negative`` in CI, which fills the core
-       two points over 68% and must fail ``utilization``. The figures are
-       to be recorded by the compact's closure run.
+       two points over 68% and must fail ``utilization``. Run 59 reads
+       64.1% on its final layout.
    * - 59
      - The hold plan rested on claims that the records contradict. The
        tree stage's setup repair still runs a hold pass (261 BUFx2 in run
@@ -859,6 +860,192 @@ testbench goals.
        group.
      - ``make check-hold-buffers`` with these limits on the compact's final
        layout in ``make signoff``, with ``make
-       check-hold-classes-negative``. The counts by class beside those of
-       the speed grade and release 1.0 are to be recorded by the compact's
-       closure run.
+       check-hold-classes-negative``. Run 59 counts 37, 569, 1,339 and
+       1,008, 2,953 in all (``runs/compact_closure.rst``, beside the speed
+       grade and release 1.0): the register class misses its limit and
+       stands in ``signoff/pending``.
+
+One reviewer then read the compact derivative's own plan as built, by
+reading only. The reading covered the specification's Compact derivative
+section (outline, channel plan, floorplan, hold and clocks), the compact's
+flow settings, floorplan, route repair, port buffer and tree scripts, the
+SRAM clock buffers of the released tree script, the scan order by clock
+gate, the records of the trials and of the closure, the open items, the
+Compact derivative sections of the interface and the integration notes, and
+rows 57 to 59. Figures were recomputed from the kit's track pitches and the
+macro sizes, and read from the final DEF, netlist, logs and check reports
+of run 59 and the final DEF of the frozen block. No flow, sign-off or
+simulation was run. Found sound were the channel arithmetic on M3, M5 and
+M7 (741 and 890 tracks at 15 and 18 um) and on M6 over both rows (2,362),
+the macro positions against the floorplan script (a block 163.92 um wide
+and centred, halos of 1.4 and 0.54 um, mouths 4 um deep), the ECO region of
+2,000 um2, the hold limits by class, set before run 57 and not moved since,
+the 48 BUFx6f clock buffers kept from repair, the scan order by clock gate
+(16 chains of 917 and 918 flops), and the pin rules for signal pins that
+the integration notes promise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Finding and failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 60
+     - The channel plan does not count the crossing that overflows. Its
+       table counts the way-pair channels where the rows meet, the block's
+       east and west edges, the south channel and the bands, but not the
+       row gap, the horizontal channel of 4.58 um between the rows. The gap
+       has about 210 tracks of its own (M2 76, M4 71, M6 64) besides M6
+       over the rows, and in run 59 one of its gcell edges, over the second
+       way pair, is one track over after each of the four routes. The table
+       and its paragraph also still describe the released arrangement,
+       while the layout turns the north row upside down, so that a column's
+       read pins lie at the block's south and north edges, and gives the
+       victim pair a 22 um channel.
+     - serious
+     - The specification (Compact derivative, Channel plan) now says how
+       the layout departs from the plan, adds the victim pair's channel
+       (1,087 tracks, 49%) and says that the row gap has no count. No net
+       count of the row gap was made in this review, and the floorplan is
+       unchanged.
+     - ``make check-overflow`` on run 59's global route log fails with 1,
+       1, 1 and 3 tracks and stands in ``signoff/pending``. No check
+       compares the plan's counts with a layout.
+   * - 61
+     - The M2 figures use the M3 pitch. The south channel's line gives M2
+       90 tracks in 4.32 um from a 0.036 um pitch, and its parts (90, 67
+       and 61) add to 218, not the 200 given. The kit's M2 has seven tracks
+       in each 0.27 um row and one of them lies under the row's rail, so
+       4.32 um has 96, and 72 after the 25% adjustment, which gives the
+       200. The east edge's 450 tracks in the south channel and the row gap
+       use the same pitch (about 410 with the rail) and count M2 and M4
+       tracks that run into the write-back column, which blocks M1 to M4
+       from y 2.16 to 120.88 um but for three gaps of 2.24 um. The north
+       row was also placed at y 95.064 um, so the row gap is 4.58 um and
+       not the 4.56 um stated.
+     - minor
+     - The specification gives M2 72 with the rule for M2, the east edge at
+       about 2,770 tracks and 56%, and notes that M2 and M4 above the
+       write-back column, left out of the count, more than make up for
+       those that the column blocks. The row gap reads 4.58 um.
+     - None. The arithmetic is text, and the overflow check reads only its
+       result.
+   * - 62
+     - The east band is crowded at the ``dma_*`` pins. With the block
+       163.92 um wide each band is 39.5 um from the core edge to the data
+       macros, not the plan's 40 to 45 um. Below y 121 um the write-back
+       column and its 2.8 um gap and the ECO region (16.84 x 118.8 um)
+       leave 10.5 um of rows at the core edge, beside 459 of the 738
+       ``dma_*`` pins. After placement the ECO region holds only the 156
+       cells of the spare pool (16 um2 on 1,949 um2 of rows), so in run
+       59's final layout those 10.5 um of rows carry 72.0% cell density,
+       taps and fill excluded, against 46.8% over all rows of the core and
+       26.8% in the same strip of the frozen block, which is 43 um wide.
+       The two edges that the last route adds to the overflow lie in this
+       band. Every one of the 29 trials kept the ECO region there, and none
+       records the density of a band.
+     - serious
+     - The specification (Compact derivative, Channel plan and Floorplan)
+       now gives the band widths and this strip with its density. The
+       floorplan is not changed by this review, and the overflow stays
+       open.
+     - None measures the density of a band. The figures were read from
+       the final DEFs of run 59 and of the frozen block. ``make
+       check-overflow`` sees the east band's overflow, which stands in
+       ``signoff/pending``.
+   * - 63
+     - The SRAMs are not clocked three stages ahead. With
+       ``MACRO_CLOCK_ADVANCE`` at 3 the script hangs the repeater on the
+       output of the fourth buffer above the nearest leaf buffer, a net
+       that reaches the registers through four buffers (five where the
+       balancing added one), while each SRAM clock pin has two, the
+       repeater and its own BUFx6f. In run 59's netlist every one of the 24
+       SRAM clock pins is fed in this way, so the SRAMs are two to three
+       stages ahead, as the clock report agrees (SRAM insertion 344 to 369
+       ps against 414 to 445 ps at SS). The specification and the closure
+       record said three, and the trials name the setting.
+     - minor
+     - The specification, the closure record and the trials record now say
+       two to three stages (one in trial AG), and that the repeater takes
+       one of the stages that the setting names. The setting is unchanged.
+     - ``make clock-report`` on run 59 (SRAMs 45 to 100 ps ahead at SS,
+       every pin of the tree within 100 ps). No check counts the stages.
+   * - 64
+     - The specification still said that hold is repaired once, on
+       global-route parasitics, a claim that row 59 had dropped. In run 59
+       the setup repair after the tree inserted 96 hold buffers on
+       placement estimates, ahead of the 2,718 of the repair on
+       global-route parasitics and the 139 delay cells at the inputs (2,953
+       in all), as the compact's settings say in their comment. The limits
+       were also said to come from run 26 "at the released clock", while
+       run 26 is at 1.000 ns.
+     - minor
+     - The specification (Compact derivative, Hold and clocks) now gives
+       the three stages of hold repair with their counts in run 59 and the
+       period of run 26. The limits are unchanged.
+     - ``make check-hold-buffers`` counts by class and not by stage, so
+       the counts by stage come only from the flow's logs of run 59.
+   * - 65
+     - The closure record read row 55 as saying that a layout which meets
+       needs no hold step after routing. Row 55's fix describes a timing
+       step after detailed routing, and its covering column records that
+       none was added, so nothing times the compact's routed layout before
+       sign-off. Run 59's repair stage ended at +7.3 ps of hold on its own
+       estimate, and sign-off reads +3.1 ps at FF in both modes, on a scan
+       input of the register block. A drift 3.2 ps larger fails the
+       sign-off run, and no earlier step would show it.
+     - minor
+     - The closure record now says that the flow has no timing step after
+       detailed routing and that the whole sign-off run is the first
+       timing of the routed layout. No step was added.
+     - The slack item of the compact's sign-off run (+3.1 ps at FF). No
+       run on slack alone was recorded for run 59.
+   * - 66
+     - The integration notes said that the pin check holds the west and
+       east pins to release 1.1's final layout. The check reads release
+       1.1's committed LEF abstract and compares signal pins only. It holds
+       each ``tcp_*`` and ``dma_*`` pin to its edge, layer, shape and
+       height, and the north pins to their layer, shape and order, which
+       is what the notes promise for signals. It does not hold the north
+       pitch or the supply pins, which it lists as outside the check. Read
+       from the committed abstracts, the M9 straps of ``VDD`` (from x 7.824
+       um) and ``VSS`` (from x 4.56 um) step by 6.528 um from the same x in
+       both parts (37 and 37 straps against 43 and 44), and the north pins
+       are 1.680 to 1.728 um apart.
+     - minor
+     - The integration notes (Compact derivative) name the abstract as the
+       reference and say that the supply pins are outside the check. No
+       check was added.
+     - ``make check-pins`` and ``make check-pins-negative`` on run 59
+       (1,528 signal pins placed as in the reference). None covers the
+       supply pins or the north pitch.
+   * - 67
+     - A figure of the speed grade rests on no run record. The closure
+       record and the README give 598 scan hold buffers at global routing
+       for the grade's own layout with the chains grouped by clock gate
+       (from 1,990, 155 of them on the tracker's record registers). No run
+       record holds that layout or figure. The compact's own trials I and
+       K (about 2,400 and 671) do show the effect of the order.
+     - minor
+     - The closure record says that no run record of the grade holds the
+       figure. The README was not changed in this review.
+     - Trials I and K and run 59's scan class of 569. None for the
+       grade's figure.
+   * - 68
+     - Two figures of the specification did not match the runs. The
+       compact's global route was said to end with 1, 1, 4 and 0 tracks,
+       which are trial AC's, while run 59, with the same floorplan and
+       settings and the ports' buffers held, ends with 1, 1, 1 and 3. The
+       68% limit was said to leave about one tenth of the cell area for
+       repair, but 68% of the core's 46,386 um2, less 19,078 um2 of
+       macros, allows 12,464 um2 of cells, 1,796 um2 (17%) above run 59's
+       10,668 um2.
+     - minor
+     - The specification (Compact derivative, Outline and Floorplan) gives
+       run 59's overflow beside trial AC's, and about one sixth (some 1,800
+       um2).
+     - ``make check-overflow`` and ``make check-floorplan`` on run 59 (1,
+       1, 1 and 3 tracks, and 64.1% against 68%).

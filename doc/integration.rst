@@ -240,8 +240,8 @@ differs as follows:
 - The ``tcp_*`` pins on the west edge and the ``dma_*`` pins on the east
   edge keep release 1.1's heights, layers and order, so the buses of the
   TCP engines and of the host interface's pipeline flip-flops line up as
-  they do with the released block. ``make check-pins`` holds them to
-  release 1.1's final layout.
+  they do with the released block. ``make check-pins`` holds them to the
+  pins of release 1.1's committed LEF abstract.
 - The 144 north pins keep M5 and their order from west to east but are
   spread over the narrower core, about 1.69 um apart instead of 1.99 um.
   The chip's routes to the register bus, the clock, the resets and the scan
@@ -254,7 +254,9 @@ differs as follows:
 - ``VDD`` and ``VSS`` come from the same grid settings as the released
   block, with M9 straps 1.6 um wide alternating every 3.264 um over an M8
   mesh. They lie at the same x from the west die edge as release 1.1's, so
-  the chip's grid feeds them at the same pitch.
+  the chip's grid feeds them at the same pitch. The pin check leaves the
+  supply pins out, and the committed abstracts of both parts show these
+  positions.
 - The clock tree is built afresh, so the clock's latency to the registers
   is not release 1.1's. The compact's Liberty models carry it.
 - A spare-gate pool of release 1.0's kinds stands beside the write-back

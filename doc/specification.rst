@@ -1308,7 +1308,8 @@ and it departs from requirement 7 for that reason alone.
 The final figure adds the growth of release 1.1 from synthesis to routing
 (buffers, hold cells, clock tree and taps, about 30% of the cell area). The
 compact's floorplan check holds utilization to 68%, which leaves about one
-tenth of the cell area above that figure for repair and no more.
+sixth of the cell area (some 1,800 um2) above that figure for repair and no
+more.
 
 Channel plan
 ~~~~~~~~~~~~
@@ -1322,7 +1323,10 @@ meet, the 256 read bits of one row to the gather gates of the other and the
 about 530 nets across the channel's width. The tracks free in a channel of
 width w, after the router's adjustments (25% on M2 to M4, 10% on M5 and
 M6, 5% on M7) and the reserved M7 tracks, are w / 0.036 x 0.75 on M3,
-w / 0.048 x 0.9 on M5 and w / 0.064 x 2/3 x 0.95 on M7.
+w / 0.048 x 0.9 on M5 and w / 0.064 x 2/3 x 0.95 on M7. A horizontal
+crossing of height h has h / 0.048 x 0.75 tracks on M4 and h / 0.064 x 0.9
+on M6. On M2 the kit gives seven tracks in each 0.27 um row, one of which
+lies under the row's rail, so M2 has h / 0.27 x 6 x 0.75.
 
 .. list-table:: Channel plan
    :header-rows: 1
@@ -1339,12 +1343,16 @@ w / 0.048 x 0.9 on M5 and w / 0.064 x 2/3 x 0.95 on M7.
      - about 530
      - 890 (M3 375, M5 337, M7 178)
      - 60%
+   * - Victim pair's channel at the row gap, 22 um (compact)
+     - about 530
+     - 1,087 (M3 458, M5 412, M7 217)
+     - 49%
    * - Block's east edge, between the victim column and the east band
      - about 1,540 (hot and victim reads, record read, update record,
        both window records, address and control)
-     - about 2,800 (M6 over both rows 2,362; M2, M4 and M6 in the south
-       channel and the row gap 450)
-     - 55%
+     - about 2,770 (M6 over both rows 2,362; M2, M4 and M6 in the south
+       channel and the row gap 410)
+     - 56%
    * - Block's west edge, between the west band and hot ways 0 and 1
      - about 540 (record read, update record, address and control)
      - about 2,800
@@ -1352,9 +1360,9 @@ w / 0.048 x 0.9 on M5 and w / 0.064 x 2/3 x 0.95 on M7.
    * - South channel under the south row, 4.32 um
      - the south row's read pins lie in its lowest 37 um and leave on M2
        and M4 under the row
-     - 200 (M2 90, M4 67, M6 61)
+     - 200 (M2 72, M4 67, M6 61)
      - local
-   * - Band edges beside the block, 40 to 45 um wide bands
+   * - Band edges beside the block, bands 39.5 um wide
      - the record buses above, at the block's edges
      - M3, M5 and M7 over the band's width
      - local
@@ -1365,6 +1373,19 @@ arrangement of the block otherwise: two rows of three way pairs, hot ways 0
 and 2 and victim way 0 in the south row, each column gathering its two ways,
 the victim column nearest the east band, where the migration buffers' read
 buses end.
+
+The layout departs from this plan as described under Floorplan. The north
+row is upside down, so the read pins of a column's two ways lie at the
+block's south and north edges, and the victim pair's channel is 22 um wide.
+The row gap, the horizontal channel between the two rows, has no line in
+the plan. It has about 210 tracks of its own (M2 76, M4 71 and M6 64 over
+4.58 um), besides M6 over the rows, and it holds the overflow that remains
+after every route of the global route stage. On the block's east edge the
+M2 and M4 tracks of the south channel and of most of the row gap run into
+the write-back column, which blocks M1 to M4 from y 2.16 to 120.88 um but
+for three gaps of 2.24 um. Of the row gap only the 2.24 um at y 90.64 um
+passes. M2 and M4 above that column are not counted, so the edge's total
+stands.
 
 Floorplan
 ~~~~~~~~~
@@ -1388,8 +1409,8 @@ and the gathered reads leave the columns in two bands.
    * - South row (hot ways 0 and 2, victim way 0)
      - low halves MY, high halves R0, 4.32 um above the core edge
    * - North row (hot ways 1 and 3, victim way 1)
-     - low halves R180, high halves MX, with a 4.56 um row gap above the
-       south row
+     - low halves R180, high halves MX, with a 4.58 um row gap above the
+       south row (placed at y 95.064 um)
    * - Way-pair channels, west to east
      - 18, 18 and 22 um (the victim pair)
    * - Halos
@@ -1406,21 +1427,36 @@ and the gathered reads leave the columns in two bands.
      - tag SRAMs and the parked-queue macro against the block's west edge,
        write-back macros against its east edge, ECO region beside them
 
+The data block is 163.92 um wide, so each band is 39.5 um wide from the
+core edge to the data macros, with 38.1 um of rows outside the halos. In
+the east band below y 121 um the write-back column and the ECO region leave
+10.5 um of rows at the core edge, beside 459 of the 738 ``dma_*`` pins.
+After placement the ECO region holds only the spare-gate pool, so those
+rows carry the DMA master's logic there. In the final layout of run 59
+they hold 72% cell density (taps and fill excluded), against 47% over all
+rows of the core and 27% in the same strip, 43 um wide, of the frozen
+block. The last route's added overflow lies in this band.
+
 Every cell is placed with one site of padding on each side. The flow's first
 global route runs 100 congestion iterations, and the layout is routed again
 as a whole after each repair on global-route parasitics. The flow's own
 global route must end with no overflow at its first route and after each of
-its repairs, counted by the project's overflow check; the compact's ends with
-1, 1, 4 and 0 tracks (see Open items of the README).
+its repairs, counted by the project's overflow check. Run 59 ends with 1,
+1, 1 and 3 tracks, where trial AC, with the same floorplan and settings
+before the ports' buffers were held, ended with 1, 1, 4 and 0 (see Open
+items of the README).
 
 Hold and clocks
 ~~~~~~~~~~~~~~~
 
-Hold and the clock tree follow the speed grade's flow: hold repaired once
-on global-route parasitics with the kit's delay cells, the input ports
-padded last, and the tree built and repaired to a 20 ps skew target. The
-hold-buffer limit is set by class before the first routed run, from the
-speed grade's run 26 at the released clock, and is not moved afterwards.
+Hold and the clock tree follow the speed grade's flow. Hold is repaired on
+global-route parasitics with the kit's delay cells and the input ports are
+padded last, although the setup repair after the tree still mends the hold
+misses that it finds with buffers (96 of the 2,953 hold buffers of run 59,
+against 2,718 on global-route parasitics and 139 at the inputs). The tree
+is built and repaired to a 20 ps skew target. The hold-buffer limit is set
+by class before the first routed run, from the speed grade's run 26 (at
+1.000 ns), and is not moved afterwards.
 
 .. list-table:: Hold-buffer limits of the compact derivative
    :header-rows: 1
@@ -1453,9 +1489,11 @@ branch to another's only at the group's two ends.
 Every pin of the clock tree, the macros' clock buffers and pins included,
 stays within 100 ps of slew at SS, the slew of the tree's leaves in releases
 1.0 and 1.2. Each SRAM clock pin has a BUFx6f of its own beside it, kept
-from repair, fed through a second BUFx6f halfway along the run from the
-tree's buffer three stages above the registers' leaves, so that the SRAMs
-are clocked ahead of the registers, as their data inputs ask 50 ps of hold.
+from repair, fed through a second BUFx6f halfway along the run from a net
+of the tree that reaches the registers through four or five buffers. The
+SRAMs are therefore clocked two to three buffer stages ahead of the
+registers (45 to 100 ps at SS in run 59), as their data inputs ask 50 ps of
+hold. The setting names three stages, and the repeater takes one of them.
 
 A spare-gate pool of release 1.0's kinds and count stands in an ECO region
 of about 2,000 um2 beside the write-back macros, for later metal revisions.

@@ -261,3 +261,8 @@ family the register class doubled. Its buffers sit on the inputs of the
 DMA fill data, the update buffers and update register and the response
 register, behind the read gather and the port muxes; feeding the SRAMs two
 stages ahead (AG) took it only to 961.
+
+The stages named in the trials are the setting (``MACRO_CLOCK_ADVANCE``),
+which counts one buffer in front of the SRAM. The repeater adds a second,
+so by the present script M and AC clock the SRAMs two buffer stages ahead
+of the nearest registers, and AG one.

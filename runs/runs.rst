@@ -345,3 +345,46 @@ Figures that rest on the macros' typical-only views are estimates.
      - not run
      - not read
      - ``compact_trials.rst``
+   * - 57
+     - 763531e (compact)
+     - detailed routing, whole sign-off; failed on three ``dma_rdata``
+       inputs without their buffers
+     - +89.0 (sign-off)
+     - 0
+     - +2.2 (sign-off, FF)
+     - 1, 1, 4, 0
+     - 0 router violations on signal nets, 0 DRC
+     - 10,468 (sign-off)
+     - ``compact_closure.rst``
+   * - 58
+     - 4d7f29c (compact)
+     - detailed routing, sign-off stopped on the same three inputs
+     - not read
+     - not read
+     - not read
+     - 1, 1, 1, 1
+     - not read
+     - not read
+     - ``compact_closure.rst``
+   * - 59
+     - bcfcb23 (compact)
+     - ports' cells held; whole sign-off with ``--record``, SIGNOFF PASS
+     - +55.3 (sign-off)
+     - 0
+     - +3.1 (sign-off, FF)
+     - 1, 1, 1, 3 (open)
+     - 0 router violations on signal nets, 0 DRC
+     - 10,460 (sign-off)
+     - ``compact_closure.rst``, ``signoff.csv``
+   * - 60
+     - efe5cdd working tree (speed grade)
+     - global routing with the grade's settings and with the chains by clock
+       gate; the second to GDS and ``--only slack,electrical,clocks``
+     - +38.3 (sign-off)
+     - 0
+     - -0.6 (sign-off, FF, two SRAM write-data inputs)
+     - not read
+     - not read
+     - 10,644 (final)
+     - ``compact_closure.rst``
+
