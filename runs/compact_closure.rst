@@ -166,6 +166,9 @@ Detailed routing then ends with no violation on signal nets; the 82 it
 reports are minimum-step markers on ``VSS``, which the sign-off DRC passes.
 The overflow stands in ``signoff/pending``.
 
+.. image:: ../doc/images/compact_congestion.png
+   :width: 400
+
 Vt, size and power
 ------------------
 
