@@ -166,6 +166,11 @@ Detailed routing then ends with no violation on signal nets; the 82 it
 reports are minimum-step markers on ``VSS``, which the sign-off DRC passes.
 The overflow stands in ``signoff/pending``.
 
+After the first route and after the last repair:
+
+.. image:: ../doc/images/compact_congestion_first.png
+   :width: 400
+
 .. image:: ../doc/images/compact_congestion.png
    :width: 400
 
