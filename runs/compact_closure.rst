@@ -83,6 +83,17 @@ Timing and clocks
      - 157.4 / 103.3 / 93.0 ps, at an SRAM's clock buffer
      - 96.8 / 70.3 / 63.8 ps, at leaf buffers
 
+The sign-off command's worst endpoints:
+
+.. code-block:: text
+
+   pass setup/func/SS: 0.055328 ns (at least 0), dma_bvalid to write_failed$_DFF_P_/D
+   pass output_setup/func/SS: 0.17788 ns (at least 0), u_pipe.response_register[197]$_DFF_P_/QN to tcp_rsp_data[197]
+   pass hold/func/FF: 0.003107 ns (at least 0), u_tracker.g_entry[2].record_word[236]$_DFF_P_/QN to u_csr.counter_value[1]$_SDFF_PP0_/SI
+   pass output_hold/func/FF: 0.041064 ns (at least 0), u_dma.dma_rready$_DFF_P_/QN to scan_out[15]
+   pass setup/shift/SS: 5.5997 ns (at least 0), rst_n to u_migrate.fetch_handle[8]$_DFF_P_/D
+   pass hold/shift/FF: 0.003107 ns (at least 0), u_tracker.g_entry[2].record_word[236]$_DFF_P_/QN to u_csr.counter_value[1]$_SDFF_PP0_/SI
+
 The worst setup path at SS is the DMA write response into ``write_failed``
 at +55.3 ps. Every pin of the tree, the SRAMs' clock buffers, their
 repeaters and the SRAM clock pins included, is within the 100 ps limit at
