@@ -201,24 +201,24 @@ define run_checks
 	done
 endef
 
-# the frozen block, the late change on its layout and the metal revision on that, beside the 1 GHz
-# speed grade and the compact derivative, each with its hand-off views and their checks. The two
-# lanes run side by side as shell jobs, each sign-off run with SIGNOFF_RUN_JOBS checks at a time;
-# the RTL copies that both read are made first.
+# the frozen block, the late change on its layout, the metal revision on that and the 1 GHz speed grade,
+# whose frozen check compares it with the metal revision's final DEF, beside the compact derivative,
+# each with its hand-off views and their checks. The two lanes run side by side as shell jobs, each
+# sign-off run with SIGNOFF_RUN_JOBS checks at a time; the RTL copies that both read are made first.
 SIGNOFF_RUN_JOBS ?= 7
 
-.PHONY: signoff-released signoff-derivatives
+.PHONY: signoff-released signoff-compact-lane
 
 signoff:
 	mkdir -p $(CHECKS_DIR)
 	rm -f $(SIGNOFF_SUMMARY)
 	$(MAKE) --no-print-directory grade-sources compact-synth
-	@$(MAKE) --no-print-directory signoff-derivatives > $(CHECKS_DIR)/signoff_derivatives.log 2>&1 & derivatives=$$!; \
+	@$(MAKE) --no-print-directory signoff-compact-lane > $(CHECKS_DIR)/signoff_compact.log 2>&1 & compact=$$!; \
 	$(MAKE) --no-print-directory signoff-released; released=$$?; \
-	wait $$derivatives; derivatives_status=$$?; \
-	echo "speed grade and compact derivative ($(CHECKS_DIR)/signoff_derivatives.log):"; \
-	cat $(CHECKS_DIR)/signoff_derivatives.log; \
-	echo "signoff: released levels exit $$released, derivatives exit $$derivatives_status"
+	wait $$compact; compact_status=$$?; \
+	echo "compact derivative ($(CHECKS_DIR)/signoff_compact.log):"; \
+	cat $(CHECKS_DIR)/signoff_compact.log; \
+	echo "signoff: released levels and grade exit $$released, compact exit $$compact_status"
 	@echo "sign-off summary"; cat $(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
@@ -229,12 +229,13 @@ signoff-released:
 	$(call run_checks,tellin_cpe_eco,$(ECO_SIGNOFF_CHECKS),$(ECO_VIEWS))
 	$(MAKE) --no-print-directory metal-layout
 	$(call run_checks,tellin_cpe_metal,$(METAL_SIGNOFF_CHECKS),$(METAL_VIEWS))
-
-signoff-derivatives:
 	$(MAKE) --no-print-directory grade-final
 	$(call run_checks,tellin_cpe_1ghz,$(GRADE_SIGNOFF_CHECKS),$(GRADE_VIEWS))
+
+signoff-compact-lane:
 	$(MAKE) --no-print-directory compact-final
 	$(call run_checks,tellin_cpe_compact,$(COMPACT_SIGNOFF_CHECKS),$(COMPACT_VIEWS))
+
 # late change as an ECO on the signed-off layout: the changed RTL is synthesized, brought to the
 # frozen scan form, and the frozen final database takes it on in the eco region
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/tellin_cpe/eco
