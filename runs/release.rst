@@ -218,3 +218,65 @@ the sign-off command before it ran),
 and name the grade's steps in ``tools/README.rst``; no built file changes
 with them.
 
+
+Run 61
+------
+
+Commit 0641487, the first release run of five levels, in two lanes side by
+side: the three released levels in one, the speed grade and the compact
+derivative in the other, each sign-off run at 7 checks at a time. It took
+2 hours 16 minutes. The sign-off command's verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS tellin_cpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tellin_cpe_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_metal: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF FAIL tellin_cpe_1ghz (not signed off): 30 passed; failed: frozen; not applicable: antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The grade's sign-off ran before the other lane had built release 1.1's
+final DEF, which the grade's frozen check compares with, and that check
+alone failed for want of the file. The lanes now run the grade after the
+metal revision in the released lane (commit 611aee0). Run 62 ran the
+grade's sign-off command again in the same build, at the release bars,
+once release 1.1's final DEF stood:
+
+.. code-block:: text
+
+   SIGNOFF PASS tellin_cpe_1ghz: 31 passed; not applicable: antenna, levels, faults
+
+Every figure of each level equalled the recorded one (``record`` passed on
+all five). Of the 68 project checks of the summary, 65 passed; the grade's sign-off
+command failed as above and passed in run 62. The
+compact's two that fail read OPEN, as ``signoff/pending`` lists them, so the
+compact is not signed off:
+
+.. code-block:: text
+
+   OPEN tellin_cpe_compact check-overflow
+   OPEN tellin_cpe_compact check-hold-buffers
+
+The final DEFs of the four earlier levels are byte for byte run 27's, and
+the compact's is run 59's, by their SHA-256 sums:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Final DEF
+   * - ``tellin_cpe``
+     - 5b44c9e3ad922fe1..., as runs 20 and 27
+   * - ``tellin_cpe_eco``
+     - 4edeec2d4d5c4437..., as runs 20 and 27
+   * - ``tellin_cpe_metal``
+     - 74a9a7b068fd66a1..., as runs 20 and 27
+   * - ``tellin_cpe_1ghz``
+     - 2e094d383b78984a..., as runs 26 and 27
+   * - ``tellin_cpe_compact``
+     - 826a99d3723e0c6b..., as run 59
+
+CI on a clean clone of 0641487 passed in 12 minutes, beside this run. It runs
+the compact's lock, design and bench checks, its flow through placement with
+the equivalence proof, early sign-off and its floorplan, pin, scan and Vt
+targets, beside the grade's and the released levels' parts.

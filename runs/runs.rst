@@ -387,4 +387,29 @@ Figures that rest on the macros' typical-only views are estimates.
      - not read
      - 10,644 (final)
      - ``compact_closure.rst``
+   * - 61
+     - 0641487 (five levels, release)
+     - clean checkout, ``make signoff`` at the release bars in two lanes;
+       SIGNOFF PASS on four levels, the grade's frozen check run before
+       release 1.1's final DEF was built; 65 of 68 project checks passing,
+       the compact's two OPEN; the four earlier final DEFs those of run 27
+     - +89.4 / +73.3 / +69.4 / +33.3 / +55.3 (sign-off)
+     - 0
+     - +8.5 / +1.4 / +1.4 / +2.4 / +3.1 (sign-off, FF)
+     - 152 (frozen), 119 and 131 (1.0 and 1.1), 242 (grade), 1 to 3
+       (compact)
+     - 0 router violations on signal nets, 0 DRC
+     - see ``signoff.csv``
+     - ``release.rst``
+   * - 62
+     - 0641487 (speed grade, in run 61's build)
+     - the grade's sign-off command again at the release bars, once
+       release 1.1's final DEF stood; SIGNOFF PASS
+     - +33.3 (sign-off)
+     - 0
+     - +2.4 (sign-off, FF)
+     - as run 61
+     - 0 DRC
+     - see ``signoff.csv``
+     - ``release.rst``
 
