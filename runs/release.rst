@@ -276,7 +276,9 @@ the compact's is run 59's, by their SHA-256 sums:
    * - ``tellin_cpe_compact``
      - 826a99d3723e0c6b..., as run 59
 
-CI on a clean clone of 0641487 passed in 12 minutes, beside this run. It runs
+CI on a clean clone of 0641487 passed in 12 minutes, beside this run, and on
+bf76d2c, alone, in 13 minutes 11 seconds; the commits after 0641487 change
+the sign-off lanes, the documents and the records, and no built file. It runs
 the compact's lock, design and bench checks, its flow through placement with
 the equivalence proof, early sign-off and its floorplan, pin, scan and Vt
 targets, beside the grade's and the released levels' parts.
