@@ -238,7 +238,8 @@ derivative in the other, each sign-off run at 7 checks at a time. It took
 The grade's sign-off ran before the other lane had built release 1.1's
 final DEF, which the grade's frozen check compares with, and that check
 alone failed for want of the file. The lanes now run the grade after the
-metal revision in the released lane (commit 611aee0). Run 62 ran the
+metal revision in the released lane (commit 611aee0). That order has not yet
+been run whole. Run 62 ran the
 grade's sign-off command again in the same build, at the release bars,
 once release 1.1's final DEF stood:
 
