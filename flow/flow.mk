@@ -201,26 +201,28 @@ define run_checks
 	done
 endef
 
-# the frozen block, the late change on its layout, the metal revision on that and the 1 GHz speed grade,
-# whose frozen check compares it with the metal revision's final DEF, beside the compact derivative,
-# each with its hand-off views and their checks. The two lanes run side by side as shell jobs, each
-# sign-off run with SIGNOFF_RUN_JOBS checks at a time; the RTL copies that both read are made first.
+# The frozen block, the late change on its layout and the metal revision on that run in one lane,
+# the compact derivative and then the 1 GHz speed grade in the other, side by side as shell jobs,
+# each sign-off run with SIGNOFF_RUN_JOBS checks at a time. The grade's frozen check compares it with
+# the metal revision's final DEF, so its checks wait for the first lane to have built that layout
+# (or to have stopped). The RTL copies that both lanes read are made first.
 SIGNOFF_RUN_JOBS ?= 7
+METAL_BUILT = $(CHECKS_DIR)/metal_layout.done
 
-.PHONY: signoff-released signoff-compact-lane
+.PHONY: signoff-released signoff-derived
 
 signoff:
 	mkdir -p $(CHECKS_DIR)
-	rm -f $(SIGNOFF_SUMMARY)
+	rm -f $(SIGNOFF_SUMMARY) $(METAL_BUILT)
 	$(MAKE) --no-print-directory grade-sources compact-synth
-	@$(MAKE) --no-print-directory signoff-compact-lane > $(CHECKS_DIR)/signoff_compact.log 2>&1 & compact=$$!; \
-	$(MAKE) --no-print-directory signoff-released; released=$$?; \
-	wait $$compact; compact_status=$$?; \
-	echo "compact derivative ($(CHECKS_DIR)/signoff_compact.log):"; \
-	cat $(CHECKS_DIR)/signoff_compact.log; \
-	echo "signoff: released levels and grade exit $$released, compact exit $$compact_status"
-	@echo "sign-off summary"; cat $(SIGNOFF_SUMMARY)
-	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+	@$(MAKE) --no-print-directory signoff-derived > $(CHECKS_DIR)/signoff_derived.log 2>&1 & derived=$$!; \
+	$(MAKE) --no-print-directory signoff-released; released=$$?; touch $(METAL_BUILT); \
+	wait $$derived; derived_status=$$?; \
+	echo "compact derivative and speed grade ($(CHECKS_DIR)/signoff_derived.log):"; \
+	cat $(CHECKS_DIR)/signoff_derived.log; \
+	echo "signoff: released levels exit $$released, compact and grade exit $$derived_status"; \
+	echo "sign-off summary"; cat $(SIGNOFF_SUMMARY); \
+	test $$released -eq 0 && test $$derived_status -eq 0 && ! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
 signoff-released:
 	$(MAKE) --no-print-directory final
@@ -228,13 +230,15 @@ signoff-released:
 	$(MAKE) --no-print-directory eco-layout
 	$(call run_checks,tellin_cpe_eco,$(ECO_SIGNOFF_CHECKS),$(ECO_VIEWS))
 	$(MAKE) --no-print-directory metal-layout
+	touch $(METAL_BUILT)
 	$(call run_checks,tellin_cpe_metal,$(METAL_SIGNOFF_CHECKS),$(METAL_VIEWS))
-	$(MAKE) --no-print-directory grade-final
-	$(call run_checks,tellin_cpe_1ghz,$(GRADE_SIGNOFF_CHECKS),$(GRADE_VIEWS))
 
-signoff-compact-lane:
+signoff-derived:
 	$(MAKE) --no-print-directory compact-final
 	$(call run_checks,tellin_cpe_compact,$(COMPACT_SIGNOFF_CHECKS),$(COMPACT_VIEWS))
+	$(MAKE) --no-print-directory grade-final
+	until test -f $(METAL_BUILT); do sleep 30; done
+	$(call run_checks,tellin_cpe_1ghz,$(GRADE_SIGNOFF_CHECKS),$(GRADE_VIEWS))
 
 # late change as an ECO on the signed-off layout: the changed RTL is synthesized, brought to the
 # frozen scan form, and the frozen final database takes it on in the eco region
