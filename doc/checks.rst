@@ -216,9 +216,10 @@ Pins against release 1.1
 ``views/metal/tellin_cpe.lef``, whose pins the abstract check holds to
 release 1.1's final DEF; a DEF may be given instead. The die under test may
 be narrower than
-release 1.1's, so x is held only to the pin's own die edge. Supply pins are
-not compared. ``make check-pins`` prints one line per row and ``PASS pins``
-or ``FAIL pins``.
+release 1.1's, so x is held only to the pin's own die edge. The M9 supply
+straps are held to the reference's from the west edge, since the compact
+derivative keeps release 1.1's grid there. ``make check-pins`` prints one
+line per row and ``PASS pins`` or ``FAIL pins``.
 
 .. list-table::
    :header-rows: 1
@@ -241,12 +242,32 @@ or ``FAIL pins``.
    * - ``pin_order``
      - All other signal pins
      - Order from left to right
+   * - ``pin_north_pitch``
+     - All other signal pins
+     - No step between neighbours further from the median step than the
+       reference's own steps are from each other (one M5 track in release
+       1.1)
+   * - ``supply_straps``
+     - ``VDD`` and ``VSS``
+     - Every strap of the reference that fits in the die, at its x from the
+       west edge, with its net, layer and width, ends within the
+       reference's range for the net, and no other strap
 
 A failing row names its pins, and a pin section that cannot be read fails
 the check. ``make check-pins-negative`` moves ``tcp_lkp_valid`` one track of
 its layer lower and swaps ``clk`` and ``csr_rst_n`` in the DEF under test
 (``tests/cases/pin_moved.py``). It passes only when ``pin_west`` names the
 first pin, ``pin_order`` names the other two, and no other row fails.
+
+Two ``NOTE`` lines give what differs and is not held: the reference's strap
+counts, and the distance from the east edge to the nearest strap of each net
+in both. The north pitch itself differs (``doc/integration.rst``, Compact
+derivative), so ``pin_north_pitch`` holds its evenness and prints both
+pitches. The negative case then also moves every ``VSS`` strap one M9 track
+east and ``test_mode`` ten M5 tracks west (``tests/cases/pin_grid_moved.py``),
+and passes only when ``supply_straps`` names ``VSS`` alone,
+``pin_north_pitch`` names the two steps at ``test_mode``, and no other row
+fails.
 
 Hold buffers
 ------------
@@ -282,6 +303,13 @@ the largest deviation of the port registers from their mean, the range of
 the SRAM clock pins, and the worst slew over every pin of the tree with the
 pin that has it. It reports and fails only when a session fails.
 
+Each corner also lists every clock pin of every macro (24 pins on the 19
+SRAM and register-file macros) with its arrival, the mean arrival at the
+registers of its clock and the difference, and ends that list with a
+``PASS macro_clock`` or ``FAIL macro_clock`` line. A macro without a clock
+pin, a pin without an arrival and a clock that reaches no register each
+fail the corner, and the other corners still run.
+
 With ``TREE_SLEW_LIMIT_PS`` given, each corner's report also lists the five
 slowest pins of the tree and the slowest register clock pin, and ends with a
 ``PASS tree_slew`` or ``FAIL tree_slew`` line that names the slowest pin.
@@ -292,7 +320,12 @@ The other corners still run after a failure, and the rule then fails.
 of the first 256x128 SRAM's clock pin swapped for ``BUFx2_ASAP7_75t_R``
 (``tests/cases/clock_weak_macro_buffer.tcl``), and passes only when the
 corner fails with a pin of that buffer's net the slowest. It fails when no
-limit is given.
+limit is given. It also takes the clock pin of the first 256x128 SRAM off
+its net (``tests/cases/clock_macro_unclocked.tcl``) and passes only when the
+slow corner fails and names that pin. The weak-buffer case first lifts
+dont_touch from the buffers in front of the macro clock pins
+(``tests/cases/clock_weak_held_macro_buffer.tcl``), because the compact's
+tree sets it and the swap is refused otherwise.
 
 On the speed grade's final layout (run 26) at 100 ps, the slow corner fails
 with 12 pins over the limit, the worst 157.4 ps at the output of

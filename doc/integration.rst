@@ -242,10 +242,16 @@ differs as follows:
   TCP engines and of the host interface's pipeline flip-flops line up as
   they do with the released block. ``make check-pins`` holds them to the
   pins of release 1.1's committed LEF abstract.
-- The 144 north pins keep M5 and their order from west to east but are
-  spread over the narrower core, about 1.69 um apart instead of 1.99 um.
-  The chip's routes to the register bus, the clock, the resets and the scan
-  pins must be planned to the compact's abstract.
+- The 144 north pins keep M5, their shape and their order from west to
+  east, but not release 1.1's pitch. At that pitch the row would span about
+  285 um, more than the compact's die is wide, so the pins are spread evenly
+  over the narrower edge instead. They lie 1.680 or 1.728 um apart (35 or 36
+  M5 tracks), from x 2.988 to 244.332 um, where release 1.1's lie 1.968 or
+  2.016 um apart from x 3.180 to 288.108 um. The chip's routes to the
+  register bus, the clock, the resets and the scan pins must be planned to
+  the compact's abstract. ``make check-pins`` holds their order and an
+  even spread, with no step more than one track (0.048 um) off the median
+  step, as in release 1.1, and prints both pitches.
 - One M7 track in three is reserved over the whole outline, starting with
   the second track of the M7 grid, as in the released block. The grid
   starts at the same point of the die, so the packet bus's tracks fall on
@@ -253,10 +259,20 @@ differs as follows:
   1,288 tracks, and the LEF abstract leaves them free.
 - ``VDD`` and ``VSS`` come from the same grid settings as the released
   block, with M9 straps 1.6 um wide alternating every 3.264 um over an M8
-  mesh. They lie at the same x from the west die edge as release 1.1's, so
-  the chip's grid feeds them at the same pitch. The pin check leaves the
-  supply pins out, and the committed abstracts of both parts show these
-  positions.
+  mesh. Every strap lies at the same x from the west die edge as one of
+  release 1.1's, with its width and, within 0.031 um, its length. ``VSS``
+  starts at x 4.560 um and ``VDD`` at x 7.824 um, each with a pitch of
+  6.528 um. The compact has 37 straps of each net, release 1.1 has 43 of
+  ``VDD`` and 44 of ``VSS``, and the six and seven that would not fit in
+  the compact's die are left out. An unrotated compact is therefore fed at
+  the same chip positions as the released block over its width.
+- Measured from the east die edge the straps are not where release 1.1's
+  are, because 44 um is not a whole number of pitches. The nearest ``VDD``
+  strap lies 2.888 um and the nearest ``VSS`` strap 6.152 um inside the east
+  edge, against 7.720 and 4.456 um in release 1.1. The chip's grid over a
+  mirrored compact must be planned to the compact's abstract. ``make
+  check-pins`` holds every strap's net, layer, width, x and length to release
+  1.1's abstract and prints the strap counts and these distances.
 - The clock tree is built afresh, so the clock's latency to the registers
   is not release 1.1's. The compact's Liberty models carry it.
 - A spare-gate pool of release 1.0's kinds stands beside the write-back

@@ -83,7 +83,8 @@ final: route
 		PLACED_NETLIST=$(FLOW_RESULTS)/6_final_reserved.v $(FINAL_DEF)
 
 # clock insertion and skew at the three corners, one corner a session; with TREE_SLEW_LIMIT_PS
-# given, a corner fails where any pin of the tree is slower than that, and the others still run
+# given, a corner fails where any pin of the tree is slower than that, or where a macro clock pin
+# has no arrival, and the others still run
 CLOCK_ODB ?= $(FLOW_RESULTS)/4_cts.odb
 
 clock-report: $(CLOCK_ODB)
@@ -94,10 +95,10 @@ clock-report: $(CLOCK_ODB)
 		CORNER=$$corner CORNER_LIBS="$$libs" LAYOUT_ODB=$< CLOCK_SDC=$(FLOW_SDC) PLATFORM_DIR=$(KIT_DIR) \
 		FLOW_SCRIPTS=flow/scripts CLOCK_REPORT=$(CHECKS_DIR)/clock_tree_$$corner.txt TREE_SLEW_LIMIT_PS=$(TREE_SLEW_LIMIT_PS) \
 		$(LAYOUT_TOOL) -exit flow/checks/clock_tree.tcl > $(CHECKS_DIR)/clock_tree_$$corner.log 2>&1 || \
-		grep -qs '^FAIL tree_slew' $(CHECKS_DIR)/clock_tree_$$corner.txt || exit 1; \
+		grep -qs -e '^FAIL tree_slew' -e '^FAIL macro_clock' $(CHECKS_DIR)/clock_tree_$$corner.txt || exit 1; \
 	done
 	cat $(CHECKS_DIR)/clock_tree_slow.txt; tail -n +2 $(CHECKS_DIR)/clock_tree_typical.txt; tail -n +2 $(CHECKS_DIR)/clock_tree_fast.txt
-	! grep -q '^FAIL tree_slew' $(CHECKS_DIR)/clock_tree_slow.txt $(CHECKS_DIR)/clock_tree_typical.txt $(CHECKS_DIR)/clock_tree_fast.txt
+	! grep -q '^FAIL' $(CHECKS_DIR)/clock_tree_slow.txt $(CHECKS_DIR)/clock_tree_typical.txt $(CHECKS_DIR)/clock_tree_fast.txt
 
 picture: $(PLACED_DEF)
 	mkdir -p doc/images

@@ -259,8 +259,8 @@ scan-hold-classes-negative:
 		{ echo "FAIL scan_hold_classes_negative: the buffer on a clock pin was not named, see $(CHECKS_DIR)/scan_hold_negative/clock_pin.log"; exit 1; }
 	@echo "PASS scan_hold_classes_negative: $$(grep '^FAIL scan_hold_classes' $(CHECKS_DIR)/scan_hold_negative/clock_pin.txt | cut -d' ' -f3-)"
 
-# signal pins of a layout against release 1.1's, whose die may be wider, read from its committed abstract,
-# whose pins the abstract check holds to release 1.1's final DEF
+# signal pins and supply straps of a layout against release 1.1's, whose die may be wider, read from its
+# committed abstract, whose pins the abstract check holds to release 1.1's final DEF
 PIN_REFERENCE_DEF ?= views/metal/tellin_cpe.lef
 PIN_DEF ?= $(FINAL_DEF)
 
@@ -270,7 +270,8 @@ check-pins:
 	@mkdir -p $(CHECKS_DIR)
 	@python3 flow/checks/pin_compare.py $(PIN_REFERENCE_DEF) $(PIN_DEF) $(CHECKS_DIR)/pin_compare.txt
 
-# the layout with tcp_lkp_valid one track lower and clk and csr_rst_n swapped must fail on both
+# the layout with tcp_lkp_valid one track lower and clk and csr_rst_n swapped must fail on both, and
+# the layout with the VSS straps one track east and test_mode ten tracks west on the straps and the pitch
 check-pins-negative:
 	@mkdir -p $(CHECKS_DIR)
 	@python3 tests/cases/pin_moved.py $(PIN_DEF) tcp_lkp_valid clk csr_rst_n > $(CHECKS_DIR)/pin_moved.def || \
@@ -282,6 +283,16 @@ check-pins-negative:
 		&& [ $$(grep -c '^FAIL' $(CHECKS_DIR)/pin_moved.txt) -eq 3 ]; then \
 		echo "PASS pins_negative: $$(sed -n 's/^FAIL \(pin_west\|pin_order\): /\1 /p' $(CHECKS_DIR)/pin_moved.txt | paste -s -d ';' | sed 's/;/; /')"; \
 	else echo "FAIL pins_negative: not the expected failures, see $(CHECKS_DIR)/pin_moved.txt"; exit 1; fi
+	@python3 tests/cases/pin_grid_moved.py $(PIN_DEF) VSS test_mode > $(CHECKS_DIR)/pin_grid_moved.def || \
+		{ echo "FAIL pin_grid_negative: the straps and pins of $(PIN_DEF) could not be moved"; exit 1; }
+	@if python3 flow/checks/pin_compare.py $(PIN_REFERENCE_DEF) $(CHECKS_DIR)/pin_grid_moved.def $(CHECKS_DIR)/pin_grid_moved.txt \
+		> $(CHECKS_DIR)/pin_grid_moved.log 2>&1; then echo "FAIL pin_grid_negative: the moved straps and north pin passed"; exit 1; fi
+	@if grep -q '^FAIL supply_straps: .*VSS none at x [0-9.]* um' $(CHECKS_DIR)/pin_grid_moved.txt \
+		&& ! grep -q '^FAIL supply_straps: .*VDD' $(CHECKS_DIR)/pin_grid_moved.txt \
+		&& grep -q '^FAIL pin_north_pitch: 2 of .*: [^ ]* to test_mode [0-9.]* um, test_mode to ' $(CHECKS_DIR)/pin_grid_moved.txt \
+		&& [ $$(grep -c '^FAIL' $(CHECKS_DIR)/pin_grid_moved.txt) -eq 3 ]; then \
+		echo "PASS pin_grid_negative: $$(sed -n 's/^FAIL \(supply_straps\|pin_north_pitch\): \([^,]*\),.*/\1 \2/p' $(CHECKS_DIR)/pin_grid_moved.txt | paste -s -d ';' | sed 's/;/; /')"; \
+	else echo "FAIL pin_grid_negative: not the expected failures, see $(CHECKS_DIR)/pin_grid_moved.txt"; exit 1; fi
 
 .PHONY: check-hold-classes-negative clock-report-negative
 
@@ -320,7 +331,7 @@ check-hold-classes-negative:
 	echo "PASS hold_classes_negative: $$largest at $$count over a limit of $$((count - 1)) failed alone, and $$total over a total of $$((total - 1)) failed with every class at its count"
 
 # the buffer in front of an SRAM's clock pin swapped for the smallest RVT buffer must fail the
-# tree's slew limit at the slow corner
+# tree's slew limit at the slow corner, and an SRAM clock pin taken off its net must fail its arrival
 clock-report-negative:
 	@mkdir -p $(CHECKS_DIR)
 	@test -f $(CLOCK_ODB) || { echo "FAIL tree_slew_negative: $(CLOCK_ODB) is missing"; exit 1; }
@@ -328,7 +339,7 @@ clock-report-negative:
 	@rm -f $(CHECKS_DIR)/clock_tree_weak.txt
 	@if CORNER=slow CORNER_LIBS="$(SLOW_LIBS)" LAYOUT_ODB=$(CLOCK_ODB) CLOCK_SDC=$(FLOW_SDC) PLATFORM_DIR=$(KIT_DIR) \
 		FLOW_SCRIPTS=flow/scripts CLOCK_REPORT=$(CHECKS_DIR)/clock_tree_weak.txt TREE_SLEW_LIMIT_PS=$(TREE_SLEW_LIMIT_PS) \
-		CHECK_MUTATION=tests/cases/clock_weak_macro_buffer.tcl \
+		CHECK_MUTATION=tests/cases/clock_weak_held_macro_buffer.tcl \
 		$(LAYOUT_TOOL) -exit flow/checks/clock_tree.tcl > $(CHECKS_DIR)/clock_tree_weak.log 2>&1; then \
 		echo "FAIL tree_slew_negative: a weak buffer on an SRAM clock pin passed"; exit 1; fi
 	@buffer=$$(sed -n 's/^weak clock buffer \([^ ]*\) .* drives \([^ ]*\)$$/\1/p' $(CHECKS_DIR)/clock_tree_weak.log); \
@@ -337,3 +348,14 @@ clock-report-negative:
 		$(CHECKS_DIR)/clock_tree_weak.txt; then \
 		echo "PASS tree_slew_negative: $$(sed -n 's/^FAIL tree_slew slow: //p' $(CHECKS_DIR)/clock_tree_weak.txt)"; \
 	else echo "FAIL tree_slew_negative: the weak buffer was not the worst pin, see $(CHECKS_DIR)/clock_tree_weak.log"; exit 1; fi
+	@rm -f $(CHECKS_DIR)/clock_tree_unclocked.txt
+	@if CORNER=slow CORNER_LIBS="$(SLOW_LIBS)" LAYOUT_ODB=$(CLOCK_ODB) CLOCK_SDC=$(FLOW_SDC) PLATFORM_DIR=$(KIT_DIR) \
+		FLOW_SCRIPTS=flow/scripts CLOCK_REPORT=$(CHECKS_DIR)/clock_tree_unclocked.txt TREE_SLEW_LIMIT_PS=$(TREE_SLEW_LIMIT_PS) \
+		CHECK_MUTATION=tests/cases/clock_macro_unclocked.tcl \
+		$(LAYOUT_TOOL) -exit flow/checks/clock_tree.tcl > $(CHECKS_DIR)/clock_tree_unclocked.log 2>&1; then \
+		echo "FAIL macro_clock_negative: an SRAM clock pin without a clock passed"; exit 1; fi
+	@macro_pin=$$(sed -n 's/^unclocked macro pin \([^ ]*\) taken off .*$$/\1/p' $(CHECKS_DIR)/clock_tree_unclocked.log); \
+	if [ -n "$$macro_pin" ] && grep -q -F "$$macro_pin without a clock arrival" $(CHECKS_DIR)/clock_tree_unclocked.txt \
+		&& grep -q '^FAIL macro_clock slow: ' $(CHECKS_DIR)/clock_tree_unclocked.txt; then \
+		echo "PASS macro_clock_negative: $$(sed -n 's/^FAIL macro_clock slow: //p' $(CHECKS_DIR)/clock_tree_unclocked.txt)"; \
+	else echo "FAIL macro_clock_negative: the unclocked pin was not named, see $(CHECKS_DIR)/clock_tree_unclocked.log"; exit 1; fi

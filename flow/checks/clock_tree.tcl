@@ -54,6 +54,7 @@ foreach bterm [$block getBTerms] {
 }
 
 set report [open $::env(CLOCK_REPORT) w]
+set register_means {}
 set line [format "%-8s %-8s %8s %8s %8s %8s %8s %8s %6s" corner clock sinks min_ps mean_ps max_ps skew_ps port_dev macros]
 puts $report $line
 puts $line
@@ -92,7 +93,66 @@ foreach clock [all_clocks] {
     $low $mean $high [expr {$high - $low}] $port_deviation $macro_range]
   puts $report $line
   puts $line
+  dict set register_means $clock_name $mean
 }
+
+# each clock pin of every macro against the mean arrival at its clock's registers
+set line [format "%-8s %-8s %-8s %10s %10s %10s %s" corner macro clock arrival_ps mean_ps offset_ps pin]
+puts $report $line
+puts $line
+set macros 0
+set macro_pins 0
+set macro_offsets {}
+set macro_faults {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  incr macros
+  set clock_pins {}
+  foreach iterm [$inst getITerms] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [$iterm getName]]]
+    if {$pin ne "" && [get_property $pin is_clock]} {
+      lappend clock_pins $pin
+    }
+  }
+  if {![llength $clock_pins]} {
+    lappend macro_faults "[$inst getName] without a clock pin"
+  }
+  foreach pin $clock_pins {
+    incr macro_pins
+    set pin_name [get_full_name $pin]
+    set arrival [get_property $pin arrival_max_rise]
+    set clocks [get_property $pin clocks]
+    if {![string is double -strict $arrival] || ![llength $clocks]} {
+      lappend macro_faults "$pin_name without a clock arrival"
+      continue
+    }
+    foreach clock $clocks {
+      set clock_name [get_name $clock]
+      if {![dict exists $register_means $clock_name]} {
+        lappend macro_faults "$pin_name on $clock_name, which reaches no register"
+        continue
+      }
+      set offset [expr {$arrival - [dict get $register_means $clock_name]}]
+      lappend macro_offsets $offset
+      set line [format "%-8s %-8s %-8s %10.1f %10.1f %10.1f %s" $::env(CORNER) macro $clock_name $arrival \
+        [dict get $register_means $clock_name] $offset $pin_name]
+      puts $report $line
+      puts $line
+    }
+  }
+}
+if {![llength $macro_offsets]} {
+  lappend macro_faults "no macro clock pin timed"
+}
+if {[llength $macro_faults]} {
+  set line "FAIL macro_clock $::env(CORNER): $macro_pins clock pins of $macros macros read, [join [lrange $macro_faults 0 7] {, }]"
+} else {
+  set line [format "PASS macro_clock %s: %d clock pins of %d macros %.1f to %.1f ps from their registers' mean" \
+    $::env(CORNER) $macro_pins $macros [tcl::mathfunc::min {*}$macro_offsets] [tcl::mathfunc::max {*}$macro_offsets]]
+}
+puts $report $line
+puts $line
+set macro_failed [string match FAIL* $line]
 
 # slew at every pin of the tree, registers' and macros' clock pins included
 set slew_pins 0
@@ -121,7 +181,7 @@ puts $line
 set limit [expr {[info exists ::env(TREE_SLEW_LIMIT_PS)] ? $::env(TREE_SLEW_LIMIT_PS) : ""}]
 if {$limit eq ""} {
   close $report
-  exit 0
+  exit $macro_failed
 }
 if {![string is double -strict $limit] || $limit <= 0} {
   set line "FAIL tree_slew $::env(CORNER): TREE_SLEW_LIMIT_PS is not a positive number ($limit)"
@@ -181,4 +241,4 @@ if {$slew_pins == 0 || $leaf_pins == 0 || $unread} {
 puts $report $line
 puts $line
 close $report
-exit [expr {[string match PASS* $line] ? 0 : 1}]
+exit [expr {[string match PASS* $line] && !$macro_failed ? 0 : 1}]

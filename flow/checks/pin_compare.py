@@ -3,6 +3,7 @@
 
 import re
 import sys
+from collections import Counter
 
 ORIENT = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
@@ -191,6 +192,45 @@ def fault(side, reference_shapes, shapes, die):
     return None
 
 
+def micron(value):
+    return f"{value / 1000:.3f}"
+
+
+def span(values):
+    low, high = min(values), max(values)
+    return f"{micron(low)} um" if low == high else f"{micron(low)} to {micron(high)} um"
+
+
+# the reference's straps that fit in the layout's die, at the same x from the west edge and of
+# the same layer and width, each ending within the reference's range of ends for its net
+def strap_faults(reference_shapes, shapes, reference_die, die):
+    def relative(shapes_of, corners):
+        return [(layer, x0 - corners[0], y0 - corners[1], x1 - corners[0], y1 - corners[1])
+                for layer, x0, y0, x1, y1 in shapes_of]
+    reference = relative(reference_shapes, reference_die)
+    placed = relative(shapes, die)
+    if not reference or not placed:
+        return ["no straps"]
+    expected = Counter((layer, x0, x1) for layer, x0, y0, x1, y1 in reference if x1 <= die[2] - die[0])
+    found = Counter((layer, x0, x1) for layer, x0, y0, x1, y1 in placed)
+    faults = [(x0, f"none at x {micron(x0)} um") for layer, x0, x1 in expected - found]
+    faults += [(x0, f"{layer} at x {micron(x0)} um, not the reference's") for layer, x0, x1 in found - expected]
+    lows = [y0 for layer, x0, y0, x1, y1 in reference]
+    highs = [y1 for layer, x0, y0, x1, y1 in reference]
+    faults += [(x0, f"at x {micron(x0)} um from y {micron(y0)} to {micron(y1)} um") for layer, x0, y0, x1, y1 in placed
+               if not (min(lows) <= y0 <= max(lows) and min(highs) <= y1 <= max(highs))]
+    return [text for x0, text in sorted(faults)]
+
+
+def grid(shapes, corners):
+    starts = sorted(x0 - corners[0] for layer, x0, y0, x1, y1 in shapes)
+    steps = [second - first for first, second in zip(starts, starts[1:])]
+    layers = "/".join(sorted({shape[0] for shape in shapes}))
+    widths = span([x1 - x0 for layer, x0, y0, x1, y1 in shapes])
+    pitch = f", every {span(steps)}" if steps else ""
+    return f"{len(shapes)} on {layers}, {widths} wide{pitch} from x {micron(starts[0])} um"
+
+
 def listing(names):
     shown = ", ".join(names[:SHOWN])
     return shown + (f" and {len(names) - SHOWN} more" if len(names) > SHOWN else "")
@@ -219,14 +259,15 @@ def main():
         return f"{(corners[2] - corners[0]) / 1000:.3f} x {(corners[3] - corners[1]) / 1000:.3f} um"
     lines.append(f"reference: {reference_path}")
     lines.append(f"die: reference {size(reference_die)}, layout {size(die)}")
-    supplies = sorted(name for name, (use, shapes) in {**reference_pins, **pins}.items()
-                      if use in ("POWER", "GROUND"))
-    lines.append(f"supply pins outside the check: {', '.join(supplies) if supplies else 'none'}")
 
     reference_signals = {name: shapes for name, (use, shapes) in reference_pins.items()
                          if use not in ("POWER", "GROUND")}
     signals = {name: shapes for name, (use, shapes) in pins.items() if use not in ("POWER", "GROUND")}
+    reference_supplies = {name: (use, shapes) for name, (use, shapes) in reference_pins.items()
+                          if use in ("POWER", "GROUND")}
+    supplies = {name: (use, shapes) for name, (use, shapes) in pins.items() if use in ("POWER", "GROUND")}
     results = []
+    notes = []
 
     # same names
     missing = sorted(set(reference_signals) - set(signals))
@@ -265,12 +306,75 @@ def main():
     else:
         results.append(("PASS", "pin_order", f"{len(north)} north pins in the reference's order from left to right"))
 
+    # north pitch, held to as even a spread over the layout's edge as the reference's over its own
+    def steps_of(shapes_of, corners):
+        centres = sorted(((min(shape[1] for shape in shapes_of[name]) + max(shape[3] for shape in shapes_of[name])) / 2
+                          - corners[0], name) for name in north if shapes_of[name])
+        return centres, [(second[0] - first[0], first[1], second[1]) for first, second in zip(centres, centres[1:])]
+    reference_centres, reference_steps = steps_of(reference_signals, reference_die)
+    centres, steps = steps_of(signals, die)
+    if not reference_steps or not steps:
+        results.append(("FAIL", "pin_north_pitch", f"{len(centres)} placed north pins, "
+                        f"{len(reference_centres)} in the reference"))
+    else:
+        spread = max(step for step, left, right in reference_steps) - min(step for step, left, right in reference_steps)
+        median = sorted(step for step, left, right in steps)[len(steps) // 2]
+        uneven = [f"{left} to {right} {micron(step)} um" for step, left, right in steps if abs(step - median) > spread]
+
+        def pitch(edge_centres, edge_steps):
+            mean = (edge_centres[-1][0] - edge_centres[0][0]) / (len(edge_centres) - 1)
+            return (f"{span([step for step, left, right in edge_steps])} apart (mean {micron(mean)} um) "
+                    f"from x {micron(edge_centres[0][0])} to {micron(edge_centres[-1][0])} um")
+        if uneven:
+            results.append(("FAIL", "pin_north_pitch", f"{len(uneven)} of {len(steps)} steps more than "
+                            f"{micron(spread)} um off the median {micron(median)} um: {listing(uneven)}"))
+        else:
+            results.append(("PASS", "pin_north_pitch", f"{len(centres)} north pins {pitch(centres, steps)}, "
+                            f"against the reference's {pitch(reference_centres, reference_steps)}, "
+                            f"steps within {micron(spread)} um of each other as there"))
+
+    # supply straps
+    faults = []
+    for name in sorted(set(reference_supplies) | set(supplies)):
+        if name not in supplies or name not in reference_supplies:
+            faults.append(f"{name} only in the {'reference' if name in reference_supplies else 'layout'}")
+            continue
+        reference_use, reference_shapes = reference_supplies[name]
+        use, shapes = supplies[name]
+        if use != reference_use:
+            faults.append(f"{name} is {use}, not {reference_use}")
+            continue
+        faults += [f"{name} {fault}" for fault in strap_faults(reference_shapes, shapes, reference_die, die)]
+    if faults or not supplies:
+        results.append(("FAIL", "supply_straps", f"{len(faults)} faults against the reference's straps: "
+                        f"{listing(faults) if faults else 'no supply pins'}"))
+    else:
+        results.append(("PASS", "supply_straps", "; ".join(f"{name} {grid(supplies[name][1], die)}"
+                                                           for name in sorted(supplies))
+                        + ", every strap of the reference inside the die, at its x from the west edge and with its ends"))
+
+        # what differs from the reference's grid
+        width = die[2] - die[0]
+        counts = [f"{len(reference_supplies[name][1])} {name}" for name in sorted(supplies)]
+        beyond = [str(sum(1 for layer, x0, y0, x1, y1 in reference_supplies[name][1] if x1 - reference_die[0] > width))
+                  for name in sorted(supplies)]
+        notes.append(f"NOTE supply_straps: the reference has {' and '.join(counts)} straps, "
+                     f"{' and '.join(beyond)} of them outside the layout's width of {micron(width)} um")
+
+        def east_gap(shapes, corners):
+            return min(corners[2] - x1 for layer, x0, y0, x1, y1 in shapes)
+        gaps = [f"{name} {micron(east_gap(supplies[name][1], die))} um "
+                f"(reference {micron(east_gap(reference_supplies[name][1], reference_die))} um)"
+                for name in sorted(supplies)]
+        notes.append(f"NOTE supply_east: from the east edge to the nearest strap {', '.join(gaps)}")
+
     lines += [f"{verdict} {rule}: {detail}" for verdict, rule, detail in results]
+    lines += notes
     failed = [rule for verdict, rule, detail in results if verdict == "FAIL"]
     if failed:
         lines.append(f"FAIL pins: {', '.join(failed)}")
     else:
-        lines.append(f"PASS pins: {len(signals)} signal pins placed as in the reference")
+        lines.append(f"PASS pins: {len(signals)} signal pins placed as in the reference, the supply straps on its grid")
     finish(failed)
 
 
