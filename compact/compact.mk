@@ -46,8 +46,11 @@ compact-floorplan:
 	check-vt-negative $(COMPACT_FLOW) FLOORPLAN_UTILIZATION_LIMIT=$(COMPACT_UTILIZATION_LIMIT) \
 	PIN_DEF=$(COMPACT_RESULTS)/3_place.def
 
+# the stock flow to the routed database, then the post-route timing and ECO stages, and the final
+# stage on the ECO's database
 compact-final: compact-synth
-	$(MAKE) --no-print-directory final $(COMPACT_FLOW)
+	$(MAKE) --no-print-directory route $(COMPACT_FLOW)
+	$(MAKE) --no-print-directory route-final $(COMPACT_FLOW)
 
 # sign-off of the compact and the project's checks on its layout, the views first, because sign-off
 # compares the committed ones with them. The models carry the SDC's OCV in their check arcs, so the
@@ -74,3 +77,6 @@ COMPACT_SIGNOFF_CHECKS = handoff-compact check-handoff-sdc check-handoff-sdc-neg
 signoff-command-compact:
 	signoff run signoff/tellin_cpe_compact.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
 	grep -q '"verdict": "PASS"' build/signoff/tellin_cpe_compact/report.json
+
+-include compact/hold.mk compact/floorplan.mk
+include compact/route.mk
