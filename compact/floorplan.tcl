@@ -102,11 +102,18 @@ place $park [expr {$west_x1 - $width}] $core_y0 R0
 # east band: write-back column flush south, pins east toward the dma ports
 set east_x0 [expr {$block_x1 + $back_gap}]
 set wb_macros [macros_matching {u_wb[./]u_data\d[./]u_ram$}]
+set wb_spacing [expr {[info exists ::env(WRITE_BACK_SPACING)] ? $::env(WRITE_BACK_SPACING) : 1.0}]
+set wb_row_gap [expr {[info exists ::env(WRITE_BACK_ROW_GAP)] && $::env(WRITE_BACK_ROW_GAP)}]
 set y $core_y0
 foreach inst $wb_macros {
   lassign [macro_size $inst] width height
+  # A level may keep the column's one opening level with the row gap, so that the M2 and M4
+  # tracks of the gap run on into the east band.
+  if {$wb_row_gap && $y < $row_y(north) && $y + $height > $row_y(south) + $data_height} {
+    set y $row_y(north)
+  }
   place $inst $east_x0 $y MY
-  set y [snap [expr {$y + $height + 1.0}] $y_grid]
+  set y [snap [expr {$y + $height + $wb_spacing}] $y_grid]
 }
 set wb_x1 [expr {$east_x0 + $width}]
 set wb_y1 [expr {$y - $y_grid}]

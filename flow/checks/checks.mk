@@ -359,3 +359,22 @@ clock-report-negative:
 		&& grep -q '^FAIL macro_clock slow: ' $(CHECKS_DIR)/clock_tree_unclocked.txt; then \
 		echo "PASS macro_clock_negative: $$(sed -n 's/^FAIL macro_clock slow: //p' $(CHECKS_DIR)/clock_tree_unclocked.txt)"; \
 	else echo "FAIL macro_clock_negative: the unclocked pin was not named, see $(CHECKS_DIR)/clock_tree_unclocked.log"; exit 1; fi
+
+# band and strip densities, measured by the floorplan check where a level's settings give
+# BAND_DENSITY_LIMIT: every figure must be there, and flops stacked along the east core edge over
+# half the strip's area must fail the east strip
+.PHONY: check-floorplan-bands check-floorplan-bands-negative
+
+check-floorplan-bands: check-floorplan
+	@test $$(grep -c '^PASS band_density' $(CHECKS_DIR)/floorplan_targets.txt) -eq 5 || \
+		{ echo "FAIL band_density: not five passing band figures, see $(CHECKS_DIR)/floorplan_targets.txt"; exit 1; }
+	@grep '^PASS band_density' $(CHECKS_DIR)/floorplan_targets.txt
+
+check-floorplan-bands-negative: $(filter-out $(FINAL_DEF) $(ECO_FINAL_DEF),$(FLOORPLAN_DEF))
+	@mkdir -p $(CHECKS_DIR)
+	@if CHECK_REPORT=$(CHECKS_DIR)/floorplan_strip_filled.txt CHECK_MUTATION=tests/cases/floorplan_east_strip_filled.tcl \
+		$(FLOORPLAN_CHECK) > $(CHECKS_DIR)/floorplan_strip_filled.log 2>&1; then \
+		echo "FAIL band_density_negative: the filled east strip passed"; exit 1; fi
+	@if grep -q '^FAIL band_density *east strip' $(CHECKS_DIR)/floorplan_strip_filled.txt; then \
+		echo "PASS band_density_negative: $$(sed -n 's/^FAIL band_density *//p' $(CHECKS_DIR)/floorplan_strip_filled.txt)"; \
+	else echo "FAIL band_density_negative: no east strip failure, see $(CHECKS_DIR)/floorplan_strip_filled.log"; exit 1; fi

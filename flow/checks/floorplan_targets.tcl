@@ -166,6 +166,85 @@ if {$eco eq "NULL"} {
     [format "%.0f um2 at %.1f%% (limit %s%%), %d of %d spare cells inside" [expr {$eco_area / 1e6}] $density $limit $spares_inside $spares]
 }
 
+# cell density of the bands beside the data block and of the strip at each pin edge
+# Only a level that sets a limit measures them. The rows of a group's region serve that group
+# alone, so they and its members stay out of the figures.
+if {[dict exists $settings BAND_DENSITY_LIMIT]} {
+  set band_limit [dict get $settings BAND_DENSITY_LIMIT]
+  set strip_depth [ord::microns_to_dbu 10.8]
+  set data_macros [lmap inst $macros {expr {[regexp {u_(hot|vic)_w\d_(lo|hi)[./]u_ram$} [$inst getName]] ? $inst : [continue]}}]
+  set data_x0 [tcl::mathfunc::min {*}[lmap inst $data_macros {[$inst getBBox] xMin}]]
+  set data_x1 [tcl::mathfunc::max {*}[lmap inst $data_macros {[$inst getBBox] xMax}]]
+  lassign [rect_of $core] cx0 cy0 cx1 cy1
+  set areas [list \
+    "west band" [list $cx0 $cy0 $data_x0 $cy1] \
+    "east band" [list $data_x1 $cy0 $cx1 $cy1] \
+    "west strip" [list $cx0 $cy0 [expr {$cx0 + $strip_depth}] $cy1] \
+    "east strip" [list [expr {$cx1 - $strip_depth}] $cy0 $cx1 $cy1] \
+    "north strip" [list $cx0 [expr {$cy1 - $strip_depth}] $cx1 $cy1]]
+
+  set reserved {}
+  set members {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    foreach box [$region getBoundaries] {
+      lappend reserved [rect_of $box]
+    }
+    foreach inst [$group getInsts] {
+      dict set members [$inst getName] 1
+    }
+  }
+  set hard_blocks [lmap blockage [$block getBlockages] {
+    expr {[$blockage getMaxDensity] == 0 || [$blockage getMaxDensity] >= 100 ? [rect_of [$blockage getBBox]] : [continue]}
+  }]
+
+  foreach {name area} $areas {
+    lassign $area ax0 ay0 ax1 ay1
+    set row_area 0.0
+    foreach row [$block getRows] {
+      lassign [rect_of [$row getBBox]] rx0 ry0 rx1 ry1
+      if {$ry1 <= $ay0 || $ry0 >= $ay1 || $rx1 <= $ax0 || $rx0 >= $ax1} continue
+      set x0 [expr {max($rx0, $ax0)}]
+      set x1 [expr {min($rx1, $ax1)}]
+      set cuts {}
+      foreach cut [concat $hard_blocks $reserved] {
+        lassign $cut bx0 by0 bx1 by1
+        if {$by1 > $ry0 && $by0 < $ry1 && $bx1 > $x0 && $bx0 < $x1} {
+          lappend cuts [list [expr {max($bx0, $x0)}] [expr {min($bx1, $x1)}]]
+        }
+      }
+      set free [expr {$x1 - $x0}]
+      set reach $x0
+      foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut c0 c1
+        set c0 [expr {max($c0, $reach)}]
+        if {$c1 > $c0} {
+          set free [expr {$free - ($c1 - $c0)}]
+          set reach $c1
+        }
+      }
+      set row_area [expr {$row_area + double($free) * ($ry1 - $ry0)}]
+    }
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] eq "BLOCK" || [$master isFiller] || [dict exists $members [$inst getName]]} continue
+      if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} continue
+      lassign [rect_of [$inst getBBox]] x0 y0 x1 y1
+      if {$x1 <= $ax0 || $x0 >= $ax1 || $y1 <= $ay0 || $y0 >= $ay1} continue
+      set cell_area [expr {$cell_area + double(min($x1, $ax1) - max($x0, $ax0)) * (min($y1, $ay1) - max($y0, $ay0))}]
+    }
+    if {$row_area <= 0} {
+      result band_density 0 "$name: no rows"
+      continue
+    }
+    set density [expr {100.0 * $cell_area / $row_area}]
+    result band_density [expr {$density <= $band_limit}] [format "%s %.1f%% (cells %.0f um2 on %.0f um2 of rows, %.2f to %.2f by %.2f to %.2f um; limit %s%%)" \
+      $name $density [expr {$cell_area / 1e6}] [expr {$row_area / 1e6}] [um $ax0] [um $ax1] [um $ay0] [um $ay1] $band_limit]
+  }
+}
+
 # pin sides and layers
 set misplaced {}
 set counts {west 0 east 0 north 0}

@@ -17,7 +17,13 @@ set region [$eco_blockage getBBox]
 set eco_region [odb::dbRegion_create $block eco_region]
 $eco_region setRegionType INCLUSIVE
 odb::dbBox_create $eco_region [$region xMin] [$region yMin] [$region xMax] [$region yMax]
-set eco_group [odb::dbGroup_create $eco_region eco_spares]
+# The detailed placer keeps every cell outside a group out of the group's region. A level that
+# shares the region with the logic around it places the pool there without a group, and the
+# region keeps only its outline.
+set shared [expr {[info exists ::env(ECO_REGION_SHARED)] && $::env(ECO_REGION_SHARED)}]
+if {!$shared} {
+  set eco_group [odb::dbGroup_create $eco_region eco_spares]
+}
 
 # a pool of plain gates for the late change: no flops, so the tree builder is free
 set kinds {NAND2x1 NOR2x1 INVx2 BUFx2 AND2x2 OR2x2 XOR2x1 AO22x1 OA21x2 AOI22x1 NAND3x1 AO21x1}
@@ -49,13 +55,17 @@ foreach kind $kinds {
         $iterm connect $tie_net
       }
     }
-    $eco_group addInst $inst
+    if {!$shared} {
+      $eco_group addInst $inst
+    }
     lappend spares spare_${kind}_$copy
     incr index
   }
   $tie setLocation [expr {int($x)}] [expr {int($y)}]
   $tie setPlacementStatus PLACED
-  $eco_group addInst $tie
+  if {!$shared} {
+    $eco_group addInst $tie
+  }
   lappend ties spare_tie_$kind
   $tie_net setDoNotTouch 1
 }
