@@ -78,6 +78,6 @@ signoff-command-compact:
 	signoff run signoff/tellin_cpe_compact.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
 	grep -q '"verdict": "PASS"' build/signoff/tellin_cpe_compact/report.json
 
--include compact/hold.mk
+include compact/hold.mk
 include compact/floorplan.mk
 include compact/route.mk

@@ -33,7 +33,13 @@ estimate_parasitics -global_routing
 # barred there.
 set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 unset_dont_use $delay_cells
-repair_timing_helper -hold
+# The layout tool pads ends that already meet the hold margin further by default. HOLD_MARGIN_ONLY
+# pads each end up to the margin and no further, with the option kept among the tool's files.
+set hold_repair_options {}
+if {[info exists ::env(HOLD_MARGIN_ONLY)] && $::env(HOLD_MARGIN_ONLY)} {
+  source $::env(TOOL_SCRIPTS)/hold_repair.tcl
+}
+repair_timing_helper -hold {*}$hold_repair_options
 set_dont_use $delay_cells
 
 estimate_parasitics -global_routing

@@ -4,4 +4,4 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/config.mk
 export DATA_SOUTH_FLIP = 1
 export DATA_SOUTH_CHANNEL_ROWS = 0
 export DATA_ROW_GAP = 8.64
-export MACRO_CLOCK_ADVANCE = 2
+export MACRO_CLOCK_ADVANCE = 1

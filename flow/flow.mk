@@ -29,7 +29,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 
 # the stock flow does not follow every hook and setting, so any change restarts it; the stages after
 # routing that a level runs itself (route_*.tcl) are not the stock flow's
-$(FLOW_RESULTS)/flow_settings.stamp: flow/config.mk $(FLOW_CONFIG) $(filter-out %/route_eco.tcl %/route_extract.tcl %/route_timing.tcl,$(wildcard $(dir $(FLOW_CONFIG))*.tcl)) $(filter-out flow/scripts/eco_%.tcl,$(wildcard flow/scripts/*.tcl)) tools/tree_balance.tcl
+$(FLOW_RESULTS)/flow_settings.stamp: flow/config.mk $(FLOW_CONFIG) $(filter-out %/route_eco.tcl %/route_extract.tcl %/route_timing.tcl,$(wildcard $(dir $(FLOW_CONFIG))*.tcl)) $(filter-out flow/scripts/eco_%.tcl,$(wildcard flow/scripts/*.tcl)) tools/tree_balance.tcl tools/hold_repair.tcl
 	mkdir -p $(@D)
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 	touch $@

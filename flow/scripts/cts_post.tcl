@@ -48,9 +48,9 @@ proc input_net {inst} {
 }
 
 # Each SRAM clock pin gets a buffer of its own beside the pin, so that its 25 fF and wire come
-# at no register's expense. The buffer is fed from the net that feeds the parent of the nearest
-# leaf buffer, one buffer stage ahead of the registers: the macros ask 50 ps of hold at their
-# data inputs at every corner, and their write paths have setup to spare.
+# at no register's expense. The buffer is fed from a net of the tree above the nearest leaf
+# buffer, by default one buffer stage ahead of the registers: the macros ask 50 ps of hold at
+# their data inputs at every corner, and their write paths have setup to spare.
 set macro_clock_advance [expr {[info exists ::env(MACRO_CLOCK_ADVANCE)] ? $::env(MACRO_CLOCK_ADVANCE) : 1}]
 set db [ord::get_db]
 
@@ -64,6 +64,12 @@ if {[info exists ::env(MACRO_CLOCK_BUFFER)] && $::env(MACRO_CLOCK_BUFFER) ne ""}
     utl::error FLW 972 "no cell $::env(MACRO_CLOCK_BUFFER) for the macro clock buffers"
   }
 }
+# A repeater is a stage on the SRAM side, so the feed is taken one level higher with it, and the
+# SRAMs stay MACRO_CLOCK_ADVANCE stages ahead of the registers that share the feed.
+set macro_clock_repeater [expr {$macro_clock_master ne "NULL" && [info exists ::env(MACRO_CLOCK_REPEATER)]
+  && $::env(MACRO_CLOCK_REPEATER)}]
+set macro_clock_levels [expr {$macro_clock_advance + $macro_clock_repeater}]
+set stages_ahead {}
 set hung 0
 foreach entry $::macro_clock_pins {
   lassign $entry iterm net_name
@@ -82,11 +88,12 @@ foreach entry $::macro_clock_pins {
     }
   }
   set source [input_net $best]
-  for {set level 0} {$level < $macro_clock_advance} {incr level} {
+  for {set level 0} {$level < $macro_clock_levels} {incr level} {
     set parent [driver_of $source]
     if {$parent eq "NULL" || ![regexp {^(BUF|CLKBUF|HB)} [[[$parent getInst] getMaster] getName]]} break
     set source [input_net [$parent getInst]]
   }
+  set ahead $level
   set name "clkbuf_macro_$hung"
   set master [expr {$macro_clock_master ne "NULL" ? $macro_clock_master : [$best getMaster]}]
   set input [lindex [lmap input [$best getITerms] {expr {[[$input getMTerm] getIoType] eq "INPUT" && [$input getSigType] eq "SIGNAL" ? $input : [continue]}}] 0]
@@ -96,8 +103,8 @@ foreach entry $::macro_clock_pins {
   # read 112 ps of slew at SS in the compact's trials, and one beside that buffer leaves the run to
   # its output (287 ps at the pin). With a repeater halfway, each of three stages drives a part.
   set source_driver [driver_of $source]
-  if {$macro_clock_master ne "NULL" && [info exists ::env(MACRO_CLOCK_REPEATER)] && $::env(MACRO_CLOCK_REPEATER)
-      && $source_driver ne "NULL"} {
+  if {$macro_clock_repeater && $source_driver ne "NULL"} {
+    incr ahead -1
     lassign [[$source_driver getInst] getLocation] source_x source_y
     set repeater [odb::dbInst_create $block $master ${name}_repeater]
     set repeated [odb::dbNet_create $block ${name}_repeater_net]
@@ -131,10 +138,15 @@ foreach entry $::macro_clock_pins {
   if {$macro_clock_master ne "NULL"} {
     $buffer setDoNotTouch 1
   }
+  lappend stages_ahead $ahead
   incr hung
 }
 global_connect
-utl::info FLW 971 "$hung macro clock pins on buffers of their own, $macro_clock_advance stage ahead of the registers"
+if {$hung} {
+  set stages_ahead [lsort -integer -unique $stages_ahead]
+  set ahead [expr {[llength $stages_ahead] == 1 ? $stages_ahead : "[lindex $stages_ahead 0] to [lindex $stages_ahead end]"}]
+  utl::info FLW 971 "$hung macro clock pins on buffers of their own, $ahead stage[expr {$ahead eq "1" ? "" : "s"}] ahead of the registers"
+}
 
 # the macro buffers load the nets above the leaves, so the tree is evened out again
 set ::clock_tree_built 1
