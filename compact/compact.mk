@@ -42,8 +42,8 @@ compact-early:
 # floorplan, pin, scan and Vt targets of the placed layout, each with its negative case
 compact-floorplan:
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-negative check-floorplan-utilization-negative \
-	check-floorplan-settings-negative check-pins check-pins-negative check-scan check-scan-negative check-vt \
-	check-vt-negative $(COMPACT_FLOW) FLOORPLAN_UTILIZATION_LIMIT=$(COMPACT_UTILIZATION_LIMIT) \
+	check-floorplan-settings-negative check-floorplan-bands check-floorplan-bands-negative check-pins check-pins-negative \
+	check-scan check-scan-negative check-vt check-vt-negative $(COMPACT_FLOW) FLOORPLAN_UTILIZATION_LIMIT=$(COMPACT_UTILIZATION_LIMIT) \
 	PIN_DEF=$(COMPACT_RESULTS)/3_place.def
 
 # the stock flow to the routed database, then the post-route timing and ECO stages, and the final
@@ -69,10 +69,20 @@ COMPACT_VIEWS = $(COMPACT_FLOW) SCAN_NETLIST=$(COMPACT_RESULTS)/6_final.v SCAN_C
 	HOLD_CLASS_LIMITS="$(COMPACT_HOLD_CLASS_LIMITS)" OVERFLOW_LOGS=$(COMPACT_LOGS)/5_1_grt.log \
 	LIBERTY_DERATE_PCT=5 LIBERTY_TOLERANCE_PS=5
 COMPACT_SIGNOFF_CHECKS = handoff-compact check-handoff-sdc check-handoff-sdc-negative signoff-command-compact check-scan \
-	check-xreset check-vt clock-report check-floorplan check-pins check-overflow check-hold-buffers \
+	check-xreset check-vt clock-report check-floorplan check-floorplan-bands check-floorplan-bands-negative check-pins \
+	check-pins-negative check-overflow check-hold-buffers \
 	check-hold-classes-negative check-lef check-lef-negative check-liberty check-liberty-negative
 
-.PHONY: signoff-command-compact
+.PHONY: signoff-command-compact signoff-compact
+
+# the compact alone: its layout, the sign-off command and the project's checks, with their summary
+signoff-compact:
+	mkdir -p $(CHECKS_DIR)
+	rm -f $(SIGNOFF_SUMMARY)
+	$(MAKE) --no-print-directory compact-final
+	$(call run_checks,tellin_cpe_compact,$(COMPACT_SIGNOFF_CHECKS),$(COMPACT_VIEWS))
+	@echo "sign-off summary"; cat $(SIGNOFF_SUMMARY)
+	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
 signoff-command-compact:
 	signoff run signoff/tellin_cpe_compact.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)

@@ -21,6 +21,16 @@ export DATA_NORTH_FLIP = 1
 export DATA_SOUTH_CHANNEL_ROWS = 0
 export DATA_ROW_GAP_ROWS = 1
 
+# east band: the write-back column stacked without steps and open level with the row gap, and the
+# ECO region shared with the band's logic, so that the band's rows hold the logic at the dma pins
+export WRITE_BACK_SPACING = 0.0
+export WRITE_BACK_ROW_GAP = 1
+export ECO_REGION_SHARED = 1
+
+# cell density of each band and of the strip beside each pin edge, from the plan (specification,
+# Compact derivative, Bands and strips)
+BAND_DENSITY_LIMIT = 60
+
 # rows stop 1.4 um short of every macro, so that the router reaches each M4 pin through free rows
 export MACRO_PLACE_HALO = 1.4 0.54
 export MACRO_ROWS_HALO_X = 1.4
@@ -42,6 +52,11 @@ export REPAIR_FULL_ROUTE = 1
 export CTS_HOLD_REPAIR = 0
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/compact/route_repair.tcl
+# Repair pads each end up to the margin and no further: by default it padded ends that already met
+# the margin, which put 1,008 buffers on register paths of run 59 that held by 20 ps or more. The
+# wider margin gives the worst ends back part of what that padding had kept in hand.
+export HOLD_MARGIN_ONLY = 1
+export HOLD_SLACK_MARGIN = 15
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export PORT_HOLD_CELL = HB2xp67_ASAP7_75t_L
 
@@ -55,7 +70,7 @@ export TREE_MAX_SKEW = 20
 # macro pin read 157 ps of slew at SS against about 40 ps at the registers.
 export MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export MACRO_CLOCK_REPEATER = 1
-export MACRO_CLOCK_ADVANCE = 3
+export MACRO_CLOCK_ADVANCE = 2
 
 # scan chains enter the leaves behind one clock gate as one group
 export SCAN_GATED_ORDER = 1

@@ -55,18 +55,37 @@ if {$setup_count} {
 }
 
 # A delay cell goes in at each hold endpoint, unless the endpoint's setup slack at SS could not
-# take it. An endpoint on a port is left to the report. The cells take the ECO's hold buffer
-# names (eco_hold_<n>), by which the hold-buffer check knows them.
+# take it. At an output port it goes in front of the port's buffer. The cells take the ECO's hold
+# buffer names (eco_hold_<n>), by which the hold-buffer check knows them.
 set delay_cell [lindex $::env(HOLD_DELAY_CELLS) 0]
 set hold_buffers 0
 set skipped {}
 foreach name $hold_pins {
   set pin [get_pins -quiet $name]
+  set endpoint $pin
   if {![llength $pin]} {
-    lappend skipped $name
-    continue
+    set port [get_ports -quiet $name]
+    set bterm [$block findBTerm $name]
+    set driver NULL
+    if {[llength $port] && $bterm ne "NULL" && [$bterm getIoType] eq "OUTPUT"} {
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      lappend skipped $name
+      continue
+    }
+    set endpoint $port
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins [$driver getName]/[[$iterm getMTerm] getName]]
+      }
+    }
   }
-  set setup_slack [get_property $pin slack_max]
+  set setup_slack [get_property $endpoint slack_max]
   if {$setup_slack ne "" && $setup_slack < $::env(ROUTE_HOLD_SETUP_RESERVE)} {
     lappend skipped $name
     continue
