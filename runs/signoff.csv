@@ -45,19 +45,19 @@ tellin_cpe_compact,bench_hit_stream_end_ns,23431.5
 tellin_cpe_compact,bench_hit_stream_start_ns,9882.9
 tellin_cpe_compact,bench_lookup_mps,450.04
 tellin_cpe_compact,bench_update_mps,450.05
-tellin_cpe_compact,cell_area_um2,10459.9
+tellin_cpe_compact,cell_area_um2,10582
 tellin_cpe_compact,core_area_um2,46386.3
 tellin_cpe_compact,die_area_um2,48306.5
 tellin_cpe_compact,excepted_endpoints,4302
 tellin_cpe_compact,exceptions,9
-tellin_cpe_compact,hold_slack_ns,0.003107
+tellin_cpe_compact,hold_slack_ns,0.004258
 tellin_cpe_compact,max_delays_ns,13.333
 tellin_cpe_compact,period_ns,1.111
-tellin_cpe_compact,power_mw,114.769
-tellin_cpe_compact,setup_slack_ns,0.055328
+tellin_cpe_compact,power_mw,115.552
+tellin_cpe_compact,setup_slack_ns,0.073072
 tellin_cpe_compact,synth_cells,51458
 tellin_cpe_compact,timed_endpoints,65209
-tellin_cpe_compact,wire_length_um,1.14024e+06
+tellin_cpe_compact,wire_length_um,1.13174e+06
 tellin_cpe_eco,bench_fetches_per_us,17.66
 tellin_cpe_eco,bench_forward_latency_cycles,24
 tellin_cpe_eco,bench_hit_latency_cycles,5
