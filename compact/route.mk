@@ -70,7 +70,7 @@ route-eco: route-timing
 		ROUTE_TIMING_REPORTS="$(ROUTE_TIMING_REPORTS)" ROUTE_SPEF=$(FLOW_RESULTS)/5_route.spef \
 		ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) ROUTE_HOLD_SETUP_RESERVE=$(ROUTE_HOLD_SETUP_RESERVE) run > /dev/null \
 		|| { tail -20 $(FLOW_LOGS)/5_5_route_eco.log; exit 1; }; \
-	grep -E "FLW-097[1-4]" $(FLOW_LOGS)/5_5_route_eco.log; \
+	grep -E "FLW-099[6-9]" $(FLOW_LOGS)/5_5_route_eco.log; \
 	test -f $(FLOW_RESULTS)/5_5_route_eco.odb || { tail -20 $(FLOW_LOGS)/5_5_route_eco.log; exit 1; }; \
 	echo "$$stamp" > $(FLOW_RESULTS)/5_5_route_eco.stamp
 

@@ -25,12 +25,12 @@ foreach report $::env(ROUTE_TIMING_REPORTS) {
   close $file
 }
 set hold_pins [dict keys $hold_pins]
-utl::info FLW 971 "route eco: [llength $hold_pins] hold endpoints under $::env(ROUTE_HOLD_MARGIN) ps, $setup_count setup misses, $electrical_count slew, capacitance and fanout misses"
+utl::info FLW 996 "route eco: [llength $hold_pins] hold endpoints under $::env(ROUTE_HOLD_MARGIN) ps, $setup_count setup misses, $electrical_count slew, capacitance and fanout misses"
 
 if {![llength $hold_pins] && !$setup_count && !$electrical_count} {
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_5_route_eco.odb
   file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_5_route_eco.sdc
-  utl::info FLW 972 "route eco: no change"
+  utl::info FLW 997 "route eco: no change"
   exit
 }
 
@@ -94,7 +94,7 @@ foreach name $hold_pins {
     -buffer_name eco_hold_ -net_name eco_hold_net_
   incr hold_buffers
 }
-utl::info FLW 973 "route eco: $hold_buffers delay cells ($delay_cell), [llength $skipped] endpoints left: $skipped"
+utl::info FLW 998 "route eco: $hold_buffers delay cells ($delay_cell), [llength $skipped] endpoints left: $skipped"
 
 # Only new and resized cells move in legalization.
 set held {}
@@ -129,7 +129,7 @@ dict for {name net} $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 974 "route eco: [dict size $changed] nets routed again"
+utl::info FLW 999 "route eco: [dict size $changed] nets routed again"
 
 global_route -end_incremental -verbose
 detailed_route -output_drc $::env(REPORTS_DIR)/5_5_route_eco_drc.rpt -verbose 1
