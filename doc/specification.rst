@@ -1387,6 +1387,48 @@ for three gaps of 2.24 um. Of the row gap only the 2.24 um at y 90.64 um
 passes. M2 and M4 above that column are not counted, so the edge's total
 stands.
 
+The crossings of a laid-out block are counted from the guides of its last
+global route (``make compact-crossings``). For each gcell edge across the
+row gap, and across the strip of 10.8 um beside the ``dma_*`` pins up to the
+top of the write-back column, the count is the nets that the route takes
+from one gcell to the next on M2, M4 and M6, against the layer's tracks in
+the gcell after the router's adjustment (M2 without the track under each
+rail). Only the gcell rows wholly inside the row gap are counted, seven of
+them in 3.99 of its 4.58 um. Run 59 gives:
+
+.. list-table:: Crossings counted on run 59's global route
+   :header-rows: 1
+
+   * - Crossing
+     - Most nets across one cut
+     - Tracks
+     - Load
+   * - Row gap, all layers
+     - 140
+     - 181
+     - 77%
+   * - Row gap, M2 / M4 / M6 (worst cut of each)
+     - 51 / 57 / 42
+     - 63 / 62 / 56
+     - 81% / 92% / 75%
+   * - Strip beside the ``dma_*`` pins, all layers
+     - 1,550
+     - 5,362
+     - 29%
+   * - Strip beside the ``dma_*`` pins, M4 (worst cut)
+     - 833
+     - 1,846
+     - 45%
+
+At 77% the row gap is loaded beyond every crossing of the plan, where the
+released way-pair channels' 72% was the reason to widen them. Its densest
+cuts lie over the second pair and over the victim pair's low half. A wider gap does not lower the load, because its
+rows take cells as well: at 6.74 um (trial AK) the gap holds 210 nets on
+284 tracks at its worst cut, 74%. The strip beside the ``dma_*`` pins is not
+short of tracks across its depth. Its overflow in run 59 lay on single
+gcell edges among the cells packed there, and that is a matter of density
+(Bands and strips, below).
+
 Floorplan
 ~~~~~~~~~
 
@@ -1426,25 +1468,107 @@ and the gathered reads leave the columns in two bands.
    * - Band macros
      - tag SRAMs and the parked-queue macro against the block's west edge,
        write-back macros against its east edge, ECO region beside them
+   * - Write-back column
+     - stacked without steps, from y 2.16 to 86.32 um and from 95.04 to
+       123.04 um, so that its one opening lies level with the row gap
+   * - ECO region
+     - 2,000 um2 beside the write-back column, shared with the band's logic
+       at a 40% density cap, the spare pool placed in it without a group
 
 The data block is 163.92 um wide, so each band is 39.5 um wide from the
-core edge to the data macros, with 38.1 um of rows outside the halos. In
-the east band below y 121 um the write-back column and the ECO region leave
-10.5 um of rows at the core edge, beside 459 of the 738 ``dma_*`` pins.
-After placement the ECO region holds only the spare-gate pool, so those
-rows carry the DMA master's logic there. In the final layout of run 59
-they hold 72% cell density (taps and fill excluded), against 47% over all
-rows of the core and 27% in the same strip, 43 um wide, of the frozen
-block. The last route's added overflow lies in this band.
+core edge to the data macros, with 38.1 um of rows outside the halos.
+Release 1.3 (run 59) kept the ECO region for the spare pool alone, so that
+below y 121 um the write-back column and the region left 10.5 um of rows at
+the core edge, beside 459 of the 738 ``dma_*`` pins. Those rows carried the
+DMA master's logic at 72% cell density (taps and fill excluded), against
+47% over all rows of the core and 27% in the same strip, 43 um wide, of the
+frozen block, and the last route's added overflow lay there. The east band
+is now planned for its logic (Bands and strips, below).
 
 Every cell is placed with one site of padding on each side. The flow's first
 global route runs 100 congestion iterations, and the layout is routed again
 as a whole after each repair on global-route parasitics. The flow's own
 global route must end with no overflow at its first route and after each of
-its repairs, counted by the project's overflow check. Run 59 ends with 1,
-1, 1 and 3 tracks, where trial AC, with the same floorplan and settings
-before the ports' buffers were held, ended with 1, 1, 4 and 0 (see Open
-items of the README).
+its repairs, counted by the project's overflow check. Run 59 ended with 1,
+1, 1 and 3 tracks, and run 69, with the east band planned and the hold
+repair of Hold and clocks, ends with 2, 2, 2 and 0, one track over on each
+of two gcell edges in the north band at each of its first three routes
+(see Open items of the README).
+
+Bands and strips
+~~~~~~~~~~~~~~~~
+
+The west and east bands run from the core edge to the data block over the
+core's full height. The strip at a pin edge is the 10.8 um of rows next to
+the west, east or north core edge, five steps of the macro grid and about
+the 10.5 um of rows that the ECO region left beside the ``dma_*`` pins in run
+59. The density of an area is its cell area, taps, end caps and fill
+excluded, over its rows outside hard placement blockages and outside the
+region of a group. A group's region serves the group's members alone, so
+they are left out as well.
+
+The limit is 60%, the target density of global placement
+(``PLACE_DENSITY`` 0.60). Placement spreads the synthesized cells until no
+bin holds much more than 60%, and the repairs then add about 30% to the
+cell area. Over the whole core the final 10,700 um2 of cells lie on about
+20,000 um2 of free rows (53%) while the ECO region is kept for its spare
+pool, and on about 22,000 um2 (49%) when the region is shared. A band or
+strip that ends above 60% has taken cells for which placement left no room,
+and the tracks over it are spent on their pins. The compact sets the limit in its settings
+(``BAND_DENSITY_LIMIT = 60``), and the floorplan check measures the two
+bands and three strips only for a level that sets it.
+
+.. list-table:: Band and strip densities of run 59
+   :header-rows: 1
+
+   * - Area
+     - Cells
+     - Rows
+     - Density
+   * - West band, 2.16 to 41.74 um
+     - 2,807 um2
+     - 5,669 um2
+     - 49.5%
+   * - East band, 205.66 to 245.16 um
+     - 2,361 um2
+     - 4,050 um2
+     - 58.3%
+   * - West strip
+     - 1,038 um2
+     - 2,062 um2
+     - 50.4%
+   * - East strip
+     - 1,293 um2
+     - 2,026 um2
+     - 63.8%
+   * - North strip
+     - 1,313 um2
+     - 2,624 um2
+     - 50.0%
+
+The east band holds the DMA master's logic at the ``dma_*`` pins, the
+tracker's record registers and the ends of the migration buffers' read
+buses, about 2,400 um2 of cells in run 59 and in trials AJ and AK, which
+asks for 4,000 um2 of rows at 60%. Run 59 gives the band 4,050 um2 outside
+the ECO region, so the band stands at the limit and the strip at the pins
+above it. The band is therefore planned as follows:
+
+- The ECO region keeps its place beside the write-back column, its 2,000
+  um2 and its 40% density cap, and is shared with the band's logic
+  (``ECO_REGION_SHARED = 1``). The spare pool is placed in it as before, in
+  six columns, but without a group, so the detailed placer no longer keeps
+  other cells out of the region. The band then has about 6,000 um2 of rows,
+  and at least 60% of the region's rows stay free for a later revision.
+- The write-back column is stacked without its 1 um steps and opens level
+  with the row gap (``WRITE_BACK_SPACING = 0``, ``WRITE_BACK_ROW_GAP = 1``).
+  The first three macros stand from y 2.16 to 86.32 um and the fourth from
+  95.04 to 123.04 um, so the M2 and M4 tracks of the row gap run on into the
+  band through 8.72 um instead of 2.24 um.
+- The 2.8 um between the block and the column stays blocked where a data
+  row faces it.
+
+Trial AJ lays out this plan: the east band comes to 39.9% and the east
+strip to 46.1%, with the ECO region at 21.2%. The compact takes it.
 
 Hold and clocks
 ~~~~~~~~~~~~~~~
@@ -1452,11 +1576,18 @@ Hold and clocks
 Hold and the clock tree follow the speed grade's flow. Hold is repaired on
 global-route parasitics with the kit's delay cells and the input ports are
 padded last, although the setup repair after the tree still mends the hold
-misses that it finds with buffers (96 of the 2,953 hold buffers of run 59,
-against 2,718 on global-route parasitics and 139 at the inputs). The tree
-is built and repaired to a 20 ps skew target. The hold-buffer limit is set
-by class before the first routed run, from the speed grade's run 26 (at
-1.000 ns), and is not moved afterwards.
+misses that it finds with buffers. The repair on global-route parasitics
+pads each endpoint up to a margin of 15 ps and no further. By default the
+repair also padded endpoints that already met its margin, which in run 59
+put 1,008 buffers on register paths that held by 20 ps or more
+(``runs/compact_hold.rst``). The wider margin keeps the worst endpoints at
+about run 59's hold. The post-route stage below adds a delay cell where the
+routed layout still reads less than 5 ps. In run 69 the 2,543 hold buffers
+come from the setup repair after the tree (79), the repair on global-route
+parasitics (1,914), the input padding (537) and the post-route stage (13).
+The tree is built and repaired to a 20 ps skew target. The hold-buffer
+limit is set by class before the first routed run, from the speed grade's
+run 26 (at 1.000 ns), and is not moved afterwards.
 
 .. list-table:: Hold-buffer limits of the compact derivative
    :header-rows: 1
@@ -1490,13 +1621,45 @@ Every pin of the clock tree, the macros' clock buffers and pins included,
 stays within 100 ps of slew at SS, the slew of the tree's leaves in releases
 1.0 and 1.2. Each SRAM clock pin has a BUFx6f of its own beside it, kept
 from repair, fed through a second BUFx6f halfway along the run from a net
-of the tree that reaches the registers through four or five buffers. The
-SRAMs are therefore clocked two to three buffer stages ahead of the
-registers (45 to 100 ps at SS in run 59), as their data inputs ask 50 ps of
-hold. The setting names three stages, and the repeater takes one of them.
+of the tree two buffer stages above the registers that share that net
+(``MACRO_CLOCK_ADVANCE = 2``, which counts the repeater), as the SRAMs'
+data inputs ask 50 ps of hold. Where the tree's repair adds a buffer on a
+register branch, the lead is three stages. The clock report gives each
+SRAM clock pin's arrival against the registers' mean at every corner. In
+run 69 the SRAMs lead by 40.0 to 72.2 ps at SS, 26.4 to 54.9 ps at TT and
+18.9 to 45.2 ps at FF, the two register-file clock pins of the parked queue
+least, and the registers' skew is 30.3 ps at SS.
 
 A spare-gate pool of release 1.0's kinds and count stands in an ECO region
 of about 2,000 um2 beside the write-back macros, for later metal revisions.
+The region is shared with the east band's logic, so the pool has no group
+of its own.
+
+Post-route stage
+~~~~~~~~~~~~~~~~
+
+After detailed routing the routed database is extracted and timed at SS,
+TT and FF in the ``func`` and ``shift`` modes, one corner a session, with
+the constraints of each mode as sign-off reads them. An ECO round on the
+routed database then puts one delay cell (HB1xp67) at every endpoint whose
+hold slack is under the post-route hold margin at any corner, routes the
+changed nets again and times the result once more. Setup below 0 and slew,
+capacitance and fanout misses are repaired in the same round. An endpoint
+takes a delay cell only where it keeps at least 50 ps of setup slack at SS,
+which covers the cell's own delay there (30 to 45 ps at 1 to 3 fF). The
+final stage takes the ECO's database. At an output port the delay cell
+goes in front of the port's buffer.
+
+The post-route hold margin is 5 ps. The stage's extraction is not
+sign-off's and gives the routed layout of run 59 6.6% more wire capacitance
+(211.2 against 198.1 pF). The stage's sessions, given sign-off's own
+parasitics, read sign-off's worst hold within 0.2 ps at each corner. With
+its own parasitics the stage read hold up to 4.6 ps better at SS, 4.1 ps at
+TT and 3.8 ps at FF, over the endpoints within 25 ps of a miss, with a
+median under 0.6 ps at TT and FF. An endpoint that the stage reads at 5 ps
+or more therefore meets hold at sign-off. Setup takes no margin, as the
+stage read the worst setup slack 9.6 ps and 3.8 ps below sign-off at SS and
+TT, and 3.1 ps above it at FF, where 292 ps remain.
 
 Reference aging
 ---------------

@@ -199,10 +199,13 @@ findings, holds every band and strip within 60%, and leaves 1 track at its
 last route against 3 in run 59, but still overflows at 2, 2, 2 and 1 tracks
 elsewhere and misses the port class of hold buffers. Widening the row gap
 (AK) does not lower its load while its rows take cells. Neither trial
-closes the overflow check, so the overflow stays open. To adopt AJ, the
-compact's settings take ``WRITE_BACK_SPACING = 0.0``,
-``WRITE_BACK_ROW_GAP = 1``, ``ECO_REGION_SHARED = 1`` and
-``BAND_DENSITY_LIMIT = 60``.
+closes the overflow check, so the overflow stays open. The compact's
+settings take AJ's plan (``WRITE_BACK_SPACING = 0.0``, ``WRITE_BACK_ROW_GAP
+= 1``, ``ECO_REGION_SHARED = 1``) and the limit (``BAND_DENSITY_LIMIT =
+60``), together with trial AI's hold repair (``runs/compact_hold.rst``). Run
+68 laid that hold repair into run 59's east band, and run 69, the compact's
+layout, into AJ's. AJ's port and register classes then come within their
+limits (``runs/compact_release.rst``).
 
 Not checked
 -----------
