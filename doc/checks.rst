@@ -185,6 +185,14 @@ file (``FLOW_CONFIG``), a later setting winning, and does not follow
 ``include``. The utilization limit is ``FLOORPLAN_UTILIZATION_LIMIT``, 60%
 unless a level gives its own.
 
+Where a level's settings give ``BAND_DENSITY_LIMIT`` (the compact
+derivative, 60%), the check also measures the cell density of the west and
+east bands, from the core edge to the data block, and of the 10.8 um strip
+of rows at the west, east and north core edges, each on a ``band_density``
+row. Taps, end caps and fill are left out, and so are rows under hard
+blockages and a group's region with its members. ``make
+check-floorplan-bands`` fails unless all five rows are there and pass.
+
 Each negative case runs the check on a changed copy and passes only when the
 row named below fails.
 
@@ -206,6 +214,10 @@ row named below fails.
      - ``MAX_ROUTING_LAYER = M8`` read after the level's settings
        (``tests/cases/floorplan_raised_layer.mk``)
      - ``max_signal_layer``
+   * - ``make check-floorplan-bands-negative``
+     - Flops stacked along the east core edge over half the east strip's
+       area (``tests/cases/floorplan_east_strip_filled.tcl``)
+     - ``band_density`` of the east strip
 
 Pins against release 1.1
 ------------------------
@@ -293,6 +305,15 @@ reads the class counts of the layout and passes only when two runs fail: the
 largest class given one below its count, with the other classes and the
 total at theirs, must fail on that class alone, and every class at its count
 with the total one below must fail on the total.
+
+``make register-hold-count`` (compact derivative) charges each hold buffer
+of the register class in a layout repaired on global-route parasitics to
+the register data pin with the worst hold slack behind it, timed before the
+repair on the tree stage's layout after a global route at FF, and reports
+the buffers by launch and capture with the slack and the clock arrivals at
+both ends. It fails when a buffer of a hold name has no class.
+``make register-hold-count-negative`` puts such a buffer in front of a
+clock pin and passes only when the count fails and names it.
 
 Clock tree
 ----------

@@ -1049,3 +1049,113 @@ the integration notes promise.
        um2).
      - ``make check-overflow`` and ``make check-floorplan`` on run 59 (1,
        1, 1 and 3 tracks, and 64.1% against 68%).
+
+The review of release 1.3 gave six further findings on the compact
+derivative and on the release run. Each was fixed in release 1.4 at its
+cause, or stands open with the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Finding and failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 69
+     - The compact's register class of hold buffers is over its limit. Run
+       59 takes 1,008 against 600, and its SRAMs are clocked 45 to 100 ps
+       ahead of the registers at SS, so the class was put down to the read
+       paths. One attempt (trial AG, the SRAMs a stage later) gave 961,
+       without the other classes beside it.
+     - serious
+     - Counted first by launch and capture, with each endpoint's slack
+       before repair: no buffer of the class has an SRAM at its launch, and
+       every SRAM read path held by 61.5 ps at FF before repair. The
+       endpoints stood at +6.0 ps on average against the 10 ps margin, and
+       at +36 to +77 ps after repair, as the repair padded ends that already
+       met its margin. The repair now pads each end up to a margin of 15 ps
+       and no further (trial AI, run 64; trial AH, run 63, at 10 ps, lost
+       too much hold at the end). Run 69 takes 7, 786, 1,305 and 445 buffers
+       by class, 2,543 in all, with +4.3 ps of hold at FF at sign-off. The
+       limits are unchanged.
+     - ``make register-hold-count`` on run 59 (``runs/compact_hold.rst``),
+       with its failing case, and ``make check-hold-buffers`` in ``make
+       signoff`` (run 69 and the release run).
+   * - 70
+     - The overflow lies where the plan counted nothing (rows 60 and 62): on
+       a gcell edge of the row gap over the second way pair in the first
+       three routes, and in the east band beside the ``dma_*`` pins after
+       the last, where the ECO region kept 1,949 um2 of rows for the 156
+       spare cells and left 10.5 um of rows at 72% density.
+     - serious
+     - The crossings of the row gap and of the strip at the pins are counted
+       from the route guides (77% at the gap's worst cut, 29% across the
+       strip), and the floorplan report measures the density of both bands
+       and of the strip at each pin edge against 60%, the placement's
+       target density. The east band was planned for its logic: the ECO
+       region shared with it, the write-back column stacked without steps
+       and open level with the row gap. Of the two floorplans (runs 65 and
+       66) the compact takes the first. In run 69 the row gap and the east
+       band no longer overflow and every band and strip is within 60%, but
+       two edges of the north band above the north row stay one track over
+       in the first three routes (2, 2, 2 and 0). They stand in
+       ``signoff/pending`` with their nets traced.
+     - ``make compact-crossings``, ``make check-floorplan`` and ``make
+       check-floorplan-bands-negative``; ``make check-overflow`` reads OPEN
+       (``runs/compact_floorplan.rst``, ``runs/compact_release.rst``).
+   * - 71
+     - Nothing times the routed layout before sign-off (rows 55 and 65). Run
+       59's repair ended at +7.3 ps of FF hold on global-route parasitics,
+       and sign-off read +3.1 ps.
+     - minor
+     - The compact's flow times the routed layout on extracted parasitics
+       at SS, TT and FF in both modes, one corner a session, and a scripted
+       ECO round on the routed database puts a delay cell at every endpoint
+       under a 5 ps hold margin, derived in the specification from the
+       stage's correlation with sign-off, routes the changed nets and times
+       the result again. On run 59's layout (run 67) it found nothing, and
+       the routed layout read better than the global-route estimate at
+       every corner. In run 69 it added 13 delay cells, one at a register
+       at -3.0 ps and twelve in front of output ports.
+     - The stage's reports in every ``make compact-final``
+       (``runs/compact_postroute.rst``), and the sign-off hold of run 69
+       (+4.3 ps at FF against the stage's +5.1 ps).
+   * - 72
+     - ``MACRO_CLOCK_ADVANCE = 3`` gives two to three stages (row 63).
+     - minor
+     - The setting now counts the stages by which the SRAM clock pins lead
+       the registers that share their feed, the repeater included, and the
+       tree stage reports the count. The compact sets 2, which gives run
+       59's tree exactly, and the released block's tree is unchanged. The
+       clock report gives each macro clock pin's arrival against the
+       registers' mean at every corner.
+     - ``make clock-report`` (``macro_clock`` lines) and ``make
+       clock-report-negative``, which unhooks an SRAM clock pin and must
+       fail.
+   * - 73
+     - The integration notes promise the chip release 1.1's pin edges, but
+       the pin check holds neither the supply straps nor the north pitch
+       (row 66).
+     - minor
+     - The pin check holds every M9 strap of release 1.1's abstract that
+       fits in the compact's die to its x from the west edge, net, width and
+       length, and the north pins to an even spread. The north pitch itself
+       differs (1.680 to 1.728 um against 1.968 to 2.016 um), because at
+       release 1.1's pitch the row would be wider than the die, and the
+       integration notes say so, with the straps' different distances from
+       the east edge.
+     - ``make check-pins`` and ``make check-pins-negative`` (the ``VSS``
+       grid moved one track and one north pin moved ten).
+   * - 74
+     - The release run did not pass whole. Run 61's grade ran its frozen
+       check before the other lane had built release 1.1's final DEF, and
+       the lane order that mends it had not been run.
+     - serious
+     - The lanes were ordered again, to keep the run near two hours: the
+       three released levels in one lane, the compact and then the grade in
+       the other, the grade's checks waiting only for the metal revision's
+       layout. The run now also fails when either lane stops early.
+     - Run 70, a whole release run from a clean checkout
+       (``runs/release.rst``).

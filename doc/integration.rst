@@ -277,7 +277,15 @@ differs as follows:
   is not release 1.1's. The compact's Liberty models carry it.
 - A spare-gate pool of release 1.0's kinds stands beside the write-back
   macros, so that later revisions can be made in metal alone, as for the
-  released block.
+  released block. Its ECO region is shared with the logic around it, so
+  the pool has no group of its own. The released block's metal-revision
+  stage finds its spares by that group and has not been run on the
+  compact.
+- The compact's slow timing model reads the setup of ``tcp_lkp_valid`` 6.0
+  ps better than its layout (3.1 ps at TT), because the model writer leaves
+  out the arc between the two outputs of a full adder on that input's
+  worst path. The chip must take 6 ps off that input's setup slack at SS.
+  Other paths through such arcs were not searched for.
 
 ``make handoff-compact`` writes the compact's views to
 ``build/handoff_compact/``: the GDS, the LEF abstract, the routed netlist,

@@ -412,4 +412,78 @@ Figures that rest on the macros' typical-only views are estimates.
      - 0 DRC
      - see ``signoff.csv``
      - ``release.rst``
-
+   * - 63
+     - working tree after da82d7a (compact, trial AH)
+     - global routing, the hold repair up to a 10 ps margin
+     - +60.1 (global route)
+     - 0
+     - +4.8 (global route, FF)
+     - 1, 1, 1, 1
+     - not run
+     - not read
+     - ``compact_hold.rst``
+   * - 64
+     - working tree after da82d7a (compact, trial AI)
+     - global routing, the hold repair up to a 15 ps margin; then to GDS
+       through the post-route stage, which changed nothing
+     - +19.4 (global route), +13.6 (post-route stage)
+     - 0
+     - +8.8 (global route), +7.2 (post-route stage, FF)
+     - 1, 1, 1, 2
+     - 82 minimum-step markers on ``VSS`` from the router
+     - not read
+     - ``compact_hold.rst``
+   * - 65
+     - working tree after da82d7a (compact, trial AJ)
+     - global routing, the east band planned
+     - +13.4 (global route)
+     - 0
+     - +9.5 (global route, FF)
+     - 2, 2, 2, 1
+     - not run
+     - not read
+     - ``compact_floorplan.rst``
+   * - 66
+     - working tree after da82d7a (compact, trial AK)
+     - global routing, AJ with a 6.74 um row gap
+     - +63.1 (global route)
+     - 0
+     - -1.0 (global route, FF)
+     - 1, 1, 1, 6
+     - not run
+     - not read
+     - ``compact_floorplan.rst``
+   * - 67
+     - 666800e working tree (compact, run 59's layout)
+     - the post-route stage on a copy of run 59's routed database; no
+       change, the final DEF run 59's
+     - +45.7 (post-route stage)
+     - 0
+     - +5.4 (post-route stage, FF)
+     - as run 59
+     - as run 59
+     - 10,460 (sign-off, run 59)
+     - ``compact_postroute.rst``
+   * - 68
+     - d49bb2e (compact, trial AL)
+     - to GDS: run 59's east band with trial AI's hold repair and the
+       post-route stage
+     - +13.6 (post-route stage)
+     - 0
+     - +7.2 (post-route stage, FF)
+     - 1, 1, 1, 2
+     - 82 minimum-step markers on ``VSS`` from the router
+     - 10,629 (floorplan check)
+     - ``compact_release.rst``
+   * - 69
+     - d49bb2e (compact)
+     - the east band planned, the hold repair up to 15 ps, 13 delay cells
+       from the post-route ECO; whole sign-off with ``--record``, SIGNOFF
+       PASS
+     - +73.1 (sign-off)
+     - 0
+     - +4.3 (sign-off, FF)
+     - 2, 2, 2, 0 (open)
+     - 0 router violations on signal nets, 0 DRC
+     - 10,582 (sign-off)
+     - ``compact_release.rst``, ``signoff.csv``
