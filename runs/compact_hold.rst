@@ -243,6 +243,25 @@ in run 59, which the floorplan leaves. The input padding grows because the
 hold repair no longer pads the input paths past its own margin, and the
 input padding brings them to 30 ps.
 
+Both trials keep run 59's placement and tree, so their first routes are
+run 59's, with one edge one track over in the row gap over the second way
+pair (first map). After the last repair, trial AH keeps one edge of the
+row gap over the second way pair (x 142 um) and trial AI two, one in the
+row gap where it meets the write-back column (x 204 um) and one among the
+cells at the ``dma_*`` pins (x 237 um, y 35 um) (second and third
+maps, ``flow/scripts/layout_maps.py congestion`` on each run's
+``congestion.rpt`` and ``congestion_post_repair.rpt`` over its global-route
+layout written as DEF):
+
+.. image:: ../doc/images/compact_hold_first.png
+   :width: 400
+
+.. image:: ../doc/images/compact_hold_ah_repaired.png
+   :width: 400
+
+.. image:: ../doc/images/compact_hold_ai_repaired.png
+   :width: 400
+
 In trial AH the setup repair that follows the hold repair resized 721 cells
 at the end, where run 59's resized none, and nine ends fell under run 59's
 +7.3 ps, the worst to +4.8 ps on ``u_pipe.g_store[2].word[186]``. Run 59's
