@@ -285,7 +285,8 @@ differs as follows:
   ps better than its layout (3.1 ps at TT), because the model writer leaves
   out the arc between the two outputs of a full adder on that input's
   worst path. The chip must take 6 ps off that input's setup slack at SS.
-  Other paths through such arcs were not searched for.
+  No other port's worst setup path at SS runs through such an arc, and the
+  other corners and hold were not searched.
 
 ``make handoff-compact`` writes the compact's views to
 ``build/handoff_compact/``: the GDS, the LEF abstract, the routed netlist,

@@ -107,8 +107,16 @@ which is the model's figure, so the model writer leaves the arc out. Every
 other port check of the three corners agrees within 1.0 ps. The check's
 failing case moves the same arc by 6 ps, which cancels the model's own
 error, so that case passes where it must fail. Both stand in
-``signoff/pending``. The earlier levels' models pass the same check on
-their sampled ports, and were not searched for paths through such arcs.
+``signoff/pending``.
+
+To find other ports so affected, every ``tcp_*``, ``dma_*`` and ``csr_*``
+port's worst setup path at SS was timed on each level's final layout, under
+the check's constraints, once as it stands and once with the ``CON`` to
+``SN`` arcs of every full and half adder disabled (a script of the build
+folder, not a project check). On the compact only ``tcp_lkp_valid`` moves
+by more than 0.5 ps, of 1,491 ports and 75 adders. On releases 1.0 and 1.1
+and on the speed grade no port moves. Hold and the other corners were not
+searched in this way.
 
 Edges of run 69
 ---------------
