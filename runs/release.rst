@@ -237,9 +237,9 @@ derivative in the other, each sign-off run at 7 checks at a time. It took
 
 The grade's sign-off ran before the other lane had built release 1.1's
 final DEF, which the grade's frozen check compares with, and that check
-alone failed for want of the file. The lanes now run the grade after the
-metal revision in the released lane (commit 611aee0). That order has not yet
-been run whole. Run 62 ran the
+alone failed for want of the file. Commit 611aee0 then ran the grade
+after the metal revision in the released lane, an order that was never run
+whole, and commit 666800e replaced it with the order of run 70. Run 62 ran the
 grade's sign-off command again in the same build, at the release bars,
 once release 1.1's final DEF stood:
 
@@ -283,3 +283,53 @@ the sign-off lanes, the documents and the records, and no built file. It runs
 the compact's lock, design and bench checks, its flow through placement with
 the equivalence proof, early sign-off and its floorplan, pin, scan and Vt
 targets, beside the grade's and the released levels' parts.
+
+Run 70
+------
+
+Commit 321e16e, the release run of release 1.4, from a clean checkout with
+an empty ``build/``, in two lanes side by side: the three released levels in
+one, the compact derivative and then the speed grade in the other, the
+grade's checks waiting until the first lane had built release 1.1's final
+DEF, each sign-off run at 7 checks at a time. It took 2 hours 3 minutes,
+with CI on a clean clone of commit bfb52bd running beside it for its first
+18 minutes. The sign-off command's verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS tellin_cpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tellin_cpe_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_metal: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_1ghz: 31 passed; not applicable: antenna, levels, faults
+   signoff: released levels exit 0, compact and grade exit 0
+
+Every figure of each level equalled the recorded one (``record`` passed on
+all five). Of the 71 project checks of the summary, 68 passed. The three
+that fail are the compact's and read OPEN, as ``signoff/pending`` lists
+them, so the compact is not signed off:
+
+.. code-block:: text
+
+   OPEN tellin_cpe_compact check-overflow
+   OPEN tellin_cpe_compact check-liberty
+   OPEN tellin_cpe_compact check-liberty-negative
+
+The final DEFs of the four earlier levels are byte for byte run 61's, and
+the compact's is run 69's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Final DEF
+   * - ``tellin_cpe``
+     - 5b44c9e3ad922fe1..., as runs 20, 27 and 61
+   * - ``tellin_cpe_eco``
+     - 4edeec2d4d5c4437..., as runs 20, 27 and 61
+   * - ``tellin_cpe_metal``
+     - 74a9a7b068fd66a1..., as runs 20, 27 and 61
+   * - ``tellin_cpe_1ghz``
+     - 2e094d383b78984a..., as runs 26, 27 and 61
+   * - ``tellin_cpe_compact``
+     - 84073cb606f952fa..., as run 69

@@ -487,3 +487,17 @@ Figures that rest on the macros' typical-only views are estimates.
      - 0 router violations on signal nets, 0 DRC
      - 10,582 (sign-off)
      - ``compact_release.rst``, ``signoff.csv``
+   * - 70
+     - 321e16e (five levels, release)
+     - clean checkout, ``make signoff`` at the release bars in two lanes;
+       SIGNOFF PASS on all five levels, 68 of 71 project checks passing,
+       the compact's three OPEN; the four earlier final DEFs those of run
+       61, the compact's that of run 69
+     - +89.4 / +73.3 / +69.4 / +33.3 / +73.1 (sign-off)
+     - 0
+     - +8.5 / +1.4 / +1.4 / +2.4 / +4.3 (sign-off, FF)
+     - 152 (frozen), 119 and 131 (1.0 and 1.1), 242 (grade), 2, 2, 2, 0
+       (compact)
+     - 0 router violations on signal nets, 0 DRC
+     - see ``signoff.csv``
+     - ``release.rst``
