@@ -333,3 +333,7 @@ the compact's is run 69's:
      - 2e094d383b78984a..., as runs 26, 27 and 61
    * - ``tellin_cpe_compact``
      - 84073cb606f952fa..., as run 69
+
+CI on a clean clone of commit 527238c, alone, passed in 8 minutes 18
+seconds. The commits after 321e16e change the documents, the records and
+the tool notes, and no built file.
