@@ -8,7 +8,7 @@ set_thread_count $::env(THREADS)
 set lvt [glob $liberty/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_LVT_SS_nldm_*.lib*]
 set slvt [glob $liberty/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_SLVT_SS_nldm_*.lib*]
 set rvt [glob $liberty/asap7sc7p5t_{INVBUF,SEQ}_RVT_SS_nldm_*.lib*]
-set macros [lmap name {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} { file join $liberty $name.lib }]
+set macros [lmap name $::env(SYNTH_MACROS) { file join $liberty $name.lib }]
 set libraries [concat [lsort $lvt] [lsort $slvt] [lsort $rvt] $macros]
 read_liberty {*}$libraries
 

@@ -11,6 +11,7 @@ FUNC_SDC := flow/constraints/func.sdc
 # synthesis
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/tellin_cpe.v
+SYNTH_MACROS ?= fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
 
 .PHONY: synth equivalence
 
@@ -20,7 +21,7 @@ $(SYNTH_NETLIST): tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) TRACKER_ENTRIES=$(TRACKER_ENTRIES) \
-	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_DIR=$(SYNTH_DIR) \
+	SYNTH_RTL="$(RTL_FILES)" SYNTH_MACROS="$(SYNTH_MACROS)" SYNTH_SDC=$(FUNC_SDC) SYNTH_DIR=$(SYNTH_DIR) \
 	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cp $(FUNC_SDC) $(SYNTH_DIR)/tellin_cpe.sdc
 
@@ -56,7 +57,7 @@ EQ_WALL_S ?= 3600
 
 # the flow may size cells into any Vt, so the check reads every slow-corner library
 EQ_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*)) \
-	$(filter %/fakeram_256x128.lib %/fakeram_256x64.lib %/fakeram7_256x32.lib %/fakeregfile_64x64.lib,$(file < $(SYNTH_DIR)/liberty.txt))
+	$(filter $(addprefix %/,$(SYNTH_MACROS:=.lib)),$(file < $(SYNTH_DIR)/liberty.txt))
 
 equivalence: $(SYNTH_NETLIST)
 	test -f $(EQ_NETLIST) || { echo "$(EQ_NETLIST) is missing"; exit 1; }
