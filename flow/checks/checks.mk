@@ -109,7 +109,10 @@ check-liberty:
 export LIBERTY_TOLERANCE_PS
 export LIBERTY_DERATE_PCT
 
-# the models with the slow setup arc of tcp_lkp_valid moved by 6 ps must fail at 5 ps
+# the slow model with one input's setup arc moved by 6 ps must fail at 5 ps, on that row and no
+# other than the unmoved models already fail on. The input is the one that the unmoved models time
+# best, and its arc moves the way their error there leans, because a move against a model error
+# (6.0 ps at tcp_lkp_valid on the compact) can cancel it and pass.
 LIBERTY_NEGATIVE_DIR = $(CHECKS_DIR)/liberty_shifted
 
 .PHONY: check-liberty-negative
@@ -122,15 +125,84 @@ check-liberty-negative:
 		cp $(HANDOFF_DIR)/tellin_cpe_$$corner.lib $(LIBERTY_NEGATIVE_DIR)/; \
 		ln -s $(abspath $(HANDOFF_DIR))/tellin_cpe_$$corner.spef $(LIBERTY_NEGATIVE_DIR)/; \
 	done
-	@python3 tests/cases/liberty_shifted_arc.py $(HANDOFF_DIR)/tellin_cpe_slow.lib tcp_lkp_valid setup_rising 6 \
-		> $(LIBERTY_NEGATIVE_DIR)/tellin_cpe_slow.lib
+	@$(MAKE) --no-print-directory check-liberty HANDOFF_DIR=$(LIBERTY_NEGATIVE_DIR) CHECKS_DIR=$(LIBERTY_NEGATIVE_DIR)/unmoved \
+		LIBERTY_TOLERANCE_PS=5 > $(LIBERTY_NEGATIVE_DIR)/unmoved.log 2>&1 || true
+	@python3 tests/cases/liberty_shifted_arc.py $(HANDOFF_DIR)/tellin_cpe_slow.lib $(LIBERTY_NEGATIVE_DIR)/unmoved/liberty_ports.txt 6 \
+		> $(LIBERTY_NEGATIVE_DIR)/tellin_cpe_slow.lib 2> $(LIBERTY_NEGATIVE_DIR)/moved.txt \
+		|| { echo "FAIL liberty_ports_negative: $$(tail -n 1 $(LIBERTY_NEGATIVE_DIR)/moved.txt)"; exit 1; }
 	@if $(MAKE) --no-print-directory check-liberty HANDOFF_DIR=$(LIBERTY_NEGATIVE_DIR) CHECKS_DIR=$(LIBERTY_NEGATIVE_DIR)/checks \
 		LIBERTY_TOLERANCE_PS=5 > $(LIBERTY_NEGATIVE_DIR)/check.log 2>&1; then \
-		echo "FAIL liberty_ports_negative: a setup arc moved by 6 ps passed at 5 ps"; exit 1; fi
-	@if grep -q '^slow  *tcp_lkp_valid  *max .*  over$$' $(LIBERTY_NEGATIVE_DIR)/check.log \
+		echo "FAIL liberty_ports_negative: $$(head -n 1 $(LIBERTY_NEGATIVE_DIR)/moved.txt), and the check passed at 5 ps"; exit 1; fi
+	@set -- $$(sed -n 's/^moved //p' $(LIBERTY_NEGATIVE_DIR)/moved.txt); port=$$1; expected=$$2; \
+	grep ' over$$' $(LIBERTY_NEGATIVE_DIR)/unmoved/liberty_ports.txt | sort > $(LIBERTY_NEGATIVE_DIR)/over_unmoved.txt; \
+	grep ' over$$' $(LIBERTY_NEGATIVE_DIR)/checks/liberty_ports.txt | sort > $(LIBERTY_NEGATIVE_DIR)/over_moved.txt; \
+	row=$$(awk -v port="$$port" '$$1 == "slow" && $$2 == port && $$3 == "max" && $$NF == "over"' $(LIBERTY_NEGATIVE_DIR)/over_moved.txt); \
+	new=$$(comm -13 $(LIBERTY_NEGATIVE_DIR)/over_unmoved.txt $(LIBERTY_NEGATIVE_DIR)/over_moved.txt | wc -l); \
+	if test -n "$$row" && test "$$new" -eq 1 && echo "$$row" | awk -v expected="$$expected" '{ d = $$6 - expected; exit !(d < 0.2 && d > -0.2) }' \
 		&& grep -q '^FAIL liberty_ports: .* over the 5 ps tolerance$$' $(LIBERTY_NEGATIVE_DIR)/check.log; then \
-		echo "PASS liberty_ports_negative: $$(grep '^slow  *tcp_lkp_valid  *max' $(LIBERTY_NEGATIVE_DIR)/check.log | tr -s ' ')"; \
-	else echo "FAIL liberty_ports_negative: the moved arc was not over the tolerance, see $(LIBERTY_NEGATIVE_DIR)/check.log"; exit 1; fi
+		echo "PASS liberty_ports_negative: $$(head -n 1 $(LIBERTY_NEGATIVE_DIR)/moved.txt); $$(echo $$row | tr -s ' ')"; \
+	else echo "FAIL liberty_ports_negative: the moved arc of $$port was not the one new row over the tolerance at $$expected ps, see $(LIBERTY_NEGATIVE_DIR)/check.log"; exit 1; fi
+
+# every port's setup and hold through each timing model against the layout, a corner a session, with
+# the cell arc from one output to another that the layout's path takes, if any. It records and does
+# not judge: it fails only when a view is missing or a session or its report does not finish.
+LIBERTY_MODEL_DIR ?= $(HANDOFF_DIR)
+LIBERTY_ARCS_DIR = $(CHECKS_DIR)/liberty_arcs
+
+.PHONY: liberty-arc-search liberty-arc-search-negative liberty-arc-search-levels
+
+liberty-arc-search:
+	@rm -rf $(LIBERTY_ARCS_DIR)
+	@mkdir -p $(LIBERTY_ARCS_DIR)
+	@for corner in slow typical fast; do \
+		case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+		for file in $(HANDOFF_ODB) $(HANDOFF_DIR)/tellin_cpe_$$corner.spef $(LIBERTY_MODEL_DIR)/tellin_cpe_$$corner.lib; do \
+			test -s $$file || { echo "FAIL liberty_arcs: no $$file"; exit 1; }; \
+		done; \
+		CORNER_LIBS="$$libs" VIEW=layout FINAL_ODB=$(HANDOFF_ODB) FINAL_SPEF=$(HANDOFF_DIR)/tellin_cpe_$$corner.spef \
+		SLACK_FILE=$(LIBERTY_ARCS_DIR)/layout_$$corner.txt WRAPPER=$(LIBERTY_ARCS_DIR)/wrapper.v \
+		$(LAYOUT_TOOL) -exit flow/checks/liberty_arcs.tcl > $(LIBERTY_ARCS_DIR)/layout_$$corner.log 2>&1 \
+		&& grep -q '^liberty_arcs: [0-9]* ports timed' $(LIBERTY_ARCS_DIR)/layout_$$corner.log \
+		|| { echo "FAIL liberty_arcs: the $$corner layout session did not finish, see $(LIBERTY_ARCS_DIR)/layout_$$corner.log"; exit 1; }; \
+		CORNER_LIBS="" VIEW=model VIEW_LIB=$(LIBERTY_MODEL_DIR)/tellin_cpe_$$corner.lib \
+		SLACK_FILE=$(LIBERTY_ARCS_DIR)/model_$$corner.txt WRAPPER=$(LIBERTY_ARCS_DIR)/wrapper.v \
+		$(LAYOUT_TOOL) -exit flow/checks/liberty_arcs.tcl > $(LIBERTY_ARCS_DIR)/model_$$corner.log 2>&1 \
+		&& grep -q '^liberty_arcs: [0-9]* ports timed' $(LIBERTY_ARCS_DIR)/model_$$corner.log \
+		|| { echo "FAIL liberty_arcs: the $$corner model session did not finish, see $(LIBERTY_ARCS_DIR)/model_$$corner.log"; exit 1; }; \
+	done
+	@python3 flow/checks/liberty_arcs.py $(LIBERTY_ARCS_DIR) > $(CHECKS_DIR)/liberty_arcs.txt \
+		|| { tail -n 1 $(CHECKS_DIR)/liberty_arcs.txt; exit 1; }
+	@sed -n '/^error is/,$$p' $(CHECKS_DIR)/liberty_arcs.txt
+
+# the search must fail on a missing model and on a slack written with a decimal comma
+liberty-arc-search-negative:
+	@test -s $(LIBERTY_ARCS_DIR)/model_slow.txt || { echo "FAIL liberty_arcs_negative: run liberty-arc-search first"; exit 1; }
+	@rm -rf $(LIBERTY_ARCS_DIR)_negative
+	@mkdir -p $(LIBERTY_ARCS_DIR)_negative/no_model $(LIBERTY_ARCS_DIR)_negative/garbled
+	@if $(MAKE) --no-print-directory liberty-arc-search LIBERTY_MODEL_DIR=$(LIBERTY_ARCS_DIR)_negative/no_model \
+		CHECKS_DIR=$(LIBERTY_ARCS_DIR)_negative/no_model > $(LIBERTY_ARCS_DIR)_negative/no_model.log 2>&1; then \
+		echo "FAIL liberty_arcs_negative: the search ran without a model"; exit 1; fi
+	@cp $(LIBERTY_ARCS_DIR)/*_*.txt $(LIBERTY_ARCS_DIR)_negative/garbled/
+	@sed -i '1s/\./,/' $(LIBERTY_ARCS_DIR)_negative/garbled/model_typical.txt
+	@if python3 flow/checks/liberty_arcs.py $(LIBERTY_ARCS_DIR)_negative/garbled > $(LIBERTY_ARCS_DIR)_negative/garbled.log 2>&1; then \
+		echo "FAIL liberty_arcs_negative: a garbled slack line passed"; exit 1; fi
+	@if grep -q '^FAIL liberty_arcs: no .*tellin_cpe_slow.lib' $(LIBERTY_ARCS_DIR)_negative/no_model.log \
+		&& grep -q '^FAIL liberty_arcs: .*model_typical.txt line 1 not understood' $(LIBERTY_ARCS_DIR)_negative/garbled.log; then \
+		echo "PASS liberty_arcs_negative: the missing model and the garbled line both failed"; \
+	else echo "FAIL liberty_arcs_negative: not the expected failures, see $(LIBERTY_ARCS_DIR)_negative"; exit 1; fi
+
+# the search on every level, each under the 5% OCV that its models carry; the base layout's models
+# are written for it into its checks folder, as the frozen block hands off none
+LIBERTY_BASE_VIEWS = $(CHECKS_DIR)/base/handoff
+
+liberty-arc-search-levels:
+	$(MAKE) --no-print-directory handoff-eco HANDOFF_RESULTS=$(FLOW_WORK)/results/asap7/tellin_cpe/base HANDOFF_DIR=$(LIBERTY_BASE_VIEWS)
+	$(MAKE) --no-print-directory liberty-arc-search HANDOFF_RESULTS=$(FLOW_WORK)/results/asap7/tellin_cpe/base \
+		HANDOFF_DIR=$(LIBERTY_BASE_VIEWS) CHECKS_DIR=$(CHECKS_DIR)/base LIBERTY_DERATE_PCT=5
+	$(MAKE) --no-print-directory liberty-arc-search $(ECO_VIEWS) LIBERTY_MODEL_DIR=views LIBERTY_DERATE_PCT=5
+	$(MAKE) --no-print-directory liberty-arc-search $(METAL_VIEWS) LIBERTY_MODEL_DIR=views/metal LIBERTY_DERATE_PCT=5
+	$(MAKE) --no-print-directory liberty-arc-search $(COMPACT_VIEWS) LIBERTY_MODEL_DIR=views/compact
+	$(MAKE) --no-print-directory liberty-arc-search $(GRADE_VIEWS) LIBERTY_MODEL_DIR=views/1ghz
 
 # the hand-off SDC read back in a plain timer with the hand-off netlist and SPEF, a mode and corner
 # a session, its port budgets against the sign-off form of the same constraints; the two modes run
