@@ -17,33 +17,37 @@ include eco/eco.mk
 include eco/metal/metal.mk
 include grade/grade.mk
 include compact/compact.mk
+include wide/sources.mk
 include formal/formal.mk
 
-# continuous integration, in three parts side by side. The released levels: their function checks and
+# continuous integration, in four parts side by side. The released levels: their function checks and
 # early sign-off on each synthesized netlist, with the late change's bench on the frozen RTL. The
 # speed grade: its function checks with coverage and mutants, resets from random and unknown start
 # states, the flow through global placement with its gates, then detailed placement, equivalence of
 # the placed netlist, early sign-off on the placed layout and the floorplan, scan and Vt targets.
 # The compact derivative: its function checks, the flow through placement with its gates, equivalence
 # of the placed netlist, early sign-off, and the floorplan, pin, scan and Vt targets.
+# The wide-memory derivative: its function checks with mutants.
 SIGNOFF_JOBS ?= 6
 CI_THREADS ?= 5
 
 # The parts run as shell jobs rather than under make -j, which would run the targets of each part's
 # own make calls side by side as well; the other parts' logs follow the grade's.
 ci:
-	$(MAKE) --no-print-directory grade-sources compact-synth
+	$(MAKE) --no-print-directory grade-sources compact-synth wide-sources
 	@mkdir -p build
 	@$(MAKE) --no-print-directory ci-released > build/ci_released.log 2>&1 & released=$$!; \
 	$(MAKE) --no-print-directory ci-compact > build/ci_compact.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory ci-wide > build/ci_wide.log 2>&1 & wide=$$!; \
 	$(MAKE) --no-print-directory ci-grade; grade=$$?; \
-	wait $$released; released_status=$$?; wait $$compact; compact_status=$$?; \
+	wait $$released; released_status=$$?; wait $$compact; compact_status=$$?; wait $$wide; wide_status=$$?; \
 	echo "released levels (build/ci_released.log):"; cat build/ci_released.log; \
 	echo "compact derivative (build/ci_compact.log):"; cat build/ci_compact.log; \
-	echo "ci: grade exit $$grade, released levels exit $$released_status, compact exit $$compact_status"; \
-	test $$grade -eq 0 && test $$released_status -eq 0 && test $$compact_status -eq 0
+	echo "wide-memory derivative (build/ci_wide.log):"; cat build/ci_wide.log; \
+	echo "ci: grade exit $$grade, released levels exit $$released_status, compact exit $$compact_status, wide exit $$wide_status"; \
+	test $$grade -eq 0 && test $$released_status -eq 0 && test $$compact_status -eq 0 && test $$wide_status -eq 0
 
-.PHONY: ci-released ci-grade ci-compact
+.PHONY: ci-released ci-grade ci-compact ci-wide
 
 ci-released:
 	signoff run signoff/tellin_cpe.toml -j 3 --only lock,design,bench --out build/signoff/function
@@ -70,6 +74,9 @@ ci-compact:
 	$(MAKE) --no-print-directory compact-place THREADS=$(CI_THREADS)
 	$(MAKE) --no-print-directory compact-equivalence THREADS=$(CI_THREADS)
 	$(MAKE) --no-print-directory compact-early compact-floorplan
+
+ci-wide:
+	signoff run signoff/tellin_cpe_wide.toml -j 3 --only lock,design,bench,mutants --out build/signoff/wide_function
 
 clean:
 	rm -rf build/*
