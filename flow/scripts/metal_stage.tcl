@@ -1,7 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
-source $::env(METAL_TAPS)
 
 # spares whose every input is still on a tie net
 set free {}
@@ -32,6 +31,15 @@ foreach candidate [$block getRegions] {
 if {$region eq "NULL"} {
   utl::error FLW 961 "metal: no eco region"
 }
+
+# A dry run stops once the spares and the region are found, before the taps are read or anything
+# is changed, so that a level's pool can be checked on a copy of its final database.
+if {[info exists ::env(METAL_DRY_RUN)] && $::env(METAL_DRY_RUN)} {
+  utl::info FLW 969 "metal: dry run, [llength [concat {*}[dict values $free]]] free spares of [dict size $free] kinds, nothing written"
+  exit
+}
+
+source $::env(METAL_TAPS)
 set north [list [expr {([$region xMin] + [$region xMax]) / 2}] [$region yMax]]
 set changed {}
 set taken {}
