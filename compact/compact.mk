@@ -91,3 +91,4 @@ signoff-command-compact:
 include compact/hold.mk
 include compact/floorplan.mk
 include compact/route.mk
+include compact/route_miss.mk
