@@ -18,6 +18,7 @@ include eco/metal/metal.mk
 include grade/grade.mk
 include compact/compact.mk
 include wide/sources.mk
+include wide/wide.mk
 include formal/formal.mk
 
 # continuous integration, in four parts side by side. The released levels: their function checks and

@@ -2,12 +2,13 @@
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= flow/constraints/func.sdc
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
+FLOW_MACROS ?= fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
 KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(foreach master,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64,$(KIT_DIR)/lef/$(master).lef)
+	$(foreach master,$(FLOW_MACROS),$(KIT_DIR)/lef/$(master).lef)
 corner_libs = $(foreach vt,LVT SLVT RVT,$(addprefix $(KIT_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
 	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
-	$(foreach master,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64,$(KIT_DIR)/lib/NLDM/$(master).lib)
+	$(foreach master,$(FLOW_MACROS),$(KIT_DIR)/lib/NLDM/$(master).lib)
 SLOW_LIBS = $(call corner_libs,SS)
 FAST_LIBS = $(call corner_libs,FF)
 TYPICAL_LIBS = $(call corner_libs,TT)

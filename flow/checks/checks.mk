@@ -352,8 +352,10 @@ check-pins-negative:
 		> $(CHECKS_DIR)/pin_moved.log 2>&1; then echo "FAIL pins_negative: the moved and swapped pins passed"; exit 1; fi
 	@if grep -q '^FAIL pin_west: 1 of .*: tcp_lkp_valid (y [0-9.]* um, not [0-9.]* um)$$' $(CHECKS_DIR)/pin_moved.txt \
 		&& grep -q '^FAIL pin_order: 2 of .*: \(clk, csr_rst_n\|csr_rst_n, clk\)$$' $(CHECKS_DIR)/pin_moved.txt \
-		&& [ $$(grep -c '^FAIL' $(CHECKS_DIR)/pin_moved.txt) -eq 3 ]; then \
-		echo "PASS pins_negative: $$(sed -n 's/^FAIL \(pin_west\|pin_order\): /\1 /p' $(CHECKS_DIR)/pin_moved.txt | paste -s -d ';' | sed 's/;/; /')"; \
+		&& { ! grep -q 'pin_north_place' $(CHECKS_DIR)/pin_moved.txt \
+			|| grep -q '^FAIL pin_north_place: 2 of .*: \(clk .*csr_rst_n\|csr_rst_n .*clk\) ' $(CHECKS_DIR)/pin_moved.txt; } \
+		&& [ $$(grep -v '^FAIL pin_north_place' $(CHECKS_DIR)/pin_moved.txt | grep -c '^FAIL') -eq 3 ]; then \
+		echo "PASS pins_negative: $$(sed -n 's/^FAIL \(pin_west\|pin_order\|pin_north_place\): /\1 /p' $(CHECKS_DIR)/pin_moved.txt | paste -s -d ';' | sed 's/;/; /')"; \
 	else echo "FAIL pins_negative: not the expected failures, see $(CHECKS_DIR)/pin_moved.txt"; exit 1; fi
 	@python3 tests/cases/pin_grid_moved.py $(PIN_DEF) VSS test_mode > $(CHECKS_DIR)/pin_grid_moved.def || \
 		{ echo "FAIL pin_grid_negative: the straps and pins of $(PIN_DEF) could not be moved"; exit 1; }
@@ -362,8 +364,10 @@ check-pins-negative:
 	@if grep -q '^FAIL supply_straps: .*VSS none at x [0-9.]* um' $(CHECKS_DIR)/pin_grid_moved.txt \
 		&& ! grep -q '^FAIL supply_straps: .*VDD' $(CHECKS_DIR)/pin_grid_moved.txt \
 		&& grep -q '^FAIL pin_north_pitch: 2 of .*: [^ ]* to test_mode [0-9.]* um, test_mode to ' $(CHECKS_DIR)/pin_grid_moved.txt \
-		&& [ $$(grep -c '^FAIL' $(CHECKS_DIR)/pin_grid_moved.txt) -eq 3 ]; then \
-		echo "PASS pin_grid_negative: $$(sed -n 's/^FAIL \(supply_straps\|pin_north_pitch\): \([^,]*\),.*/\1 \2/p' $(CHECKS_DIR)/pin_grid_moved.txt | paste -s -d ';' | sed 's/;/; /')"; \
+		&& { ! grep -q 'pin_north_place' $(CHECKS_DIR)/pin_grid_moved.txt \
+			|| grep -q '^FAIL pin_north_place: 1 of .*: test_mode ' $(CHECKS_DIR)/pin_grid_moved.txt; } \
+		&& [ $$(grep -v '^FAIL pin_north_place' $(CHECKS_DIR)/pin_grid_moved.txt | grep -c '^FAIL') -eq 3 ]; then \
+		echo "PASS pin_grid_negative: $$(sed -n 's/^FAIL \(supply_straps\|pin_north_pitch\|pin_north_place\): \([^,]*\),.*/\1 \2/p' $(CHECKS_DIR)/pin_grid_moved.txt | paste -s -d ';' | sed 's/;/; /')"; \
 	else echo "FAIL pin_grid_negative: not the expected failures, see $(CHECKS_DIR)/pin_grid_moved.txt"; exit 1; fi
 
 .PHONY: check-hold-classes-negative clock-report-negative

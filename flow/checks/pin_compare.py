@@ -292,6 +292,19 @@ def main():
         else:
             results.append(("PASS", f"pin_{side}", f"{len(names)} {text}"))
 
+    # In a die of the reference's size the north pins keep the reference's places as well.
+    if die[2] - die[0] == reference_die[2] - reference_die[0]:
+        north = [name for name in common if side_of(name) == "north"]
+        moved = [f"{name} (x {micron(min(shape[1] for shape in signals[name]) - die[0])} um, not "
+                 f"{micron(min(shape[1] for shape in reference_signals[name]) - reference_die[0])} um)"
+                 for name in north if signals[name] and sorted(shape[1] - die[0] for shape in signals[name])
+                 != sorted(shape[1] - reference_die[0] for shape in reference_signals[name])]
+        if moved or not north:
+            results.append(("FAIL", "pin_north_place", f"{len(moved)} of {len(north)} north pins away from the "
+                            f"reference's x in a die of its width: {listing(moved)}"))
+        else:
+            results.append(("PASS", "pin_north_place", f"{len(north)} north pins at the reference's x"))
+
     # north order
     north = [name for name in common if side_of(name) == "north"]
 

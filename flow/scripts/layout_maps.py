@@ -46,6 +46,7 @@ def read_def(path):
 
 MACRO_SIZES = {
     "fakeram_256x128": (16.72, 84.0),
+    "fakeram7_256x256": (33.25, 84.0),
     "fakeram_256x64": (16.72, 42.0),
     "fakeram7_256x32": (8.36, 42.0),
     "fakeregfile_64x64": (8.36, 28.0),

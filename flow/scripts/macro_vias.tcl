@@ -5,8 +5,8 @@ source $::env(FLOW_SCRIPTS)/pdn_procs.tcl
 # strap takes one track in twelve on M6, so the stacks over the wide macros are thinned to one
 # in four along each strap. The kept rows are staggered from one strap to the next, and a net
 # with fewer straps across the macro keeps more, so that every pin strip keeps a stack. The
-# narrow macros are joined by their own M8 straps (narrow_macro_grid.tcl).
-set keep_every 4
+# narrow macros are joined by their own M8 straps (narrow_macro_grid.tcl). A level may keep more.
+set keep_every [expr {[info exists ::env(MACRO_STACK_KEEP_EVERY)] ? $::env(MACRO_STACK_KEEP_EVERY) : 4}]
 set narrow [narrow_macros]
 set macro_boxes {}
 foreach inst [$block getInsts] {

@@ -1,0 +1,194 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+proc um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc macros_matching {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK" && [regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+# macro origins keep the M4 pins on track and the bottom on a row: 2.16 um is the
+# least common multiple of the 0.048 um M4 pitch and the 0.27 um row height
+set y_grid 2.16
+proc snap {value grid} {
+  return [expr {round(ceil($value / $grid - 1e-6) * $grid * 1000) / 1000.0}]
+}
+
+proc place {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+
+# data block: one column a way pair, the south way below the north one, and a channel on the pin
+# side of each column. A mirrored column has its pins on its east edge.
+set columns {{hot_w0 hot_w1} {hot_w2 hot_w3} {vic_w0 vic_w1}}
+set channels $::env(DATA_CHANNELS)
+set mirrored $::env(DATA_MIRRORED)
+set west_band $::env(WEST_BAND_WIDTH)
+set back_gap [expr {2 * $::env(MACRO_ROWS_HALO_X)}]
+set strip $::env(PIN_STRIP_WIDTH)
+set row_gap $::env(DATA_ROW_GAP)
+set south_channel $::env(DATA_SOUTH_CHANNEL)
+
+set data_macros [macros_matching {u_(hot|vic)_w\d[./]u_ram$}]
+if {[llength $data_macros] != 6} {
+  utl::error FLW 910 "expected 6 data macros, found [llength $data_macros]"
+}
+lassign [macro_size [lindex $data_macros 0]] data_width data_height
+set row_y(south) [snap [expr {$core_y0 + $south_channel}] $y_grid]
+set row_y(north) [snap [expr {$row_y(south) + $data_height + $row_gap}] $y_grid]
+set block_y1 [expr {$row_y(north) + $data_height}]
+
+# The read pins lie in a macro's lowest 37 um and the write data with address and control above
+# them. A flipped row turns its read pins to the top.
+foreach row {south north} {
+  set flip($row) $::env(DATA_[string toupper $row]_FLIP)
+}
+
+set block_x0 [snap [expr {$core_x0 + $west_band}] 0.054]
+set x $block_x0
+set gaps {}
+set strips {}
+set column_x {}
+foreach ways $columns channel $channels mirror $mirrored {
+  if {$mirror} {
+    set macro_x $x
+    set pin_x [expr {$x + $data_width}]
+    set strip_box [list $pin_x [expr {$pin_x + $strip}]]
+    set x [expr {$x + $data_width + $channel}]
+  } else {
+    set macro_x [snap [expr {$x + $channel}] 0.054]
+    set pin_x $macro_x
+    set strip_box [list [expr {$pin_x - $strip}] $pin_x]
+    set x [expr {$macro_x + $data_width + $back_gap}]
+  }
+  lappend column_x [list $macro_x $mirror]
+  foreach way $ways row {south north} {
+    set orientation [expr {$flip($row) ? ($mirror ? "R180" : "MX") : ($mirror ? "MY" : "R0")}]
+    place [macros_matching "u_${way}\[./\]u_ram\$"] $macro_x $row_y($row) $orientation
+    lappend strips [list [lindex $strip_box 0] $row_y($row) [lindex $strip_box 1] [expr {$row_y($row) + $data_height}]]
+  }
+}
+set block_x1 [expr {$x - ([lindex $mirrored end] ? 0 : $back_gap)}]
+utl::info FLW 912 [format "data block %.2f to %.2f, rows at %.2f and %.2f" $block_x0 $block_x1 $row_y(south) $row_y(north)]
+
+# Beside each pin edge a strip is kept free of cells, so that the nets that cannot leave the
+# pins straight west turn onto the vertical layers there.
+foreach box $strips {
+  lappend gaps $box
+}
+
+# west band: parked queue flush south, tag SRAMs on either side of the row gap, backs to the
+# block; the response and update registers lie west of them by the tcp pins
+set west_x1 [expr {$block_x0 - $back_gap}]
+set park [macros_matching {u_park[./]u_desc[./]u_ram$}]
+set hot_tag [macros_matching {u_pipe[./]u_hot_tag[./]u_ram$}]
+set vic_tag [macros_matching {u_pipe[./]u_vic_tag[./]u_ram$}]
+set tag_x $::env(TAG_X)
+lassign [macro_size $hot_tag] width height
+set hot_tag_y [expr {floor(($row_y(south) + $data_height - $height) / $y_grid) * $y_grid}]
+place $hot_tag [expr {$core_x0 + $tag_x}] $hot_tag_y R0
+lassign [macro_size $vic_tag] width height
+place $vic_tag [expr {$core_x0 + $tag_x}] $row_y(north) R0
+lassign [macro_size $park] width height
+place $park [expr {$west_x1 - $width}] $core_y0 R0
+
+# east band: write-back column, pins east toward the dma ports, open level with the row gap
+set east_x0 [expr {$block_x1 + $back_gap}]
+set wb_macros [macros_matching {u_wb[./]u_data\d[./]u_ram$}]
+set y $core_y0
+foreach inst $wb_macros {
+  lassign [macro_size $inst] width height
+  if {$y < $row_y(north) && $y + $height > $row_y(south) + $data_height} {
+    set y $row_y(north)
+  }
+  place $inst $east_x0 $y MY
+  set y [snap [expr {$y + $height}] $y_grid]
+}
+set wb_x1 [expr {$east_x0 + $width}]
+set wb_y1 [expr {$y - $y_grid}]
+
+# registers placed by plan: the response buffer and register beside the tcp_rsp pins, the update
+# buffer and register beside the tcp_upd pins, each in a region of its own
+proc register_region {name x0 y0 x1 y1 patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 913 "no cells for region $name"
+  }
+  utl::info FLW 914 [format "region %s %.2f %.2f %.2f %.2f: %d cells" $name $x0 $y0 $x1 $y1 $count]
+}
+if {$::env(REGISTER_REGIONS)} {
+  set region_x1 [expr {$core_x0 + $::env(REGISTER_REGION_WIDTH)}]
+  set split $::env(REGISTER_REGION_SPLIT)
+  register_region response_registers $core_x0 $split $region_x1 $::env(REGISTER_REGION_TOP) \
+    {u_pipe.g_store* u_pipe.response_register*}
+  register_region update_registers $core_x0 $::env(REGISTER_REGION_BOTTOM) $region_x1 $split \
+    {u_pipe.g_update_buffer* u_pipe.update_register*}
+}
+
+# The row gap carries the write records across the block, so a level may keep cells out of it.
+if {!$::env(DATA_ROW_GAP_ROWS)} {
+  lappend gaps [list $block_x0 [expr {$row_y(south) + $data_height}] $block_x1 $row_y(north)]
+}
+if {!$::env(DATA_SOUTH_CHANNEL_ROWS) && $row_y(south) > $core_y0} {
+  lappend gaps [list $block_x0 $core_y0 $block_x1 $row_y(south)]
+}
+
+# behind the side columns only where a data row faces them
+set data_rows [list [list $row_y(south) [expr {$row_y(south) + $data_height}]] [list $row_y(north) $block_y1]]
+foreach inst $wb_macros {
+  set box [$inst getBBox]
+  foreach range $data_rows {
+    set y0 [expr {max([um [$box yMin]], [lindex $range 0])}]
+    set y1 [expr {min([um [$box yMax]], [lindex $range 1])}]
+    if {$y1 > $y0} {
+      lappend gaps [list $block_x1 $y0 $east_x0 $y1]
+    }
+  }
+}
+
+foreach gap $gaps {
+  lassign $gap x0 y0 x1 y1
+  create_blockage -region [list $x0 $y0 $x1 $y1]
+}
+
+# eco region beside the write-back macros, density capped
+set eco_area 2000.0
+set eco_x0 [expr {$wb_x1 + 1.0}]
+set eco_y0 $core_y0
+set eco_y1 $wb_y1
+set eco_x1 [expr {$eco_x0 + $eco_area / ($eco_y1 - $eco_y0)}]
+create_blockage -region [list $eco_x0 $eco_y0 $eco_x1 $eco_y1] -max_density $::env(ECO_MAX_DENSITY)
+utl::info FLW 911 [format "eco region %.2f %.2f %.2f %.2f" $eco_x0 $eco_y0 $eco_x1 $eco_y1]

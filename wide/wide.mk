@@ -1,0 +1,92 @@
+# wide-memory derivative: release 1.1's RTL with one 256x256 data macro per way, at the released
+# clocks, laid out afresh in the compact derivative's slot with its own floorplan
+
+WIDE_CONFIG ?= wide/config.mk
+WIDE_VARIANT ?= wide
+WIDE_RESULTS = $(FLOW_WORK)/results/asap7/tellin_cpe/$(WIDE_VARIANT)
+WIDE_LOGS = $(FLOW_WORK)/logs/asap7/tellin_cpe/$(WIDE_VARIANT)
+WIDE_REPORTS = $(FLOW_WORK)/reports/asap7/tellin_cpe/$(WIDE_VARIANT)
+WIDE_CHECKS = $(CHECKS_DIR)/$(WIDE_VARIANT)
+# derived in the specification (Wide-memory derivative, Outline)
+WIDE_UTILIZATION_LIMIT = 68
+
+.PHONY: wide-place wide-grt wide-flow-gates wide-equivalence wide-early wide-floorplan wide-final
+
+WIDE_FLOW = FLOW_VARIANT=$(WIDE_VARIANT) FLOW_CONFIG=$(WIDE_CONFIG) FLOW_MACROS="$(WIDE_MACROS)" \
+	SYNTH_MACROS="$(WIDE_MACROS)" FLOW_NETLIST=$(WIDE_DIR)/synth/tellin_cpe.v SYNTH_DIR=$(WIDE_DIR)/synth \
+	CHECKS_DIR=$(WIDE_CHECKS) EARLY_CONFIG=signoff/tellin_cpe_wide.toml
+
+wide-place: wide-synth
+	$(MAKE) --no-print-directory place $(WIDE_FLOW)
+
+# through global routing and its repairs, where each floorplan is judged
+wide-grt: wide-synth
+	$(MAKE) --no-print-directory grt $(WIDE_FLOW)
+
+wide-flow-gates: wide-synth
+	$(MAKE) --no-print-directory flow-gates flow-gates-negative $(WIDE_FLOW)
+
+wide-equivalence: wide-sources
+	$(MAKE) --no-print-directory equivalence $(WIDE_FLOW) RTL_FILES="$(wide_rtl_files)" \
+	EQ_NETLIST=$(WIDE_RESULTS)/3_place.v
+
+wide-early:
+	$(MAKE) --no-print-directory early $(WIDE_FLOW) EARLY_DEF=$(WIDE_RESULTS)/3_place.def
+
+# floorplan, pin, scan and Vt targets of the placed layout, each with its negative case
+wide-floorplan:
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-negative check-floorplan-utilization-negative \
+	check-floorplan-settings-negative check-floorplan-bands check-floorplan-bands-negative check-pins check-pins-negative \
+	check-scan check-scan-negative check-vt check-vt-negative $(WIDE_FLOW) FLOORPLAN_UTILIZATION_LIMIT=$(WIDE_UTILIZATION_LIMIT) \
+	PIN_DEF=$(WIDE_RESULTS)/3_place.def
+
+# the stock flow to the routed database, then the post-route timing and ECO stages, and the final
+# stage on the ECO's database
+wide-final: wide-synth
+	$(MAKE) --no-print-directory route $(WIDE_FLOW)
+	$(MAKE) --no-print-directory route-final $(WIDE_FLOW)
+
+# sign-off of the wide and the project's checks on its layout, the views first, because sign-off
+# compares the committed ones with them. The models carry the SDC's OCV in their check arcs, so the
+# layout is timed under the same OCV for the comparison.
+WIDE_FINAL_DEF = $(WIDE_RESULTS)/6_final_reserved.def
+# set by class before the first routed run (specification, Wide-memory derivative, Hold)
+WIDE_HOLD_CLASS_LIMITS = macro=480 scan=1200 port=1500 register=600
+WIDE_HOLD_BUFFER_LIMIT = 3780
+WIDE_VIEWS = $(WIDE_FLOW) SCAN_NETLIST=$(WIDE_RESULTS)/6_final.v SCAN_CHAINS=$(WIDE_RESULTS)/scan_chains_cts.txt \
+	FLOORPLAN_CHAINS=$(WIDE_RESULTS)/scan_chains_cts.txt VT_DEF=$(WIDE_FINAL_DEF) FLOORPLAN_DEF=$(WIDE_FINAL_DEF) \
+	FLOORPLAN_UTILIZATION_LIMIT=$(WIDE_UTILIZATION_LIMIT) PIN_DEF=$(WIDE_FINAL_DEF) PIN_REFERENCE_DEF=views/compact/tellin_cpe.lef \
+	CLOCK_ODB=$(WIDE_RESULTS)/6_final.odb TREE_SLEW_LIMIT_PS=100 RTL_FILES="$$(echo $(WIDE_SRC)/rtl/*.sv)" \
+	HANDOFF_DIR=build/handoff_wide HANDOFF_RESULTS=$(WIDE_RESULTS) \
+	HOLD_ODB=$(WIDE_RESULTS)/6_final.odb HOLD_BUFFER_LIMIT=$(WIDE_HOLD_BUFFER_LIMIT) \
+	HOLD_CLASS_LIMITS="$(WIDE_HOLD_CLASS_LIMITS)" OVERFLOW_LOGS=$(WIDE_LOGS)/5_1_grt.log \
+	LIBERTY_DERATE_PCT=5 LIBERTY_TOLERANCE_PS=5
+WIDE_SIGNOFF_CHECKS = handoff-wide check-handoff-sdc check-handoff-sdc-negative signoff-command-wide check-scan \
+	check-xreset check-vt clock-report check-floorplan check-floorplan-bands check-floorplan-bands-negative check-pins \
+	check-pins-negative check-overflow check-hold-buffers check-hold-classes-negative check-lef check-lef-negative \
+	check-liberty check-liberty-negative wide-ir-macros
+
+.PHONY: handoff-wide signoff-command-wide signoff-wide
+
+handoff-wide: $(WIDE_RESULTS)/6_final.odb
+	$(call handoff_views,$(WIDE_RESULTS),build/handoff_wide,,the wide-memory derivative)
+
+# the wide alone: its layout, the sign-off command and the project's checks, with their summary
+signoff-wide:
+	mkdir -p $(CHECKS_DIR)
+	rm -f $(SIGNOFF_SUMMARY)
+	$(MAKE) --no-print-directory wide-final
+	$(call run_checks,tellin_cpe_wide,$(WIDE_SIGNOFF_CHECKS),$(WIDE_VIEWS))
+	@echo "sign-off summary"; cat $(SIGNOFF_SUMMARY)
+	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+
+signoff-command-wide:
+	signoff run signoff/tellin_cpe_wide.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
+	grep -q '"verdict": "PASS"' build/signoff/tellin_cpe_wide/report.json
+
+# static drop at each macro, from the sign-off run's voltage files
+.PHONY: wide-ir-macros
+
+wide-ir-macros:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 flow/checks/ir_macros.py build/signoff/tellin_cpe_wide/ir 0.7 13 $(CHECKS_DIR)/ir_macros.txt
