@@ -1,5 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+set input_stem $::env(ROUTE_ECO_INPUT)
+set output_stem $::env(ROUTE_ECO_OUTPUT)
+load_design $input_stem.odb $input_stem.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -28,8 +30,8 @@ set hold_pins [dict keys $hold_pins]
 utl::info FLW 996 "route eco: [llength $hold_pins] hold endpoints under $::env(ROUTE_HOLD_MARGIN) ps, $setup_count setup misses, $electrical_count slew, capacitance and fanout misses"
 
 if {![llength $hold_pins] && !$setup_count && !$electrical_count} {
-  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_5_route_eco.odb
-  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_5_route_eco.sdc
+  file copy -force $::env(RESULTS_DIR)/$input_stem.odb $::env(RESULTS_DIR)/$output_stem.odb
+  file copy -force $::env(RESULTS_DIR)/$input_stem.sdc $::env(RESULTS_DIR)/$output_stem.sdc
   utl::info FLW 997 "route eco: no change"
   exit
 }
@@ -132,10 +134,10 @@ dict for {name net} $changed {
 utl::info FLW 999 "route eco: [dict size $changed] nets routed again"
 
 global_route -end_incremental -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_route_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/${output_stem}_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-write_db $::env(RESULTS_DIR)/5_5_route_eco.odb
-write_sdc $::env(RESULTS_DIR)/5_5_route_eco.sdc
+write_db $::env(RESULTS_DIR)/$output_stem.odb
+write_sdc $::env(RESULTS_DIR)/$output_stem.sdc

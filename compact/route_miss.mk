@@ -1,5 +1,5 @@
 # failing case of the post-route ECO: the compact's routed database under a shorter core clock and a
-# tighter slew limit, timed, mended by the stage's own ECO round, routed and timed again
+# tighter slew limit, taken through the post-route stage and its ECO rounds
 
 # The clock is 100 ps short of the specification's, which leaves func SS some tens of ps short on
 # the longest paths, and the slew limit is below what the longest signal nets of the layout reach.
@@ -10,63 +10,31 @@ ROUTE_MISS_CONSTRAINTS = $(ROUTE_MISS_DIR)/constraints
 ROUTE_MISS_FLOW = $(COMPACT_FLOW) FLOW_WORK=$(CURDIR)/$(ROUTE_MISS_DIR)/flow \
 	ROUTE_MISS_SOURCE=$(COMPACT_RESULTS) ROUTE_MISS_SOURCE_REPORTS=$(COMPACT_REPORTS)
 ROUTE_MISS_VERDICT = $(ROUTE_MISS_DIR)/route_eco_miss.txt
-ROUTE_MISS_ECO_SCRIPT = compact/route_eco.tcl
+ROUTE_MISS_ROUNDS = $(ROUTE_MISS_DIR)/route_eco_rounds.txt
 
 .PHONY: route-eco-miss route-eco-miss-stage route-eco-miss-verdict route-eco-miss-negative
 
 # a copy of the routed database in the case's own results folder, so that nothing of the compact's
-# own results is written
+# own results is written; the verdict is on the last round that the stage ran
 route-eco-miss:
 	$(MAKE) --no-print-directory route-eco-miss-stage $(ROUTE_MISS_FLOW)
+	@last=$$(tail -1 $(ROUTE_MISS_ROUNDS) | cut -d' ' -f2); \
 	$(MAKE) --no-print-directory route-eco-miss-verdict ROUTE_MISS_BEFORE=$(ROUTE_MISS_DIR)/5_route_timing.txt \
-		ROUTE_MISS_AFTER=$(ROUTE_MISS_DIR)/5_5_route_eco_timing.txt \
-		ROUTE_MISS_DRC=$(ROUTE_MISS_DIR)/flow/reports/asap7/tellin_cpe/$(COMPACT_VARIANT)/5_5_route_eco_drc.rpt \
+		ROUTE_MISS_AFTER=$(ROUTE_MISS_DIR)/$${last}_timing.txt \
+		ROUTE_MISS_DRC=$(ROUTE_MISS_DIR)/flow/reports/asap7/tellin_cpe/$(COMPACT_VARIANT)/$${last}_drc.rpt \
 		ROUTE_MISS_DRC_BEFORE=$(ROUTE_MISS_DIR)/5_route_drc.rpt
-
-# $(1) the database's stem. Timing as the post-route stage does it, with the case's constraints, and
-# one line per mode and corner: setup WNS, TNS and endpoints under 0, hold and endpoints under the
-# margin, slew, capacitance and fanout misses.
-define route_miss_timing
-	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
-	ROUTE_ODB=$(FLOW_RESULTS)/$(1).odb ROUTE_SPEF=$(FLOW_RESULTS)/$(1).spef PLATFORM_DIR=$(KIT_DIR) \
-		RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
-		$(LAYOUT_TOOL) -threads $(THREADS) -exit compact/route_extract.tcl > $(FLOW_LOGS)/$(1)_extract.log 2>&1 \
-		|| { tail -20 $(FLOW_LOGS)/$(1)_extract.log; exit 1; }
-	@for mode in $(ROUTE_MODES); do for corner in $(ROUTE_CORNERS); do echo $$mode $$corner; done; done | \
-	xargs -P $(THREADS) -L 1 sh -c 'case $$1 in slow) libs="$(call route_corner_libs,SS)";; \
-		typical) libs="$(call route_corner_libs,TT)";; fast) libs="$(call route_corner_libs,FF)";; esac; \
-		CORNER=$$1 MODE=$$0 MODE_SDC=$(ROUTE_MISS_CONSTRAINTS)/$$0.sdc CORNER_LIBS="$$libs" \
-		ROUTE_ODB=$(FLOW_RESULTS)/$(1).odb ROUTE_PARASITICS=$(FLOW_RESULTS)/$(1).spef \
-		ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) FLOW_SCRIPTS=flow/scripts \
-		TIMING_REPORT=$(FLOW_REPORTS)/$(1)_timing_$$0_$$1.txt \
-		$(LAYOUT_TOOL) -threads 1 -exit compact/route_timing.tcl > $(FLOW_LOGS)/$(1)_timing_$$0_$$1.log 2>&1 \
-		|| { tail -20 $(FLOW_LOGS)/$(1)_timing_$$0_$$1.log; exit 1; }'
-	@for mode in $(ROUTE_MODES); do for corner in $(ROUTE_CORNERS); do \
-		awk -v mode=$$mode -v corner=$$corner '$$1 == "setup" { wns = $$2 } $$1 == "hold" { hold = $$2 } \
-		$$1 == "setup_miss" { tns += $$3 } \
-		$$1 == "counts" { printf "%-6s %-8s %9s %10.1f %6d %8s %5d %5d %5d %5d\n", mode, corner, wns, tns, $$5, hold, $$3, \
-			$$7, $$9, $$11; found = 1 } \
-		END { exit !found }' $(FLOW_REPORTS)/$(1)_timing_$${mode}_$${corner}.txt \
-		|| { echo "FAIL route_eco_miss: no figures for $(1) $$mode $$corner"; exit 1; }; \
-	done; done > $(ROUTE_MISS_DIR)/$(1)_timing.body
-	@{ printf "%-6s %-8s %9s %10s %6s %8s %5s %5s %5s %5s\n" mode corner wns_ps tns_ps setup hold_ps hold slew cap fanout; \
-		cat $(ROUTE_MISS_DIR)/$(1)_timing.body; } > $(ROUTE_MISS_DIR)/$(1)_timing.txt
-	@rm $(ROUTE_MISS_DIR)/$(1)_timing.body
-	@echo "$(1) at $(ROUTE_MISS_PERIOD) ps and $(ROUTE_MISS_MAX_TRANSITION) ps of slew"; cat $(ROUTE_MISS_DIR)/$(1)_timing.txt
-endef
-
-ROUTE_MISS_TIMING_REPORTS = $(foreach mode,$(ROUTE_MODES),$(foreach corner,$(ROUTE_CORNERS),$(FLOW_REPORTS)/5_route_timing_$(mode)_$(corner).txt))
 
 # The flow's SDC and both modes' constraints take the shorter period and the slew limit. Each edit
 # is checked, so that a changed line in the constraints cannot leave the case at the released target.
+# The post-route stage then runs as route-final runs it, up to its last ECO round, on the case's
+# constraints.
 route-eco-miss-stage:
 	@case $(FLOW_RESULTS) in $(CURDIR)/$(ROUTE_MISS_DIR)/*) ;; \
 		*) echo "FAIL route_eco_miss: results folder $(FLOW_RESULTS) is not the case's own"; exit 1;; esac
-	@$(MAKE) --no-print-directory $(ROUTE_SEQ_LIBS)
 	@for file in $(ROUTE_MISS_SOURCE)/5_route.odb $(ROUTE_MISS_SOURCE)/5_route.sdc $(ROUTE_MISS_SOURCE_REPORTS)/5_route_drc.rpt; do \
 		test -f $$file || { echo "FAIL route_eco_miss: $$file is missing"; exit 1; }; done
-	rm -rf $(FLOW_RESULTS)/*.odb $(FLOW_RESULTS)/*.spef $(FLOW_RESULTS)/*.sdc $(FLOW_LOGS) $(FLOW_REPORTS) $(ROUTE_MISS_CONSTRAINTS) \
-		$(ROUTE_MISS_DIR)/*.txt $(ROUTE_MISS_DIR)/*.rpt
+	rm -rf $(FLOW_RESULTS)/*.odb $(FLOW_RESULTS)/*.spef $(FLOW_RESULTS)/*.sdc $(FLOW_RESULTS)/*.stamp $(FLOW_LOGS) $(FLOW_REPORTS) \
+		$(ROUTE_MISS_CONSTRAINTS) $(ROUTE_MISS_DIR)/*.txt $(ROUTE_MISS_DIR)/*.rpt
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS) $(ROUTE_MISS_CONSTRAINTS)
 	@date +%s > $(ROUTE_MISS_DIR)/start.time
 	cp $(ROUTE_MISS_SOURCE)/5_route.odb $(FLOW_RESULTS)/5_route.odb
@@ -81,21 +49,31 @@ route-eco-miss-stage:
 		|| { echo "FAIL route_eco_miss: the flow's SDC keeps its clock period"; exit 1; }
 	@test $$(grep -c '^set clk_period $(ROUTE_MISS_PERIOD)$$' $(ROUTE_MISS_CONSTRAINTS)/func.sdc) -eq 1 \
 		|| { echo "FAIL route_eco_miss: the functional constraints keep their clock period"; exit 1; }
-	$(call route_miss_timing,5_route)
-	@date +%s > $(ROUTE_MISS_DIR)/eco_start.time
-	$(FLOW_MAKE) SDC_FILE=$(abspath $(FLOW_SDC)) RUN_SCRIPT=$(abspath $(ROUTE_MISS_ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_5_route_eco \
-		ROUTE_TIMING_REPORTS="$(ROUTE_MISS_TIMING_REPORTS)" ROUTE_SPEF=$(FLOW_RESULTS)/5_route.spef \
-		ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) ROUTE_HOLD_SETUP_RESERVE=$(ROUTE_HOLD_SETUP_RESERVE) run > /dev/null \
-		|| { tail -20 $(FLOW_LOGS)/5_5_route_eco.log; exit 1; }
-	@date +%s > $(ROUTE_MISS_DIR)/eco_end.time
-	@test -f $(FLOW_RESULTS)/5_5_route_eco.odb || { tail -20 $(FLOW_LOGS)/5_5_route_eco.log; \
-		echo "FAIL route_eco_miss: the ECO wrote no database"; exit 1; }
-	grep -E "FLW-099[6-9]|RSZ-00(3[4-9]|4[0-9]|5[0-9])" $(FLOW_LOGS)/5_5_route_eco.log > $(ROUTE_MISS_DIR)/route_eco_messages.txt; \
-		cat $(ROUTE_MISS_DIR)/route_eco_messages.txt
-	$(call route_miss_timing,5_5_route_eco)
-	@eco=$$(( $$(cat $(ROUTE_MISS_DIR)/eco_end.time) - $$(cat $(ROUTE_MISS_DIR)/eco_start.time) )); \
-	whole=$$(( $$(date +%s) - $$(cat $(ROUTE_MISS_DIR)/start.time) )); \
-	echo "route eco $$eco s, whole case $$whole s at $(THREADS) threads" | tee $(ROUTE_MISS_DIR)/run_time.txt
+	$(MAKE) --no-print-directory route-eco-timing ROUTE_CONSTRAINTS=$(ROUTE_MISS_CONSTRAINTS)
+	@test -s $(ROUTE_ECO_LOG) || { echo "FAIL route_eco_miss: the stage logged no ECO round"; exit 1; }
+	cp $(ROUTE_ECO_LOG) $(ROUTE_MISS_ROUNDS)
+	@for stem in $$(cut -d' ' -f2 $(ROUTE_MISS_ROUNDS)); do \
+		echo "$$stem"; grep -E "FLW-099[6-9]|RSZ-00(3[4-9]|4[0-9]|5[0-9])" $(FLOW_LOGS)/$$stem.log; \
+	done > $(ROUTE_MISS_DIR)/route_eco_messages.txt; cat $(ROUTE_MISS_DIR)/route_eco_messages.txt
+
+# One line per mode and corner for the routed database and each round: setup WNS, TNS and
+# endpoints under 0, hold and endpoints under the margin, slew, capacitance and fanout misses.
+	@for stem in 5_route $$(cut -d' ' -f2 $(ROUTE_MISS_ROUNDS)); do \
+		for mode in $(ROUTE_MODES); do for corner in $(ROUTE_CORNERS); do \
+			awk -v mode=$$mode -v corner=$$corner '$$1 == "setup" { wns = $$2 } $$1 == "hold" { hold = $$2 } \
+			$$1 == "setup_miss" { tns += $$3 } \
+			$$1 == "counts" { printf "%-6s %-8s %9s %10.1f %6d %8s %5d %5d %5d %5d\n", mode, corner, wns, tns, $$5, hold, $$3, \
+				$$7, $$9, $$11; found = 1 } \
+			END { exit !found }' $(FLOW_REPORTS)/$${stem}_timing_$${mode}_$${corner}.txt \
+			|| { echo "FAIL route_eco_miss: no figures for $$stem $$mode $$corner"; exit 1; }; \
+		done; done > $(ROUTE_MISS_DIR)/$${stem}_timing.body || exit 1; \
+		{ printf "%-6s %-8s %9s %10s %6s %8s %5s %5s %5s %5s\n" mode corner wns_ps tns_ps setup hold_ps hold slew cap fanout; \
+			cat $(ROUTE_MISS_DIR)/$${stem}_timing.body; } > $(ROUTE_MISS_DIR)/$${stem}_timing.txt; \
+		rm $(ROUTE_MISS_DIR)/$${stem}_timing.body; \
+		echo "$$stem at $(ROUTE_MISS_PERIOD) ps and $(ROUTE_MISS_MAX_TRANSITION) ps of slew"; cat $(ROUTE_MISS_DIR)/$${stem}_timing.txt; \
+	done
+	@whole=$$(( $$(date +%s) - $$(cat $(ROUTE_MISS_DIR)/start.time) )); \
+	echo "$$(wc -l < $(ROUTE_MISS_ROUNDS)) ECO rounds, whole case $$whole s at $(THREADS) threads" | tee $(ROUTE_MISS_DIR)/run_time.txt
 
 # The case must miss before the ECO, or it tests nothing, and after the ECO no endpoint may miss
 # setup, slew, capacitance, fanout or the hold margin at any corner of either mode. The router's
