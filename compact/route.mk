@@ -25,7 +25,8 @@ $(ROUTE_LIBERTY)/%.lib: $(KIT_DIR)/lib/NLDM/%.lib
 # while they are unchanged. The sessions run THREADS at a time.
 define route_timing
 	@stamp="$$(cat $(FLOW_RESULTS)/$(1).odb $(ROUTE_SCRIPTS) $(ROUTE_SEQ_LIBS) | sha256sum | cut -d' ' -f1) $(ROUTE_HOLD_MARGIN)"; \
-	if test -f $(FLOW_REPORTS)/$(1)_timing.txt && test "$$(cat $(FLOW_RESULTS)/$(1)_timing.stamp 2>/dev/null)" = "$$stamp"; then \
+	if test -f $(FLOW_REPORTS)/$(1)_timing.txt && $(foreach report,$(call route_timing_reports,$(1)),test -f $(report) &&) \
+		test "$$(cat $(FLOW_RESULTS)/$(1)_timing.stamp 2>/dev/null)" = "$$stamp"; then \
 		echo "$(1): timing inputs unchanged"; exit 0; fi; \
 	rm -f $(FLOW_RESULTS)/$(1)_timing.stamp $(FLOW_REPORTS)/$(1)_timing.txt; \
 	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS); \
