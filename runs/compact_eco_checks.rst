@@ -134,6 +134,142 @@ made here because it changes the compact's post-route stage and its stamps,
 and ``compact/route_eco.tcl`` holds no fault of its own that the case found.
 Until then ``make route-eco-miss`` fails, as the case is meant to.
 
+Further ECO rounds
+------------------
+
+The post-route stage now runs up to ``ROUTE_ECO_ROUNDS`` (3) ECO rounds. Round
+1 reads ``5_route.odb`` and writes ``5_5_route_eco.odb`` as before, and always
+runs, because it copies a database that misses nothing. Round n writes
+``5_5_route_eco_<n>.odb`` from the database of round n-1, and runs only while
+the timing of that database still misses. A miss is any count on the
+``counts`` line of the six timing sessions (setup under 0, hold under the
+5 ps margin, slew, capacitance or fanout, in either mode at any corner), which
+is also what the ECO script reads. A session that gives no such line stops
+the stage. The rounds and the result of each go to
+``5_5_route_eco_rounds.txt`` in the reports, and ``route-post`` copies the
+last round's database to ``6_1_fill.odb``. The stage lives in
+``compact/route.mk`` and does not name the level, so the wide-memory
+derivative takes it unchanged.
+
+Each round keeps a stamp of its input database, that database's timing
+stamp, the ECO script and the level's settings, and is skipped while the
+stamp holds. A timing session is also redone when any one of its six reports
+is missing. ``compact/route_eco.tcl`` changed only to take its input and
+output stems from ``ROUTE_ECO_INPUT`` and ``ROUTE_ECO_OUTPUT``, because it
+named ``5_route`` and ``5_5_route_eco`` itself, including its router report
+(``<stem>_drc.rpt``). Its repairs are as they were.
+
+``make route-eco-miss`` no longer carries its own copy of the timing and ECO
+commands. After tightening the copies, it runs ``route-eco-timing`` with
+``ROUTE_CONSTRAINTS`` set to the case's constraints, tabulates the routed
+database and every round, and judges the last round's table and router
+report by the same rule. A trial script is now given to the stage as
+``ROUTE_ECO_SCRIPT``.
+
+Compact unchanged
+~~~~~~~~~~~~~~~~~
+
+At commit d5a5d52, run 69's ``5_route.odb``, ``5_route.sdc``, synthesis
+netlist and constraints and sequential library copies were copied to the
+variant folder ``c_rounds``, and ``make route-final`` ran there with
+``FLOW_VARIANT=c_rounds``, the compact's other settings and 3 threads
+(54 s). Every stage ran afresh from the extraction of ``5_route.odb``. The
+timing after round 1 missed nothing, as in run 69, so no second round ran:
+
+.. code-block:: text
+
+   [INFO FLW-0996] route eco: 13 hold endpoints under 5 ps, 0 setup misses, 0 slew, capacitance and fanout misses
+   [INFO FLW-0999] route eco: 26 nets routed again
+   route eco: 1 of 3 rounds, clean after 5_5_route_eco
+
+The hold after round 1 was +5.2 ps at FF in ``func`` and +5.1 ps in
+``shift``, with setup at +64.5 ps at SS. The copy's ``5_5_route_eco.odb``,
+``6_1_fill.odb``, ``6_final.odb``, ``6_final.v``, ``6_final_reserved.v``
+and ``6_final_reserved.def`` are byte for byte the compact's
+(``6_final_reserved.def`` ``84073cb6...`` in both). The GDS files differ only
+in the dates of their library and 222 structure headers.
+
+Run again, every stage reported its inputs unchanged (0.8 s), also after
+``5_route.odb`` was touched. With one of round 1's six timing reports removed,
+round 1's timing ran again and wrote the same report, and round 1 itself
+was skipped. At the previous commit
+(a941ad5), which did not yet redo a session for a missing report, the same
+removal stopped the stage with ``5_5_route_eco: no timing figures``.
+
+Case with misses
+~~~~~~~~~~~~~~~~
+
+At commit d5a5d52 with 3 threads, ``make route-eco-miss`` ran two rounds and
+passed in 65 s:
+
+.. code-block:: text
+
+   route eco: 2 of 3 rounds, clean after 5_5_route_eco_2
+   PASS route_eco_miss: no miss left in 6 modes and corners, 82 routing violations against 82 before
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After round 1
+     - After round 2
+   * - Setup WNS at SS, ``func`` (ps)
+     - -35.5
+     - -3.2
+     - +1.0
+   * - Setup TNS at SS, ``func`` (ps)
+     - -2,398.6
+     - -14.6
+     - 0
+   * - Setup endpoints under 0, SS
+     - 106
+     - 8
+     - 0
+   * - Slew misses, SS / TT / FF (pins)
+     - 406 / 129 / 79
+     - 24 / 7 / 4
+     - 0 / 0 / 0
+   * - Capacitance and fanout misses
+     - 0
+     - 0
+     - 0
+   * - Hold at FF, ``func`` / ``shift`` (ps)
+     - -3.0 / -3.0
+     - +5.4 / +5.0
+     - +5.5 / +5.0
+   * - Nets routed again
+     -
+     - 1,267
+     - 78
+   * - Router violations
+     - 82
+     - 82, none on a signal net
+     - 82, none on a signal net
+
+Round 2's messages:
+
+.. code-block:: text
+
+   [INFO FLW-0996] route eco: 0 hold endpoints under 5 ps, 8 setup misses, 70 slew, capacitance and fanout misses
+   [INFO RSZ-0034] Found 22 slew violations.
+   [INFO RSZ-0039] Resized 9 instances.
+   [INFO RSZ-0038] Inserted 23 buffers in 22 nets.
+   [INFO RSZ-0051] Resized 12 instances: 3 up, 0 up match, 2 down, 7 VT
+   [INFO FLW-0999] route eco: 78 nets routed again
+
+The figures match the second-round trial above. With ``ROUTE_ECO_ROUNDS=1``
+the case still fails as before (8 setup and 24 slew misses at ``func`` SS
+named by the rule), and ``make route-eco-miss-negative`` still passes.
+
+Open points
+~~~~~~~~~~~
+
+The stage takes the last round even where it is worse than an earlier one.
+No case has yet needed the third round, and none has made a round worse.
+The sign-off command was not run on the two-round database, and the
+wide-memory derivative has not yet run the stage.
+
 Spare finder dry run
 --------------------
 
