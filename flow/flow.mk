@@ -205,8 +205,8 @@ define run_checks
 endef
 
 # The frozen block, the late change on its layout and the metal revision on that run in one lane,
-# the compact derivative and then the 1 GHz speed grade in the other, side by side as shell jobs,
-# each sign-off run with SIGNOFF_RUN_JOBS checks at a time. The grade's frozen check compares it with
+# the compact derivative, the wide-memory derivative and then the 1 GHz speed grade in the other,
+# side by side as shell jobs, each sign-off run with SIGNOFF_RUN_JOBS checks at a time. The grade's frozen check compares it with
 # the metal revision's final DEF, so its checks wait for the first lane to have built that layout
 # (or to have stopped). The RTL copies that both lanes read are made first.
 SIGNOFF_RUN_JOBS ?= 7
@@ -217,13 +217,13 @@ METAL_BUILT = $(CHECKS_DIR)/metal_layout.done
 signoff:
 	mkdir -p $(CHECKS_DIR)
 	rm -f $(SIGNOFF_SUMMARY) $(METAL_BUILT)
-	$(MAKE) --no-print-directory grade-sources compact-synth
+	$(MAKE) --no-print-directory grade-sources compact-synth wide-synth
 	@$(MAKE) --no-print-directory signoff-derived > $(CHECKS_DIR)/signoff_derived.log 2>&1 & derived=$$!; \
 	$(MAKE) --no-print-directory signoff-released; released=$$?; touch $(METAL_BUILT); \
 	wait $$derived; derived_status=$$?; \
-	echo "compact derivative and speed grade ($(CHECKS_DIR)/signoff_derived.log):"; \
+	echo "compact and wide derivatives and speed grade ($(CHECKS_DIR)/signoff_derived.log):"; \
 	cat $(CHECKS_DIR)/signoff_derived.log; \
-	echo "signoff: released levels exit $$released, compact and grade exit $$derived_status"; \
+	echo "signoff: released levels exit $$released, derivatives and grade exit $$derived_status"; \
 	echo "sign-off summary"; cat $(SIGNOFF_SUMMARY); \
 	test $$released -eq 0 && test $$derived_status -eq 0 && ! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
@@ -239,6 +239,8 @@ signoff-released:
 signoff-derived:
 	$(MAKE) --no-print-directory compact-final
 	$(call run_checks,tellin_cpe_compact,$(COMPACT_SIGNOFF_CHECKS),$(COMPACT_VIEWS))
+	$(MAKE) --no-print-directory wide-final
+	$(call run_checks,tellin_cpe_wide,$(WIDE_SIGNOFF_CHECKS),$(WIDE_VIEWS))
 	$(MAKE) --no-print-directory grade-final
 	until test -f $(METAL_BUILT); do sleep 30; done
 	$(call run_checks,tellin_cpe_1ghz,$(GRADE_SIGNOFF_CHECKS),$(GRADE_VIEWS))

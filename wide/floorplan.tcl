@@ -104,10 +104,18 @@ set hot_tag [macros_matching {u_pipe[./]u_hot_tag[./]u_ram$}]
 set vic_tag [macros_matching {u_pipe[./]u_vic_tag[./]u_ram$}]
 set tag_x $::env(TAG_X)
 lassign [macro_size $hot_tag] width height
-set hot_tag_y [expr {floor(($row_y(south) + $data_height - $height) / $y_grid) * $y_grid}]
+lassign [macro_size $vic_tag] vic_width vic_height
+# Tags on either side of the row gap leave the registers' buses to and from the block one narrow
+# opening at the row gap; stacked under the north edge they leave the band below them open.
+if {[info exists ::env(TAGS_NORTH)] && $::env(TAGS_NORTH)} {
+  set vic_tag_y [expr {floor(($core_y1 - $vic_height) / $y_grid) * $y_grid}]
+  set hot_tag_y [expr {$vic_tag_y - $y_grid * ceil($height / $y_grid)}]
+} else {
+  set hot_tag_y [expr {floor(($row_y(south) + $data_height - $height) / $y_grid) * $y_grid}]
+  set vic_tag_y $row_y(north)
+}
 place $hot_tag [expr {$core_x0 + $tag_x}] $hot_tag_y R0
-lassign [macro_size $vic_tag] width height
-place $vic_tag [expr {$core_x0 + $tag_x}] $row_y(north) R0
+place $vic_tag [expr {$core_x0 + $tag_x}] $vic_tag_y R0
 lassign [macro_size $park] width height
 place $park [expr {$west_x1 - $width}] $core_y0 R0
 
@@ -126,41 +134,25 @@ foreach inst $wb_macros {
 set wb_x1 [expr {$east_x0 + $width}]
 set wb_y1 [expr {$y - $y_grid}]
 
-# registers placed by plan: the response buffer and register beside the tcp_rsp pins, the update
-# buffer and register beside the tcp_upd pins, each in a region of its own
-proc register_region {name x0 y0 x1 y1 patterns} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr count
-        break
-      }
-    }
-  }
-  if {$count == 0} {
-    utl::error FLW 913 "no cells for region $name"
-  }
-  utl::info FLW 914 [format "region %s %.2f %.2f %.2f %.2f: %d cells" $name $x0 $y0 $x1 $y1 $count]
-}
-if {$::env(REGISTER_REGIONS)} {
-  set region_x1 [expr {$core_x0 + $::env(REGISTER_REGION_WIDTH)}]
-  set split $::env(REGISTER_REGION_SPLIT)
-  register_region response_registers $core_x0 $split $region_x1 $::env(REGISTER_REGION_TOP) \
-    {u_pipe.g_store* u_pipe.response_register*}
-  register_region update_registers $core_x0 $::env(REGISTER_REGION_BOTTOM) $region_x1 $split \
-    {u_pipe.g_update_buffer* u_pipe.update_register*}
-}
-
 # The row gap carries the write records across the block, so a level may keep cells out of it.
 if {!$::env(DATA_ROW_GAP_ROWS)} {
   lappend gaps [list $block_x0 [expr {$row_y(south) + $data_height}] $block_x1 $row_y(north)]
+}
+# Channel mouths: where a channel meets the row gap the nets turn between the gap and the channel,
+# so a level may keep cells out of the channel for a depth above and below the gap.
+set mouth_depth [expr {[info exists ::env(WIDE_MOUTH_DEPTH)] ? $::env(WIDE_MOUTH_DEPTH) : 0}]
+if {$mouth_depth > 0} {
+  foreach column $column_x channel $channels {
+    lassign $column macro_x mirror
+    if {$mirror} {
+      set x0 [expr {$macro_x + $data_width}]
+      set x1 [expr {$x0 + $channel}]
+    } else {
+      set x1 $macro_x
+      set x0 [expr {$macro_x - $channel}]
+    }
+    lappend gaps [list $x0 [expr {$row_y(south) + $data_height - $mouth_depth}] $x1 [expr {$row_y(north) + $mouth_depth}]]
+  }
 }
 if {!$::env(DATA_SOUTH_CHANNEL_ROWS) && $row_y(south) > $core_y0} {
   lappend gaps [list $block_x0 $core_y0 $block_x1 $row_y(south)]
@@ -192,3 +184,5 @@ set eco_y1 $wb_y1
 set eco_x1 [expr {$eco_x0 + $eco_area / ($eco_y1 - $eco_y0)}]
 create_blockage -region [list $eco_x0 $eco_y0 $eco_x1 $eco_y1] -max_density $::env(ECO_MAX_DENSITY)
 utl::info FLW 911 [format "eco region %.2f %.2f %.2f %.2f" $eco_x0 $eco_y0 $eco_x1 $eco_y1]
+
+source $::env(FLOW_SCRIPTS)/register_regions.tcl

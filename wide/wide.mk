@@ -90,3 +90,38 @@ signoff-command-wide:
 wide-ir-macros:
 	@mkdir -p $(CHECKS_DIR)
 	@python3 flow/checks/ir_macros.py build/signoff/tellin_cpe_wide/ir 0.7 13 $(CHECKS_DIR)/ir_macros.txt
+
+# the channel plan of the floorplan with its macros placed, counted before placement, with the
+# negative case of strips cut by 2 um
+WIDE_PLAN_DIR = $(CHECKS_DIR)/channel_plan
+WIDE_PLAN_DEF = $(WIDE_PLAN_DIR)/2_floorplan.def
+WIDE_PLAN_INPUTS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef flow/scripts/global_route_layers.tcl \
+	$(foreach master,$(FLOW_MACROS),$(KIT_DIR)/lef/$(master).lef)
+
+.PHONY: floorplan-stage channel-plan channel-plan-negative wide-channel-plan
+
+floorplan-stage: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/flow_settings.stamp
+	$(FLOW_MAKE) SDC_FILE=$(abspath $(FLOW_SDC)) $(FLOW_RESULTS)/2_floorplan.odb
+
+$(WIDE_PLAN_DEF): $(wildcard $(FLOW_RESULTS)/2_floorplan.odb)
+	@test -f $(FLOW_RESULTS)/2_floorplan.odb || { echo "FAIL channel_plan: no floorplan $(FLOW_RESULTS)/2_floorplan.odb"; exit 1; }
+	@mkdir -p $(WIDE_PLAN_DIR)
+	@PLACED_ODB=$< PLACED_DEF=$@ PLACED_NETLIST=$(WIDE_PLAN_DIR)/2_floorplan.v \
+	$(LAYOUT_TOOL) -exit -no_init tools/placed_views.tcl > $(WIDE_PLAN_DIR)/2_floorplan_def.log 2>&1 \
+	|| { tail -20 $(WIDE_PLAN_DIR)/2_floorplan_def.log; exit 1; }
+
+channel-plan: $(WIDE_PLAN_DEF)
+	@python3 wide/channel_plan.py $(WIDE_PLAN_DEF) $(WIDE_PLAN_INPUTS) $(WIDE_PLAN_DIR)/channel_plan.txt > /dev/null; \
+	status=$$?; cat $(WIDE_PLAN_DIR)/channel_plan.txt 2>/dev/null; exit $$status
+
+channel-plan-negative: $(WIDE_PLAN_DEF)
+	@python3 tests/cases/channel_plan_narrow_strip.py $(WIDE_PLAN_DEF) 2.0 > $(WIDE_PLAN_DIR)/narrow.def || \
+		{ echo "FAIL channel_plan_negative: the strips of $(WIDE_PLAN_DEF) could not be cut"; exit 1; }
+	@if python3 wide/channel_plan.py $(WIDE_PLAN_DIR)/narrow.def $(WIDE_PLAN_INPUTS) $(WIDE_PLAN_DIR)/narrow.txt \
+		> /dev/null 2>&1; then echo "FAIL channel_plan_negative: strips 2 um narrower passed"; exit 1; fi
+	@grep -q '^FAIL channel_plan: short of tracks in edge ' $(WIDE_PLAN_DIR)/narrow.txt && \
+		echo "PASS channel_plan_negative: $$(grep -c ' SHORT ' $(WIDE_PLAN_DIR)/narrow.txt) pin-edge columns short with strips 2 um narrower"
+
+wide-channel-plan: wide-synth
+	$(MAKE) --no-print-directory floorplan-stage $(WIDE_FLOW)
+	$(MAKE) --no-print-directory channel-plan channel-plan-negative $(WIDE_FLOW)

@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] floorplan.tcl]
+source $::env(FLOW_SCRIPTS)/register_regions.tcl
