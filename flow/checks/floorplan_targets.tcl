@@ -70,12 +70,23 @@ result utilization [expr {$utilization <= $utilization_limit}] [format "%.1f%% (
 
 # macros: count, orientation and keep-outs
 # a level may turn either row of data macros upside down
+# A level with one macro a way (DATA_CHANNELS) has a column a way pair, each column mirrored or not.
+set one_macro_a_way [dict exists $settings DATA_CHANNELS]
 set data_planned {}
 foreach row {south north} ways {{hot_w[02]|vic_w0} {hot_w[13]|vic_w1}} {
   set key [expr {$row eq "south" ? "DATA_SOUTH_FLIP" : "DATA_NORTH_FLIP"}]
   set flipped [expr {[dict exists $settings $key] && [dict get $settings $key]}]
-  lappend data_planned "u_($ways)_lo\[./\]u_ram\$" 3 [expr {$flipped ? "R180" : "MY"}]
-  lappend data_planned "u_($ways)_hi\[./\]u_ram\$" 3 [expr {$flipped ? "MX" : "R0"}]
+  if {$one_macro_a_way} {
+    foreach way [split [string map {{[02]} {0 2} {[13]} {1 3}} $ways] |] mirror [dict get $settings DATA_MIRRORED] {
+      foreach name $way {
+        set name [expr {[string is integer $name] ? "hot_w$name" : $name}]
+        lappend data_planned "u_${name}\[./\]u_ram\$" 1 [expr {$flipped ? ($mirror ? "R180" : "MX") : ($mirror ? "MY" : "R0")}]
+      }
+    }
+  } else {
+    lappend data_planned "u_($ways)_lo\[./\]u_ram\$" 3 [expr {$flipped ? "R180" : "MY"}]
+    lappend data_planned "u_($ways)_hi\[./\]u_ram\$" 3 [expr {$flipped ? "MX" : "R0"}]
+  }
 }
 set planned [concat $data_planned {
   {u_pipe[./]u_(hot|vic)_tag[./]u_ram$} 2 R0
@@ -90,7 +101,8 @@ foreach {pattern count orientation} $planned {
     "$pattern: [llength $found] of $count, $orientation expected, wrong: [join $wrong {, }]"
   incr matched [llength $found]
 }
-result macro_count [expr {$matched == [llength $macros] && $matched == 19}] "$matched planned of [llength $macros] macros"
+set macro_total [expr {$one_macro_a_way ? 13 : 19}]
+result macro_count [expr {$matched == [llength $macros] && $matched == $macro_total}] "$matched planned of [llength $macros] macros"
 
 # the south row holds hot ways 0 and 2 and victim way 0, and the north row the other way of each
 # column. The released rows stand 4.32 um above the core edge and 4 um apart, and a level may set
@@ -102,8 +114,8 @@ set south_channel [expr {[dict exists $settings DATA_SOUTH_CHANNEL] ? [dict get 
 set row_gap [expr {[dict exists $settings DATA_ROW_GAP] ? [dict get $settings DATA_ROW_GAP] : 4.0}]
 set south_um [on_grid [expr {[um [$core yMin]] + $south_channel}]]
 set north_um [on_grid [expr {$south_um + 84.0 + $row_gap}]]
-set south_row [lmap inst $macros {expr {[regexp {u_(hot_w[02]|vic_w0)_(lo|hi)[./]u_ram$} [$inst getName]] ? $inst : [continue]}}]
-set north_row [lmap inst $macros {expr {[regexp {u_(hot_w[13]|vic_w1)_(lo|hi)[./]u_ram$} [$inst getName]] ? $inst : [continue]}}]
+set south_row [lmap inst $macros {expr {[regexp {u_(hot_w[02]|vic_w0)(_lo|_hi)?[./]u_ram$} [$inst getName]] ? $inst : [continue]}}]
+set north_row [lmap inst $macros {expr {[regexp {u_(hot_w[13]|vic_w1)(_lo|_hi)?[./]u_ram$} [$inst getName]] ? $inst : [continue]}}]
 set south_y [ord::microns_to_dbu $south_um]
 set north_y [ord::microns_to_dbu $north_um]
 # a flipped macro's origin may sit less than one M4 pitch above its row, so that its pins stay on track
@@ -111,13 +123,15 @@ set pitch [ord::microns_to_dbu 0.048]
 set off [lmap inst $south_row {expr {[[$inst getBBox] yMin] >= $south_y && [[$inst getBBox] yMin] < $south_y + $pitch ? [continue] : [$inst getName]}}]
 lappend off {*}[lmap inst $north_row {expr {[[$inst getBBox] yMin] >= $north_y && [[$inst getBBox] yMin] < $north_y + $pitch ? [continue] : [$inst getName]}}]
 foreach {south north} {hot_w0 hot_w1 hot_w2 hot_w3 vic_w0 vic_w1} {
-  set below [$block findInst "u_banks.u_${south}_lo.u_ram"]
-  set above [$block findInst "u_banks.u_${north}_lo.u_ram"]
+  set half [expr {$one_macro_a_way ? "" : "_lo"}]
+  set below [$block findInst "u_banks.u_${south}${half}.u_ram"]
+  set above [$block findInst "u_banks.u_${north}${half}.u_ram"]
   if {$below eq "NULL" || $above eq "NULL" || [[$below getBBox] xMin] != [[$above getBBox] xMin]} {
     lappend off "$south and $north not in one column"
   }
 }
-result data_block_rows [expr {[llength $south_row] == 6 && [llength $north_row] == 6 && [llength $off] == 0}] \
+set row_count [expr {$one_macro_a_way ? 3 : 6}]
+result data_block_rows [expr {[llength $south_row] == $row_count && [llength $north_row] == $row_count && [llength $off] == 0}] \
   [format "south row %.2f um and north row %.2f um above the core edge, ways paired in columns, off: %s" \
     [expr {$south_um - [um [$core yMin]]}] [expr {$north_um - [um [$core yMin]]}] [join $off {, }]]
 
@@ -167,12 +181,13 @@ if {$eco eq "NULL"} {
 }
 
 # cell density of the bands beside the data block and of the strip at each pin edge
-# Only a level that sets a limit measures them. The rows of a group's region serve that group
-# alone, so they and its members stay out of the figures.
+# Only a level that sets a limit measures them. The rows of the spare pool's own region serve the
+# pool alone, so they and its members stay out of the figures; a region of registers placed by plan
+# counts with its members.
 if {[dict exists $settings BAND_DENSITY_LIMIT]} {
   set band_limit [dict get $settings BAND_DENSITY_LIMIT]
   set strip_depth [ord::microns_to_dbu 10.8]
-  set data_macros [lmap inst $macros {expr {[regexp {u_(hot|vic)_w\d_(lo|hi)[./]u_ram$} [$inst getName]] ? $inst : [continue]}}]
+  set data_macros [lmap inst $macros {expr {[regexp {u_(hot|vic)_w\d(_lo|_hi)?[./]u_ram$} [$inst getName]] ? $inst : [continue]}}]
   set data_x0 [tcl::mathfunc::min {*}[lmap inst $data_macros {[$inst getBBox] xMin}]]
   set data_x1 [tcl::mathfunc::max {*}[lmap inst $data_macros {[$inst getBBox] xMax}]]
   lassign [rect_of $core] cx0 cy0 cx1 cy1
@@ -187,7 +202,7 @@ if {[dict exists $settings BAND_DENSITY_LIMIT]} {
   set members {}
   foreach group [$block getGroups] {
     set region [$group getRegion]
-    if {$region eq "NULL"} continue
+    if {$region eq "NULL" || [$group getName] ne "eco_spares"} continue
     foreach box [$region getBoundaries] {
       lappend reserved [rect_of $box]
     }
