@@ -501,3 +501,28 @@ Figures that rest on the macros' typical-only views are estimates.
      - 0 router violations on signal nets, 0 DRC
      - see ``signoff.csv``
      - ``release.rst``
+   * - 71 to 96
+     - a244f58 (wide, trials A to Z)
+     - global route: the response and update registers in regions by the
+       ``tcp_*`` pins (A), a row gap without cells (F), 11 um regions (K),
+       the response register alone in its region (O), one supply stack in
+       four over the macros (T), 6.5 um pin-edge strips (W); trial M also
+       routed in detail
+     - +21.7 to +91.4 (global route)
+     - 0
+     - -33.9 to +10.3 (global route)
+     - 0 to 321 first route, 1 to 346 last route; X and Z 0, 0, 1
+     - not run; M 64 minimum-step markers on ``VSS`` from the router
+     - not read
+     - ``wide_floorplan.rst``
+   * - 97
+     - release 1.1 (compact trial AM, fe6a44b)
+     - global route, run 69's floorplan with the response register and the
+       update buffer and register in regions by the ``tcp_*`` pins
+     - +43.9 (global route)
+     - 0
+     - +7.2 (global route)
+     - 22, 22, 27, 18
+     - not run
+     - not read
+     - ``wide_floorplan.rst``
