@@ -84,7 +84,8 @@ check-overflow:
 	@python3 tools/route_overflow.py $(OVERFLOW_LOGS) $(CHECKS_DIR)/route_overflow.txt
 
 # run 26's routes, which all left overflow, must fail; the same lines with the figure of the stock
-# stage's incremental route taken out must fail on that route, which then shows no figure
+# stage's incremental route taken out, and an edit put into its session, must fail on that route,
+# which then shows no figure
 OVERFLOW_CASE = tools/cases/route_overflow_grade.log
 
 check-overflow-negative:
@@ -94,7 +95,8 @@ check-overflow-negative:
 		echo "FAIL route_overflow_negative: routes with overflow passed"; exit 1; fi
 	@grep -q '^FAIL route_overflow: 4 global routes, overflow 115, 115, 124, 242 tracks$$' $(CHECKS_DIR)/overflow_negative/grade.txt || \
 		{ echo "FAIL route_overflow_negative: not the four figures of run 26, see $(CHECKS_DIR)/overflow_negative/grade.txt"; exit 1; }
-	@grep -v 'by 115 tracks' $(OVERFLOW_CASE) > $(CHECKS_DIR)/overflow_negative/silent.log
+	@grep -v 'by 115 tracks' $(OVERFLOW_CASE) | sed '/^global_route -start_incremental$$/a detailed_placement' \
+		> $(CHECKS_DIR)/overflow_negative/silent.log
 	@if python3 tools/route_overflow.py $(CHECKS_DIR)/overflow_negative/silent.log $(CHECKS_DIR)/overflow_negative/silent.txt \
 		> $(CHECKS_DIR)/overflow_negative/silent_check.log 2>&1; then \
 		echo "FAIL route_overflow_negative: a route without a figure passed"; exit 1; fi

@@ -23,7 +23,8 @@ WROTE = re.compile(r"^wrote (\S+) sha256=([0-9a-f]{64})\b")
 REPORT_ENTRY = re.compile(r"comment: capacity:\d+ usage:\d+ congestion:(\d+)")
 EMPTY_SHA256 = hashlib.sha256(b"").hexdigest()
 
-SOURCES = {"edges": "GRT-9010", "table": "GRT-0096 table", "report": "congestion report"}
+SOURCES = {"edges": "GRT-9010", "table": "GRT-0096 table", "report": "congestion report",
+           "carried": "empty session, the route before"}
 
 
 def report_overflow(path, digest):
@@ -47,6 +48,7 @@ class Route:
         self.problems = []
         self.report = None
         self.written = None
+        self.empty_session = False
 
     def overflow(self):
         values = set(self.figures.values())
@@ -59,6 +61,8 @@ def read_log(path):
     # router messages right behind a command line still belong to its route
     quiet = False
     table_line = None
+    # the line of the last command, and whether it opened an incremental session
+    last_command = None
 
     def start(line, kind):
         nonlocal route
@@ -97,8 +101,12 @@ def read_log(path):
                     start(number, "incremental" if "-end_incremental" in text.split() else "full")
                     option = REPORT_OPTION.search(text)
                     route.report = option.group(1) if option else None
+                    route.empty_session = "-end_incremental" in text.split() and last_command == "start"
                     quiet = True
+                last_command = "start" if "-start_incremental" in text.split() else "route"
                 continue
+            if text and not text.startswith(("[", "wrote ")) and re.match(r"^[a-z_:]+(\s|$)", text):
+                last_command = "other"
 
             wrote = WROTE.match(text)
             if wrote and route is not None and route.report == wrote.group(1) and route.written is None:
@@ -139,12 +147,16 @@ def read_log(path):
         route.problems.append(f"line {table_line}: congestion table without a Total row")
 
     # a clean incremental route prints nothing unless run with -verbose, so silence is not taken as zero
-    # nor is a missing report, though a report that the log vouches for stands in for the figure
-    for route in routes:
+    # nor is a missing report, though a report that the log vouches for stands in for the figure. An
+    # incremental session with no command between its start and its end changes no route, so a quiet
+    # one keeps the figure of the route before it.
+    for index, route in enumerate(routes):
         if not route.figures and route.written is not None:
             value = report_overflow(*route.written)
             if value is not None:
                 route.figures["report"] = value
+        if not route.figures and route.empty_session and index > 0 and routes[index - 1].overflow() is not None:
+            route.figures["carried"] = routes[index - 1].overflow()
         if not route.figures:
             route.problems.append("no overflow figure after the route")
         elif route.overflow() is None:
