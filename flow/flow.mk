@@ -29,8 +29,9 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
 # the stock flow does not follow every hook and setting, so any change restarts it; the stages after
-# routing that a level runs itself (route_*.tcl) are not the stock flow's
-$(FLOW_RESULTS)/flow_settings.stamp: flow/config.mk $(FLOW_CONFIG) $(filter-out %/route_eco.tcl %/route_extract.tcl %/route_timing.tcl,$(wildcard $(dir $(FLOW_CONFIG))*.tcl)) $(filter-out flow/scripts/eco_%.tcl,$(wildcard flow/scripts/*.tcl)) tools/tree_balance.tcl tools/hold_repair.tcl
+# routing that a level runs itself (route_*.tcl) are not the stock flow's. A level whose settings
+# include another's names that level's files in FLOW_STAMP_EXTRA.
+$(FLOW_RESULTS)/flow_settings.stamp: flow/config.mk $(FLOW_CONFIG) $(FLOW_STAMP_EXTRA) $(filter-out %/route_eco.tcl %/route_extract.tcl %/route_timing.tcl,$(wildcard $(dir $(FLOW_CONFIG))*.tcl)) $(filter-out flow/scripts/eco_%.tcl,$(wildcard flow/scripts/*.tcl)) tools/tree_balance.tcl tools/hold_repair.tcl
 	mkdir -p $(@D)
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 	touch $@

@@ -6,23 +6,35 @@ MACRO_MASTERS = fakeram7_256x256 fakeram_256x64 fakeram7_256x32 fakeregfile_64x6
 # floorplan: the compact's slot
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/wide/floorplan.tcl
 
-# data block, from the channel plan of the specification: a channel on the pin side of each column
-# with a strip free of cells beside the pin edge
-export DATA_CHANNELS = 20.0 20.0 20.0
+# data block, from the channel plan and the trials of the specification: a column a way pair, each
+# macro's pins west with a strip free of cells beside the pin edge and the channel's cells west of
+# it, the write pins of both rows facing a row gap free of cells, and channel mouths kept free where
+# the nets turn between the gap and the channels; the victim column's channel is 2 um wider, as all
+# its reads and writes cross it to and from the east band
+export DATA_CHANNELS = 21.5 21.5 23.5
 export DATA_MIRRORED = 0 0 0
-export PIN_STRIP_WIDTH = 5.5
-export WEST_BAND_WIDTH = 40.0
-export TAG_X = 20.0
+export PIN_STRIP_WIDTH = 6.5
+export DATA_SOUTH_CHANNEL = 2.16
+export DATA_ROW_GAP = 6.48
+export DATA_ROW_GAP_ROWS = 0
 export DATA_SOUTH_FLIP = 0
 export DATA_NORTH_FLIP = 1
+export WIDE_MOUTH_DEPTH = 6.0
 
-# response and update registers by the tcp pins
+# west band: the tag SRAMs on either side of the row gap, 11 um clear of the registers' regions
+export WEST_BAND_WIDTH = 42.0
+export TAG_X = 22.0
+
+# the response register beside the tcp_rsp pins, the update buffer and register beside the tcp_upd
+# pins, each in a region about half full; the response buffer is placed freely beside them
 export REGISTER_REGIONS = 1
-export REGISTER_REGION_WIDTH = 18.0
+export REGISTER_REGION_WIDTH = 11.0
 export REGISTER_REGION_BOTTOM = 2.16
 export REGISTER_REGION_SPLIT = 87.5
 export REGISTER_REGION_TOP = 178.0
+export RESPONSE_REGION_PATTERNS = u_pipe.response_register*
 
-# supply grid: five straps of each net cross a 256x256, and one stack in four along each strap fed
-# most pin strips from about 27 um away; one in two feeds each from within about 7 um
-export MACRO_STACK_KEEP_EVERY = 2
+# supply grid: the compact's one stack in four along each strap over the macros, because each
+# stack takes an M6 track over the macros and one in two left the last overflow there; IR is
+# reported per macro
+export MACRO_STACK_KEEP_EVERY = 4

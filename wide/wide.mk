@@ -13,8 +13,10 @@ WIDE_UTILIZATION_LIMIT = 68
 .PHONY: wide-place wide-grt wide-flow-gates wide-equivalence wide-early wide-floorplan wide-final
 
 WIDE_FLOW = FLOW_VARIANT=$(WIDE_VARIANT) FLOW_CONFIG=$(WIDE_CONFIG) FLOW_MACROS="$(WIDE_MACROS)" \
+	FLOW_STAMP_EXTRA="compact/config.mk $(filter-out %/route_eco.tcl %/route_extract.tcl %/route_timing.tcl,$(wildcard compact/*.tcl))" \
 	SYNTH_MACROS="$(WIDE_MACROS)" FLOW_NETLIST=$(WIDE_DIR)/synth/tellin_cpe.v SYNTH_DIR=$(WIDE_DIR)/synth \
-	CHECKS_DIR=$(WIDE_CHECKS) EARLY_CONFIG=signoff/tellin_cpe_wide.toml
+	CHECKS_DIR=$(WIDE_CHECKS) EARLY_CONFIG=signoff/tellin_cpe_wide.toml \
+	FLOORPLAN_SETTINGS="flow/config.mk compact/config.mk wide/config.mk $(filter-out wide/config.mk,$(WIDE_CONFIG))"
 
 wide-place: wide-synth
 	$(MAKE) --no-print-directory place $(WIDE_FLOW)
