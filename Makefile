@@ -20,6 +20,7 @@ include compact/compact.mk
 include wide/sources.mk
 include wide/wide.mk
 include formal/formal.mk
+include wide/banks.mk
 
 # continuous integration, in four parts side by side. The released levels: their function checks and
 # early sign-off on each synthesized netlist, with the late change's bench on the frozen RTL. The
@@ -28,7 +29,8 @@ include formal/formal.mk
 # the placed netlist, early sign-off on the placed layout and the floorplan, scan and Vt targets.
 # The compact derivative: its function checks, the flow through placement with its gates, equivalence
 # of the placed netlist, early sign-off, and the floorplan, pin, scan and Vt targets.
-# The wide-memory derivative: its function checks with mutants.
+# The wide-memory derivative: its function checks with mutants, the channel plan of its floorplan, then
+# as the compact.
 SIGNOFF_JOBS ?= 6
 CI_THREADS ?= 5
 
@@ -78,6 +80,11 @@ ci-compact:
 
 ci-wide:
 	signoff run signoff/tellin_cpe_wide.toml -j 3 --only lock,design,bench,mutants --out build/signoff/wide_function
+	$(MAKE) --no-print-directory wide-channel-plan THREADS=$(CI_THREADS)
+	$(MAKE) --no-print-directory wide-flow-gates THREADS=$(CI_THREADS)
+	$(MAKE) --no-print-directory wide-place THREADS=$(CI_THREADS)
+	$(MAKE) --no-print-directory wide-equivalence THREADS=$(CI_THREADS)
+	$(MAKE) --no-print-directory wide-early wide-floorplan
 
 clean:
 	rm -rf build/*

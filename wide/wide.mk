@@ -15,7 +15,7 @@ WIDE_UTILIZATION_LIMIT = 68
 WIDE_FLOW = FLOW_VARIANT=$(WIDE_VARIANT) FLOW_CONFIG=$(WIDE_CONFIG) FLOW_MACROS="$(WIDE_MACROS)" \
 	FLOW_STAMP_EXTRA="compact/config.mk $(filter-out %/route_eco.tcl %/route_extract.tcl %/route_timing.tcl,$(wildcard compact/*.tcl))" \
 	SYNTH_MACROS="$(WIDE_MACROS)" FLOW_NETLIST=$(WIDE_DIR)/synth/tellin_cpe.v SYNTH_DIR=$(WIDE_DIR)/synth \
-	CHECKS_DIR=$(WIDE_CHECKS) EARLY_CONFIG=signoff/tellin_cpe_wide.toml \
+	CHECKS_DIR=$(WIDE_CHECKS) EARLY_CONFIG=signoff/tellin_cpe_wide.toml PIN_REFERENCE_DEF=views/compact/tellin_cpe.lef \
 	FLOORPLAN_SETTINGS="flow/config.mk compact/config.mk wide/config.mk $(filter-out wide/config.mk,$(WIDE_CONFIG))"
 
 wide-place: wide-synth
@@ -57,7 +57,7 @@ WIDE_HOLD_CLASS_LIMITS = macro=480 scan=1200 port=1500 register=600
 WIDE_HOLD_BUFFER_LIMIT = 3780
 WIDE_VIEWS = $(WIDE_FLOW) SCAN_NETLIST=$(WIDE_RESULTS)/6_final.v SCAN_CHAINS=$(WIDE_RESULTS)/scan_chains_cts.txt \
 	FLOORPLAN_CHAINS=$(WIDE_RESULTS)/scan_chains_cts.txt VT_DEF=$(WIDE_FINAL_DEF) FLOORPLAN_DEF=$(WIDE_FINAL_DEF) \
-	FLOORPLAN_UTILIZATION_LIMIT=$(WIDE_UTILIZATION_LIMIT) PIN_DEF=$(WIDE_FINAL_DEF) PIN_REFERENCE_DEF=views/compact/tellin_cpe.lef \
+	FLOORPLAN_UTILIZATION_LIMIT=$(WIDE_UTILIZATION_LIMIT) PIN_DEF=$(WIDE_FINAL_DEF) \
 	CLOCK_ODB=$(WIDE_RESULTS)/6_final.odb TREE_SLEW_LIMIT_PS=100 RTL_FILES="$$(echo $(WIDE_SRC)/rtl/*.sv)" \
 	HANDOFF_DIR=build/handoff_wide HANDOFF_RESULTS=$(WIDE_RESULTS) \
 	HOLD_ODB=$(WIDE_RESULTS)/6_final.odb HOLD_BUFFER_LIMIT=$(WIDE_HOLD_BUFFER_LIMIT) \
@@ -68,9 +68,13 @@ WIDE_SIGNOFF_CHECKS = handoff-wide check-handoff-sdc check-handoff-sdc-negative 
 	check-pins-negative check-overflow check-hold-buffers check-hold-classes-negative check-lef check-lef-negative \
 	check-liberty check-liberty-negative wide-ir-macros
 
-.PHONY: handoff-wide signoff-command-wide signoff-wide
+.PHONY: handoff-wide handoff-wide-views signoff-command-wide signoff-wide
 
-handoff-wide: $(WIDE_RESULTS)/6_final.odb
+# the views read the wide's macro libraries, so they are written under its settings
+handoff-wide:
+	$(MAKE) --no-print-directory handoff-wide-views $(WIDE_FLOW)
+
+handoff-wide-views: $(WIDE_RESULTS)/6_final.odb
 	$(call handoff_views,$(WIDE_RESULTS),build/handoff_wide,,the wide-memory derivative)
 
 # the wide alone: its layout, the sign-off command and the project's checks, with their summary
