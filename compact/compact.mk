@@ -71,7 +71,8 @@ COMPACT_VIEWS = $(COMPACT_FLOW) SCAN_NETLIST=$(COMPACT_RESULTS)/6_final.v SCAN_C
 COMPACT_SIGNOFF_CHECKS = handoff-compact check-handoff-sdc check-handoff-sdc-negative signoff-command-compact check-scan \
 	check-xreset check-vt clock-report check-floorplan check-floorplan-bands check-floorplan-bands-negative check-pins \
 	check-pins-negative check-overflow check-hold-buffers \
-	check-hold-classes-negative check-lef check-lef-negative check-liberty check-liberty-negative
+	check-hold-classes-negative check-lef check-lef-negative check-liberty check-liberty-negative liberty-arc-search \
+	liberty-arc-search-negative compact-spares-dry-run
 
 .PHONY: signoff-command-compact signoff-compact
 

@@ -91,7 +91,7 @@ GRADE_VIEWS = $(GRADE_FLOW) SCAN_NETLIST=$(GRADE_RESULTS)/6_final.v SCAN_CHAINS=
 	LIBERTY_DERATE_PCT=5 LIBERTY_TOLERANCE_PS=5
 GRADE_SIGNOFF_CHECKS = handoff-grade check-handoff-sdc check-handoff-sdc-negative signoff-command-grade check-scan \
 	check-xreset check-vt clock-report check-floorplan check-hold-buffers check-hold-buffers-negative check-lef \
-	check-lef-negative check-liberty check-liberty-negative
+	check-lef-negative check-liberty check-liberty-negative liberty-arc-search liberty-arc-search-negative
 
 .PHONY: signoff-command-grade
 

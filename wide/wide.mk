@@ -66,7 +66,8 @@ WIDE_VIEWS = $(WIDE_FLOW) SCAN_NETLIST=$(WIDE_RESULTS)/6_final.v SCAN_CHAINS=$(W
 WIDE_SIGNOFF_CHECKS = handoff-wide check-handoff-sdc check-handoff-sdc-negative signoff-command-wide check-scan \
 	check-xreset check-vt clock-report check-floorplan check-floorplan-bands check-floorplan-bands-negative check-pins \
 	check-pins-negative check-overflow check-hold-buffers check-hold-classes-negative check-lef check-lef-negative \
-	check-liberty check-liberty-negative wide-ir-macros
+	check-liberty check-liberty-negative liberty-arc-search liberty-arc-search-negative wide-ir-macros wide-power \
+	wide-spares-dry-run
 
 .PHONY: handoff-wide handoff-wide-views signoff-command-wide signoff-wide
 
@@ -131,3 +132,19 @@ channel-plan-negative: $(WIDE_PLAN_DEF)
 wide-channel-plan: wide-synth
 	$(MAKE) --no-print-directory floorplan-stage $(WIDE_FLOW)
 	$(MAKE) --no-print-directory channel-plan channel-plan-negative $(WIDE_FLOW)
+
+# the metal revision's spare finder on the wide's final database, a dry run that changes nothing,
+# with its failing case; every port's model error at three corners; the power on the sustained
+# workload by part, from the sign-off run
+.PHONY: wide-spares-dry-run wide-liberty-arc-search wide-power
+
+wide-spares-dry-run:
+	$(MAKE) --no-print-directory spares-dry-run spares-dry-run-negative $(WIDE_FLOW) SPARES_RESULTS=$(WIDE_RESULTS)
+
+wide-liberty-arc-search:
+	$(MAKE) --no-print-directory liberty-arc-search liberty-arc-search-negative $(WIDE_VIEWS)
+
+wide-power:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 flow/checks/power_breakdown.py build/signoff/tellin_cpe_wide signoff/tellin_cpe_wide.limits.toml \
+		$(KIT_DIR)/lib/NLDM 1.111 $(CHECKS_DIR)/power_breakdown.txt
