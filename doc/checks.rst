@@ -251,6 +251,10 @@ line per row and ``PASS pins`` or ``FAIL pins``.
    * - ``pin_north``
      - All other signal pins
      - Layer and shape, on the north edge
+   * - ``pin_north_place``
+     - All other signal pins
+     - x from the west edge, where the die is as wide as the reference's
+       (the wide-memory derivative against the compact's abstract)
    * - ``pin_order``
      - All other signal pins
      - Order from left to right
@@ -269,7 +273,9 @@ A failing row names its pins, and a pin section that cannot be read fails
 the check. ``make check-pins-negative`` moves ``tcp_lkp_valid`` one track of
 its layer lower and swaps ``clk`` and ``csr_rst_n`` in the DEF under test
 (``tests/cases/pin_moved.py``). It passes only when ``pin_west`` names the
-first pin, ``pin_order`` names the other two, and no other row fails.
+first pin, ``pin_order`` names the other two, and no other row fails but
+``pin_north_place``, which, where it is checked, must name the two swapped
+pins.
 
 Two ``NOTE`` lines give what differs and is not held: the reference's strap
 counts, and the distance from the east edge to the nearest strap of each net
@@ -379,13 +385,18 @@ it cannot read.
 The router prints no figure after an incremental route that leaves no
 overflow unless the route is run with ``-verbose`` or writes a congestion
 report, so the compact derivative's own repair runs each of its routes with
-``-verbose``. A hook's route that prints nothing at all is not seen.
+``-verbose``. A hook's route that prints nothing at all is not seen. The
+stock stage's power-recovery route is incremental and quiet. Where no
+command stands between the start of its session and its end, the session
+has changed no route, and the route takes the figure of the route before
+it. A quiet incremental route after any edit stays without a figure and
+fails.
 
 ``make check-overflow`` reads ``OVERFLOW_LOGS``, by default the level's
 ``5_1_grt.log``. ``make check-overflow-negative`` reads lines of the speed
 grade's log of run 26, which must fail with 115, 115, 124 and 242 tracks,
-and then the same lines without the figure of the second route, which must
-fail on that route.
+and then the same lines without the figure of the second route and with an
+edit put into its session, which must fail on that route.
 
 Hand-off views
 --------------
@@ -404,10 +415,23 @@ a slack differs by more than that. The models carry the functional SDC's OCV
 in their setup and hold arcs and leave clock-to-output nominal for the
 reader to derate, so the layout alone is timed under the same OCV when
 ``LIBERTY_DERATE_PCT`` is 5; timed without OCV, the layout reads 12 to 29 ps
-more input slack than the models. ``make check-liberty-negative`` moves the
-slow model's ``tcp_lkp_valid`` setup arc by 6 ps
-(``tests/cases/liberty_shifted_arc.py``) and passes only when that row, and
-no other, is over a tolerance of 5 ps.
+more input slack than the models. ``make check-liberty-negative`` first
+runs the check on the unmoved models and picks the input whose slow setup
+slack the models give best. It moves that input's setup arc in the slow
+model by 6 ps, the way that the input's own error already leans
+(``tests/cases/liberty_shifted_arc.py``), so that no error of the model can
+cancel the move, and passes only when that row, and no other row newly, is
+over a tolerance of 5 ps, within 0.2 ps of the expected difference.
+
+``make liberty-arc-search`` times every port's setup and hold at SS, TT and
+FF, on the layout with its SPEF and through the models, one corner a
+session, and names any cell arc from one output to another (FAx1 and HAxp5,
+``CON`` to ``SN``) on the layout's worst path of the port. It records and
+does not judge. It fails when a view is missing or a session or its report
+does not finish, and ``make liberty-arc-search-negative`` runs it without a
+model and on a garbled slack line, both of which must fail. The view script
+carries the slack that the layout loses on such an arc into the port's
+model arc, and stops when that arc is not in the model.
 
 Hand-off constraints
 --------------------
@@ -478,6 +502,41 @@ after them are:
      - 6.84
      - 1.83
      - 0.000
+
+Wide-memory derivative
+----------------------
+
+``make wide-channel-plan`` writes the wide's floorplan with its macros
+placed as DEF and counts its routing tracks against the nets that the plan
+sends through each region (``wide/channel_plan.py``): the strip beside each
+data macro's pin edge, read and write parts apart, each column's channel,
+the row gap with M6 over the rows, and the bands along the pin edges. The
+tracks per micron come from the technology LEF's pitches, the router's
+layer adjustments in ``flow/scripts/global_route_layers.tcl`` and the
+reserved M7 tracks. It fails where a region has fewer tracks than nets and
+where an input cannot be read. ``make channel-plan-negative`` cuts every
+strip by 2 um in a copy of the DEF and must fail on the strips.
+
+``make wide-ir-macros`` lists the static drop at each macro, ``VDD`` and
+``VSS`` in percent of 0.7 V, from the sign-off run's voltage files. It
+reports and does not judge, and fails where a file is missing or a macro
+has no figure for both nets; given a count of 13 on a 19-macro layout it
+was seen to fail. ``make wide-power`` splits the sign-off run's power on
+the sustained workload into the macros' clock (their Liberty's energy on
+both edges of every cycle at each clock pin), the rest of the macros'
+internal and pin power, leakage, the limits' power per macro, the clock
+tree and the other cells (``flow/checks/power_breakdown.py``). It fails
+where the parts do not add up to the sign-off figure within 0.05 mW, which
+it did when given the wide's limits on the compact's run.
+
+``make spares-dry-run`` runs the metal revision's stage on a copy of a
+level's final database with ``METAL_DRY_RUN=1``, which finds and reports
+the free spares by kind and the ECO region and stops. It passes when every
+kind is found as often as the final DEF places it and the database's
+digest is unchanged. ``make spares-dry-run-negative`` renames one spare and
+moves one input of another off its tie net, and must fail on both kinds.
+``make compact-spares-dry-run`` and ``make wide-spares-dry-run`` run both
+on the two derivatives.
 
 Whole sign-off
 --------------

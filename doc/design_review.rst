@@ -1159,3 +1159,126 @@ cause, or stands open with the run that shows it.
        layout. The run now also fails when either lane stops early.
      - Run 70, a whole release run from a clean checkout
        (``runs/release.rst``).
+   * - 75
+     - The wide-memory derivative's power goal rests on placeholder views.
+       The kit's 256x256 and 256x128 views draw the same 1.345 pJ on each
+       clock edge and 0.13 mW of leakage, so six macros fewer save about
+       15 mW by the views alone.
+     - serious
+     - The documents give the part's gains as fewer macros, macro edges,
+       halos and clock pins, and its power as the views' estimate with its
+       breakdown, and say that a real 256x256 would save less. The goal of
+       105 mW stands, judged on the only views the kit has.
+     - The sign-off command's power goal on ``tellin_cpe_wide`` and ``make
+       wide-power`` beside the compact's run 69 (``runs/wide_closure.rst``).
+   * - 76
+     - The channel plan did not count the column beside a 256x256's pin
+       edge, which carries twice a 256x128's pin density (267 write and
+       control nets and 256 read nets on 84 um).
+     - serious
+     - The plan counts each pin edge's column first, then each channel, the
+       row gap and the bands, against the free tracks by layer. The strip
+       beside each pin edge is kept free of cells, 6.5 um wide for 322
+       tracks.
+     - ``make wide-channel-plan`` with its failing case, the overflow of
+       every route of trials A to AB (``runs/wide_floorplan.rst``) and the
+       floorplan report's band and strip densities.
+   * - 77
+     - A spare pool with a group of its own left the compact's east strip
+       at 63.8% (run 59), and the metal revision's stage had not been run on
+       a pool without a group.
+     - serious
+     - The wide's pool stands in an ECO region shared with the east band's
+       logic, which the band's width budgets. The stage finds the spares by
+       name and region, shown by a dry run that changes nothing.
+     - ``make wide-spares-dry-run`` and ``make compact-spares-dry-run``,
+       each with its failing case, in the release run.
+   * - 78
+     - The compact's slow model reads ``tcp_lkp_valid`` 6.0 ps better than
+       its layout, and the model check's failing case moves that arc by
+       6 ps, which the model's own error cancels.
+     - serious
+     - The failing case moves an arc that the model gets right, the way its
+       error leans, and the view script carries the layout's loss on an arc
+       between two outputs of a cell into the port's model arc. Every port
+       is searched at three corners, setup and hold, and the part's model
+       errors stand in its integration notes.
+     - ``make check-liberty-negative`` and ``make liberty-arc-search`` on
+       the compact, the grade and the wide in the release run
+       (``runs/liberty_model.rst``).
+   * - 79
+     - The wide departs from requirement 3's memory list without saying so,
+       and read literally that requirement gives a 256x256 1 mW.
+     - minor
+     - The specification states the departure and its reason, as the
+       compact states its outline's, and the part takes 6 mW per 256x256,
+       the requirements' 3 mW per 256x128 by bits.
+     - Specification, section Wide-memory derivative, and the README's
+       table of levels.
+   * - 80
+     - The wide's hand-off list had LEF, Liberty and SDC only, where the
+       requirements ask for netlist, SPEF and GDS as well.
+     - minor
+     - The hand-off copies the routed netlist, the SPEF of each corner and
+       the GDS. They are not committed, so sign-off holds each copy to the
+       final layout that it judges.
+     - The sign-off command's ``rebuilt`` check on ``tellin_cpe_wide``.
+   * - 81
+     - Five straps of a net cross a 256x256, and the compact's one stack in
+       four would feed most pin strips from about 27 um away.
+     - minor
+     - The grid was derived again: one stack in two left the last overflow
+       on M6 over the macros, each stack taking a track there, so the part
+       keeps one in four and reports the drop at each macro.
+     - The sign-off command's IR check and ``make wide-ir-macros``
+       (``runs/wide_closure.rst``).
+   * - 82
+     - The model check's failing case could not fail on the compact (review
+       of release 1.4, finding 1).
+     - serious
+     - As row 78, on every level that runs the case.
+     - ``make check-liberty-negative`` on the compact and the grade in the
+       release run.
+   * - 83
+     - The model's missing arc was searched at SS setup only (review of
+       release 1.4, finding 2).
+     - serious
+     - Every port of the compact, the grade, the released levels and the
+       wide at SS, TT and FF, setup and hold. One worst path on any level
+       takes such an arc, the compact's ``tcp_lkp_valid`` setup. The view
+       script now carries the layout's loss there into the model (6.00,
+       3.13 and 1.35 ps), and the compact's models then read no port more
+       than 0.02 ps better than the layout.
+     - ``make liberty-arc-search-levels`` (``runs/liberty_model.rst``) and
+       the compact's check at 5 ps in the release run.
+   * - 84
+     - The compact's north-band overflow came from the response and update
+       register bits between the west ports and the north row (review of
+       release 1.4, finding 3).
+     - serious
+     - The compact was laid out once with the wide's placement of these
+       registers (trial AM). Its global route overflowed by 22, 22, 27 and
+       18 tracks against run 69's 2, 2, 2 and 0, on M6 over its first
+       column's macros, because the write records then start at the west
+       edge and cross them. Run 69 stays, listed.
+     - Trial AM (``runs/wide_floorplan.rst``) and the compact's pending row.
+   * - 85
+     - The post-route ECO had not met a real miss (review of release 1.4,
+       finding 4).
+     - serious
+     - Run on a copy of run 69's routed database at a 1,011 ps clock and a
+       200 ps slew limit, one round left 8 setup endpoints and 24 slew
+       misses. The stage now runs further rounds while misses remain, up to
+       three, and closed the case in two. The wide's own layout took two
+       rounds.
+     - ``make route-eco-miss`` with its failing case
+       (``runs/compact_eco_checks.rst``).
+   * - 86
+     - The compact's spare pool has no group, and the metal revision's
+       stage had not been tried on it (review of release 1.4, finding 5).
+     - minor
+     - A dry run of the stage's spare finder on the compact's final
+       database finds all 144 spares, twelve of each kind, and leaves the
+       database unchanged.
+     - ``make compact-spares-dry-run`` with its failing case
+       (``runs/compact_eco_checks.rst``).

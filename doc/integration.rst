@@ -278,15 +278,17 @@ differs as follows:
 - A spare-gate pool of release 1.0's kinds stands beside the write-back
   macros, so that later revisions can be made in metal alone, as for the
   released block. Its ECO region is shared with the logic around it, so
-  the pool has no group of its own. The released block's metal-revision
-  stage finds its spares by that group and has not been run on the
-  compact.
-- The compact's slow timing model reads the setup of ``tcp_lkp_valid`` 6.0
-  ps better than its layout (3.1 ps at TT), because the model writer leaves
-  out the arc between the two outputs of a full adder on that input's
-  worst path. The chip must take 6 ps off that input's setup slack at SS.
-  No other port's worst setup path at SS runs through such an arc, and the
-  other corners and hold were not searched.
+  the pool has no group of its own. The metal-revision stage finds the
+  spares by name and region: a dry run on the compact's final database
+  finds all 144, twelve of each kind, and changes nothing (``make
+  compact-spares-dry-run``).
+- The model writer leaves out the arc between the two outputs of a full
+  adder, which lies on the worst setup path of ``tcp_lkp_valid``. The
+  view script times every port again after writing a model and carries
+  the slack that the layout loses on such an arc into the port's model arc
+  (6.00 ps at SS, 3.13 ps at TT and 1.35 ps at FF). Searched over every
+  port at the three corners, setup and hold, the compact's models are then
+  at most 0.02 ps better than its layout (``make liberty-arc-search``).
 
 ``make handoff-compact`` writes the compact's views to
 ``build/handoff_compact/``: the GDS, the LEF abstract, the routed netlist,

@@ -1661,6 +1661,201 @@ or more therefore meets hold at sign-off. Setup takes no margin, as the
 stage read the worst setup slack 9.6 ps and 3.8 ps below sign-off at SS and
 TT, and 3.1 ps above it at FF, where 292 ps remain.
 
+While the timing after a round still misses at any corner in either mode,
+the stage runs a further round on that round's database, up to three
+rounds, and the final stage takes the last. On a copy of run 69's routed
+database at a 1,011 ps clock and a 200 ps slew limit, one round left 8
+setup endpoints and 24 slew misses and a second closed them
+(``runs/compact_eco_checks.rst``). Run 69's own layout takes one round.
+
+Wide-memory derivative
+----------------------
+
+The wide-memory derivative, ``tellin_cpe_wide``, is release 1.1 with one
+256x256 data macro for each hot and victim way, laid out afresh in the
+compact derivative's slot. Its function is that of ``tellin_cpe_metal`` in
+every cycle, and release 1.1's testbench runs on it unchanged. The RTL is
+release 1.1's except the data banks, whose own files replace
+``cpe_data_banks.sv`` and the 256x128 wrapper in the derivative's copy of
+the sources. Clocks, modes, budgets, port names and the slot are the
+compact's, so either part takes the next chip's slot. The released levels,
+the speed grade and the compact keep their RTL, scripts and settings.
+
+Memories
+~~~~~~~~
+
+.. list-table:: Memories of the wide-memory derivative
+   :header-rows: 1
+
+   * - Memory
+     - Released and compact
+     - Wide
+   * - Hot data
+     - 8 x 256x128 (16.72 x 84 um), two a way
+     - 4 x 256x256 (33.25 x 84 um), one a way
+   * - Victim data
+     - 4 x 256x128
+     - 2 x 256x256
+   * - Hot tags, victim tags
+     - 256x64, 256x32
+     - the same
+   * - Parked descriptors, write-back buffer
+     - 1 + 4 two-clock 64x64
+     - the same
+   * - Macros, macro area
+     - 19, 19,078 um2
+     - 13, 18,982 um2
+
+The two halves of a released way already share their enable, write enable
+and address, so a 256x256 takes the whole 256-bit record of a way in one
+access, and the data banks' ports and timing stay as they are. The
+derivative departs from requirement 3's memory list on purpose, as the
+compact departs from requirement 7's outline. The released part, the
+speed grade and the compact keep the list and the 19 macros. Read
+literally, requirement 3 would count a 256x256 as an "other macro" at
+1 mW. The derivative takes 6 mW for each, the requirements' 3 mW per
+256x128 by bits, because a macro that reads a whole record cannot draw
+less than the two halves that it replaces. The six data macros then take
+the 36 mW that the requirements give the twelve, and the same 6 mW stands
+in the IR analysis.
+
+The two forms of the data banks are shown equal at their ports by a
+testbench that drives both with the same random accesses and compares
+them cycle by cycle (``make wide-banks-equivalence``), with a failing case
+in which one form is changed.
+
+Channel plan
+~~~~~~~~~~~~
+
+A 256x256 has all its 523 signal pins on its west edge, on M4 every third
+track (0.144 um): ``rd_out`` on the lowest 36.8 um and ``wd_in``,
+address and control on the upper 44 um. That is twice a 256x128's pin
+density on one edge. The plan counts the column beside each pin edge
+first, then each channel, the row gap and the bands, against the tracks
+free after the router's adjustments (25% on M2 to M4, 10% on M5 and M6, 5%
+on M7) and the reserved M7 tracks: 49.5 vertical tracks per um (M3 20.8,
+M5 18.8, M7 9.9) and 50.5 horizontal (M2 20.8, M4 15.6, M6 14.1), of which
+only M6's 14.1 run over the macros. ``make wide-channel-plan`` counts the
+floorplan with its macros placed, before placement, and fails where a
+region has fewer tracks than nets.
+
+A net that leaves its pin other than straight west turns onto the vertical
+layers beside the pin edge. A strip free of cells beside each pin edge
+takes them. At 5.5 um the strip has 272 tracks for the 267 write and
+control nets of an edge, too few once clock and scan nets pass, and the
+trials left their last overflow on the strips' edge. The strip is 6.5 um
+(322 tracks, 20% over the write part's nets).
+
+.. list-table:: Channel plan of the wide-memory derivative
+   :header-rows: 1
+
+   * - Region
+     - Width
+     - Tracks
+     - Nets
+   * - Pin-edge strip, read part
+     - 6.5 um
+     - 322
+     - 256
+   * - Pin-edge strip, write part
+     - 6.5 um
+     - 322
+     - 267
+   * - Channel of a hot column, at any cut
+     - 24.3 um
+     - 1,203
+     - 523
+   * - Channel of the victim column, at any cut
+     - 26.3 um
+     - 1,302
+     - 523
+   * - Row gap and M6 over both rows
+     - 6.74 um
+     - 2,703
+     - 1,280 (five record buses)
+
+Floorplan
+~~~~~~~~~
+
+The data block has a column a way pair (hot ways 0 and 1, 2 and 3, the
+victim ways), the south way under the north one, every pin edge facing
+west. The south row is upright and the north row upside down, so that the
+write pins of both rows face the row gap, where the write records run
+along the block, and the read pins face the block's south and north edges.
+Each column has its channel west of the strip. The channels are 21.5 um
+for the hot columns and 23.5 um for the victim column, whose reads and
+writes all cross it to and from the east band. The row gap is 6.74 um and
+free of cells, and the channels are kept free of cells for 6 um above and
+below it, where the nets turn between the gap and the channels. The south
+row stands 2.16 um above the core edge.
+
+The west band holds the tag SRAMs on either side of the row gap and the
+parked queue's register file at the south edge. The response register is
+placed by plan beside the ``tcp_rsp_*`` pins, and the update buffer and
+update register beside the ``tcp_upd_*`` pins, each in a region 11 um wide
+along the core's west edge (y 87.5 to 178 um and 2.16 to 87.5 um). The
+compact's run 69 left these registers strewn along the north band between
+their ports and the north row, which kept it over. The response buffer is
+placed freely beside its register: with it in the region, the region's
+cells packed into its eastern part and overflowed its edge. The east band
+holds the write-back column open level with the row gap and the ECO
+region, which it shares with the band's logic.
+
+The floorplan was chosen at global routing over trials A to AB
+(``runs/wide_floorplan.rst``). The flow's global route ends with no
+overflow at its first route and after every repair only where the
+overflow check passes. Band and strip densities are held to 60%, the
+target density of global placement, as in the compact. Regions of
+registers placed by plan count with their members.
+
+Hold, clocks and repair
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative takes the compact's flow as built: hold repaired on
+global-route parasitics up to a 15 ps margin and no further, the
+post-route stage with its ECO to a 5 ps margin in up to three rounds, the
+SRAMs' own clock buffers two stages ahead of the registers, and scan
+chains by clock gate. The hold-buffer limits by class were set before the
+first routed run from the compact's limits, the macro class scaled by the
+macro count (13 of 19), and are not moved afterwards.
+
+.. list-table:: Hold-buffer limits of the wide-memory derivative
+   :header-rows: 1
+
+   * - Class
+     - Compact limit
+     - Wide limit
+   * - Into macro pins
+     - 700
+     - 480
+   * - Scan shift
+     - 1,200
+     - 1,200
+   * - Port paths
+     - 1,500
+     - 1,500
+   * - Register to register
+     - 600
+     - 600
+   * - Total
+     - 4,000
+     - 3,780
+
+The spare pool stands in the ECO region shared with the east band's logic,
+without a group; the metal revision's spare finder finds it by name and
+region (``make wide-spares-dry-run``).
+
+Supply grid
+~~~~~~~~~~~
+
+Five M9 straps of each net cross a 256x256. The compact keeps one supply
+stack in four along each strap over its wide macros, because each stack
+takes an M6 track, the one horizontal layer over the macros. The wide was
+tried with one stack in two, which feeds every pin strip from within about
+7 um, and the stacks then left the last overflow on M6 over the macros'
+pin side. It keeps one in four, as the compact, and the drop at each macro
+is reported from the sign-off run (``make wide-ir-macros``).
+
 Reference aging
 ---------------
 
