@@ -8,6 +8,8 @@ KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # cell models from the kit's Liberty, every flavour, with empty modules for taps and fillers
 CELL_MODELS = $(CHECKS_DIR)/cells/cells.sv
+# the project's macro models; a level with other macros gives its own
+MACRO_MODELS ?= $(sort $(wildcard tb/macros/*.sv))
 CELL_SOURCES = $(sort $(wildcard $(foreach vt,LVT SLVT RVT SRAM,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))) \
 	$(foreach vt,L SL R SRAM,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -25,7 +27,7 @@ check-scan: $(CELL_MODELS)
 	@mkdir -p $(SCAN_DIR)
 	@for file in $(SCAN_NETLIST) $(SCAN_CHAINS); do \
 		test -f $$file || { echo "FAIL scan_shift: $$file is missing"; exit 1; }; done
-	@printf '%s\n' $(CELL_MODELS) $(sort $(wildcard tb/macros/*.sv)) $(SCAN_NETLIST) tb/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv > $(SCAN_DIR)/files.f
 	@timeout $(CHECK_TIMEOUT_S) $(POPPY) sim -f $(SCAN_DIR)/files.f --top scan_shift_tb --timescale 1ns/1ps \
 		-nospecify --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(SCAN_DIR)/poppy \
 		+chains=$(SCAN_CHAINS) > $(SCAN_DIR)/scan_shift.log 2>&1; \
@@ -53,7 +55,7 @@ XRESET_PLUSARGS ?=
 
 check-xreset:
 	@mkdir -p $(XRESET_DIR)
-	@printf '%s\n' $(RTL_FILES) $(sort $(wildcard tb/macros/*.sv)) $(sort $(wildcard tb/cells/*.sv)) \
+	@printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) $(sort $(wildcard tb/cells/*.sv)) \
 		tb/reset_xcheck_tb.sv > $(XRESET_DIR)/files.f
 	@timeout $(CHECK_TIMEOUT_S) $(POPPY) sim -f $(XRESET_DIR)/files.f --top reset_xcheck_tb --timescale 1ns/1ps \
 		--seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(XRESET_DIR)/poppy \
