@@ -29,7 +29,8 @@ if {[info exists ::env(REGISTER_REGIONS)] && $::env(REGISTER_REGIONS)} {
   set response_patterns [expr {[info exists ::env(RESPONSE_REGION_PATTERNS)] ? $::env(RESPONSE_REGION_PATTERNS) \
     : {u_pipe.g_store* u_pipe.response_register*}}]
   register_region response_registers $core_x0 $split $region_x1 $::env(REGISTER_REGION_TOP) $response_patterns
-  register_region update_registers $core_x0 $::env(REGISTER_REGION_BOTTOM) $region_x1 $split \
-    {u_pipe.g_update_buffer* u_pipe.update_register*}
+  set update_patterns [expr {[info exists ::env(UPDATE_REGION_PATTERNS)] ? $::env(UPDATE_REGION_PATTERNS) \
+    : {u_pipe.g_update_buffer* u_pipe.update_register*}}]
+  register_region update_registers $core_x0 $::env(REGISTER_REGION_BOTTOM) $region_x1 $split $update_patterns
 }
 
