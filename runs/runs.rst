@@ -526,3 +526,38 @@ Figures that rest on the macros' typical-only views are estimates.
      - not run
      - not read
      - ``wide_floorplan.rst``
+   * - 98
+     - release 1.4 (views of runs 61 and 69, 8f085af)
+     - hand-off views: every port's model against the layout at three
+       corners on the five levels, the failing case mended, the compact's
+       models written again with the full adder's arc carried
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - ``liberty_model.rst``
+   * - 99
+     - release 1.4 (copies of run 69's databases, ab8a5ae)
+     - post-route stage on a copy of run 69's routed database at a 1,011
+       ps clock and 200 ps slew limit, two rounds; the spare finder's dry
+       run on run 69's final database
+     - -35.5 before, +1.0 after (stage's timer)
+     - -2,398.6 before, 0 after
+     - +5.5 (FF, stage's timer)
+     - not run
+     - 82 router markers on ``VSS``, as the input
+     - not read
+     - ``compact_eco_checks.rst``
+   * - 100
+     - wide (cb243c4)
+     - sign-off with ``--record``: SIGNOFF PASS; port-class hold buffers
+       and overflow open
+     - +70.4
+     - 0
+     - +3.9 (FF)
+     - 0, 0, 1, 0
+     - 0 DRC; 65 router markers on ``VSS`` of M9
+     - 10,435
+     - ``wide_closure.rst``

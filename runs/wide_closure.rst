@@ -1,0 +1,190 @@
+Wide-memory derivative, first layout and sign-off
+=================================================
+
+Run 100 is the wide-memory derivative's layout for release 1.5: the
+floorplan of trial AB (``runs/wide_floorplan.rst``) in ``wide/config.mk``,
+``make wide-final`` at 8 threads from the synthesized netlist of 51,256
+cells (the same at 2 and at 8 threads), then its hand-off views, committed
+in cb243c4, and ``make signoff-wide SIGNOFF_FLAGS=--record``. The layout
+took about five minutes to GDS and the sign-off command about 25 minutes at
+7 checks a time.
+
+The post-route stage took two rounds. After detailed routing the stage read
+21 endpoints under its 5 ps hold margin at FF and put a delay cell on each.
+The ECO's route left 10 data inputs of the victim macros (``wd_in``) at
+0.8 ps, and a second round padded those, which closed the stage with +5.2
+ps at FF and +59.6 ps of setup at SS.
+
+.. code-block:: text
+
+   1 5_5_route_eco misses
+   2 5_5_route_eco_2 clean
+   func   fast         302.4      5.2     0     0     0     0  u_banks.u_vic_w1.u_ram/wd_in[219]
+
+.. code-block:: text
+
+   SIGNOFF PASS tellin_cpe_wide: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+
+The ``record`` line is not applicable because the level had no recorded
+figures to compare; the run wrote its first ones.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Compact, run 69
+     - Wide, run 100
+   * - Macros
+     - 19
+     - 13
+   * - Placed standard cells
+     - 65,203
+     - 64,653
+   * - Utilization
+     - 64.4%
+     - 63.7%
+   * - Setup slack SS / TT / FF (ps)
+     - +73.1 / +236.5 / +299.1
+     - +70.4 / +246.9 / +306.7
+   * - Hold slack SS / TT / FF (ps)
+     - +15.9 / +10.0 / +4.3
+     - +26.1 / +16.6 / +3.9
+   * - Clock skew at SS, sign-off / registers in the clock report (ps)
+     - 49.4 / 30.3
+     - 40.9 / 26.5
+   * - Global-route overflow after the four routes (tracks)
+     - 2, 2, 2, 0
+     - 0, 0, 1, 0
+   * - Hold buffers: macro, scan, port, register
+     - 7, 786, 1,305, 445
+     - 403, 736, 1,584, 290
+   * - Hold buffers, total
+     - 2,543 (limit 4,000)
+     - 3,013 (limit 3,780)
+   * - IR drop, worst (limit 3%)
+     - 1.03%
+     - 1.05%
+   * - Power on the sustained workload (goal 105 mW for the wide)
+     - 115.6 mW
+     - 99.0 mW
+
+The slacks, utilization, the first skew, IR and power are the sign-off
+command's; the registers' skew, the overflow and the hold buffers are the
+project's checks.
+
+Power
+-----
+
+``make wide-power`` splits each run's power as below. The macros' clock
+part is their Liberty's 1.345 pJ on each edge at every clock pin (two pins
+on each 64x64 register file), the macro adder the limits' power per macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (mW)
+     - Compact, run 69
+     - Wide, run 100
+   * - Macro clock
+     - 58.11
+     - 43.58
+   * - Macro pins
+     - 0.20
+     - 0.17
+   * - Leakage
+     - 2.57
+     - 1.79
+   * - Macro adder (3 or 6 mW a data macro, 1 mW each other)
+     - 43.00
+     - 43.00
+   * - Clock tree
+     - 3.89
+     - 2.83
+   * - Other cells
+     - 7.78
+     - 7.63
+   * - Total
+     - 115.55
+     - 99.00
+
+The saving of 16.6 mW is almost all the macros' clock (14.5 mW for six
+macros fewer), their leakage and the shorter clock tree. The kit's views
+draw the same clock energy for every size and the adder gives a 256x256 the
+two halves' 6 mW, so the figure is the views' estimate; a real 256x256
+shares its decoder but reads about twice the array energy of a 256x128, and
+would save less.
+
+Drop at each macro
+------------------
+
+``make wide-ir-macros`` reads the sign-off run's voltage files. The data
+macros, now 33.25 um wide under one supply stack in four, see the worst
+drop, about what the compact's widest macro saw (1.03% in run 69).
+
+.. code-block:: text
+
+   macro                                  VDD %   VSS %
+   u_banks.u_hot_w0.u_ram                 1.051   1.032
+   u_banks.u_hot_w1.u_ram                 1.053   1.034
+   u_banks.u_hot_w2.u_ram                 1.015   1.045
+   u_banks.u_hot_w3.u_ram                 1.015   1.045
+   u_banks.u_vic_w0.u_ram                 1.035   1.032
+   u_banks.u_vic_w1.u_ram                 1.035   1.032
+   u_park.u_desc.u_ram                    0.575   0.553
+   u_pipe.u_hot_tag.u_ram                 0.825   0.889
+   u_pipe.u_vic_tag.u_ram                 0.121   0.119
+   u_wb.u_data0.u_ram                     0.586   0.548
+   u_wb.u_data1.u_ram                     0.580   0.548
+   u_wb.u_data2.u_ram                     0.580   0.548
+   u_wb.u_data3.u_ram                     0.580   0.548
+
+The sign-off run gives one voltage for each macro, so the figure does not
+show how far a pin strip lies from its nearest stack. One stack in two was
+tried only to global routing (trials A to S), where it cost M6 tracks over
+the macros, and its drop was not measured.
+
+Hold buffers
+------------
+
+The port class holds 1,584 buffers against a limit of 1,500, set from the
+compact's limits before this run and not moved. The padding of the input
+ports to their 30 ps hold margin put 769 delay cells on input paths, where
+the compact's run 69 put 537, because the capture registers of
+``tcp_upd_data`` now stand beside their pins. Trial AC placed the update
+buffer freely and gave 863 and more overflow, as the placer keeps those
+registers by the pins as well. The item stands in ``signoff/pending``.
+The macro class rose from the compact's 7 to 403, within its limit of 480:
+the write-back register files 0 to 2 and the victim macros lead their
+registers by only 0 to 20 ps at SS, against the compact's least lead of
+about 40 ps, and their data inputs took the buffers.
+
+Checks of the first run
+-----------------------
+
+The scan shift and reset checks failed on their first run: both read the
+project's macro models from ``tb/macros``, which has no 256x256. They now
+take the level's models (``MACRO_MODELS``) and pass on this layout:
+
+.. code-block:: text
+
+   PASS scan_shift: 16 chains deliver the pattern after exactly their lengths
+   PASS reset_xcheck: no unknown control output after the chip, core and register resets
+
+The model-error search, the spare finder's dry run and the power breakdown
+joined the wide's check list after this run and were run on its layout by
+hand: every port's model is within +0.01 ps on the optimistic side and
+-0.93 ps on the other at the three corners, no worst path takes an arc
+between two outputs of a cell, and the dry run found the 144 spares as
+placed with the database unchanged.
+
+Not run
+-------
+
+The release run (``runs/release.rst``) rebuilds this layout from a clean
+checkout; its figures are those of that run. No DRC beyond the sign-off
+command's was run, and the router left 65 minimum-step markers on the
+``VSS`` straps of M9, none on a signal net.
