@@ -300,6 +300,80 @@ as described in Constraints, and name reference registers of the compact's
 layout. The compact's figures against its targets are given in Tellin-CPE,
 Targets and results.
 
+Wide-memory derivative
+----------------------
+
+The wide-memory derivative, ``tellin_cpe_wide``, is a drop-in part for the
+compact's slot. Its function at the ports is release 1.1's, cycle for
+cycle, and PARAMETERS[31:24] reads 0x01. The clocks, resets, handshake
+rules, port budgets and scan pins are those given above. For the chip it
+differs from the compact as follows:
+
+- The die, the core, every pin with its layer, shape, position and order,
+  the reserved M7 tracks and the M9 straps are the compact's. ``make
+  check-pins`` holds the wide's final layout to the compact's committed
+  LEF abstract, the north pins to their x as well, so the chip's routes to
+  either part are the same.
+- Inside the block the data SRAMs are 256x256, one a way, 13 macros in
+  all, and the clock tree, the cells and their wires are laid out afresh.
+  The LEF abstract has the compact's size and pins, and its obstructions
+  on M2 to M6 differ.
+- The clock's latency to the registers is not the compact's. The wide's
+  Liberty models carry it.
+- The spare pool stands beside the write-back macros in an ECO region
+  shared with the logic around it, as in the compact. A dry run of the
+  metal-revision stage finds all 144 spares, twelve of each kind, and
+  changes nothing (``make wide-spares-dry-run``).
+- Power on the sustained workload rests on the kit's placeholder macro
+  views, which draw the same clock energy for every size. The saving
+  against the compact is theirs, and a real 256x256 would save less.
+- The timing models were searched over every port at SS, TT and FF,
+  setup and hold, against the layout (``make liberty-arc-search``). No
+  port's worst path takes an arc between two outputs of a cell. The
+  models read no port more than 0.01 ps better than the layout, and at
+  most 0.93 ps worse (setup of ``dma_awaddr[60]`` at SS).
+
+.. list-table:: Model errors of the wide, model slack less layout slack (run 100)
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - Most optimistic
+     - Most pessimistic
+   * - SS
+     - setup
+     - +0.01 ps, ``dma_rdata[156]``
+     - -0.93 ps, ``dma_awaddr[60]``
+   * - SS
+     - hold
+     - +0.01 ps, ``dma_araddr[42]``
+     - -0.01 ps, ``csr_rdata[13]``
+   * - TT
+     - setup
+     - +0.00 ps
+     - -0.51 ps, ``tcp_rsp_data[268]``
+   * - TT
+     - hold
+     - +0.01 ps, ``dma_araddr[25]``
+     - -0.01 ps, ``dma_araddr[57]``
+   * - FF
+     - setup
+     - +0.00 ps
+     - -0.42 ps, ``scan_out[10]``
+   * - FF
+     - hold
+     - +0.01 ps, ``scan_out[14]``
+     - -0.01 ps, ``csr_rdata[15]``
+
+Of the 1,525 ports, 1,394 are timed in both views, ``scan_en`` and
+``test_mode`` in the layout alone, and 129 tied or unused bits in neither.
+``make handoff-wide`` writes the wide's views to ``build/handoff_wide/``:
+the GDS, the LEF abstract, the routed netlist, the SPEF for each corner,
+a Liberty model for each corner, each written in a session of its own, and
+the SDC of both modes. ``views/wide/`` holds its LEF, Liberty and SDC, and
+sign-off holds the netlist, SPEF and GDS copies to the final layout.
+
+
 Not modelled
 ------------
 

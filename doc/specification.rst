@@ -1817,7 +1817,11 @@ post-route stage with its ECO to a 5 ps margin in up to three rounds, the
 SRAMs' own clock buffers two stages ahead of the registers, and scan
 chains by clock gate. The hold-buffer limits by class were set before the
 first routed run from the compact's limits, the macro class scaled by the
-macro count (13 of 19), and are not moved afterwards.
+macro count (13 of 19), and are not moved afterwards. The first layout
+(run 100) holds 1,584 port-class buffers, over the limit: with the
+capture registers of ``tcp_upd_data`` beside their pins, the padding of
+the inputs to the ports' 30 ps hold margin takes 769 delay cells, where
+the compact's takes 537.
 
 .. list-table:: Hold-buffer limits of the wide-memory derivative
    :header-rows: 1
@@ -1855,6 +1859,55 @@ tried with one stack in two, which feeds every pin strip from within about
 7 um, and the stacks then left the last overflow on M6 over the macros'
 pin side. It keeps one in four, as the compact, and the drop at each macro
 is reported from the sign-off run (``make wide-ir-macros``).
+
+Power
+~~~~~
+
+Power on the sustained workload is held to 105 mW. The kit's macro views
+are placeholders: every size draws 1.345 pJ on each clock edge at each
+clock pin whatever its enable (2.42 mW at 900 MHz), 0.013 pJ per written
+bit and 0.13 mW of leakage, so six macros fewer save about 15 mW by the
+views alone, and a real 256x256, which reads about twice a 256x128's array
+energy, would save less. The figures are the views' estimate.
+
+.. list-table:: Power by part on the sustained workload (runs 69 and 100)
+   :header-rows: 1
+
+   * - Part
+     - Compact
+     - Wide
+   * - Macro clock
+     - 58.11 mW
+     - 43.58 mW
+   * - Macro pins
+     - 0.20 mW
+     - 0.17 mW
+   * - Leakage
+     - 2.57 mW
+     - 1.79 mW
+   * - Macro adder (6 mW a 256x256, 3 mW a 256x128, 1 mW each other)
+     - 43.00 mW
+     - 43.00 mW
+   * - Clock tree
+     - 3.89 mW
+     - 2.83 mW
+   * - Other cells
+     - 7.78 mW
+     - 7.63 mW
+   * - Total
+     - 115.55 mW
+     - 99.00 mW
+
+Drop-in rules
+~~~~~~~~~~~~~
+
+The wide takes the compact's slot on the same terms: the die, the pins
+with their layers, shapes, places and order, the reserved M7 tracks and
+the M9 straps are the compact's, and the pin check holds the wide's layout
+to the compact's committed abstract, the north pins to their x as well.
+The clocks, port budgets, modes and scan pins are the released ones. The
+clock's latency to the registers and the timing of every port are the
+wide's own, and its Liberty models carry them.
 
 Reference aging
 ---------------
