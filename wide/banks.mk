@@ -1,8 +1,9 @@
 # equivalence of the released data banks (two 256x128 macros a way) and the wide form (one 256x256
 # a way) at their ports, with the macro models: both forms side by side in one four-state
-# simulation
+# simulation, and a formal proof over every state in two states (wide-banks-proof, about 20 minutes)
 
 include tools/banks_sim.mk
+include tools/banks_proof.mk
 
 BANKS_DIR ?= build/wide/banks
 BANKS_THREADS ?= 2
