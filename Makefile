@@ -29,8 +29,8 @@ include wide/banks.mk
 # the placed netlist, early sign-off on the placed layout and the floorplan, scan and Vt targets.
 # The compact derivative: its function checks, the flow through placement with its gates, equivalence
 # of the placed netlist, early sign-off, and the floorplan, pin, scan and Vt targets.
-# The wide-memory derivative: its function checks with mutants, the channel plan of its floorplan, then
-# as the compact.
+# The wide-memory derivative: its function checks with mutants, its data banks against the released
+# ones, the channel plan of its floorplan, then as the compact.
 SIGNOFF_JOBS ?= 6
 CI_THREADS ?= 5
 
@@ -80,6 +80,7 @@ ci-compact:
 
 ci-wide:
 	signoff run signoff/tellin_cpe_wide.toml -j 3 --only lock,design,bench,mutants --out build/signoff/wide_function
+	$(MAKE) --no-print-directory wide-banks-equivalence wide-banks-equivalence-negative
 	$(MAKE) --no-print-directory wide-channel-plan THREADS=$(CI_THREADS)
 	$(MAKE) --no-print-directory wide-flow-gates THREADS=$(CI_THREADS)
 	$(MAKE) --no-print-directory wide-place THREADS=$(CI_THREADS)

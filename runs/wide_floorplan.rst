@@ -370,6 +370,41 @@ Trial X and trial Y at their last route, on the placement of each
 .. image:: ../doc/images/wide_trial_y_congestion.png
    :width: 400
 
+After trial Z
+-------------
+
+Trials AA and AB went on from trial X's settings with one stack in four
+(``wide/config.mk``). The last overflow of X sat on a vertical edge in the
+victim column's channel, 1.3 um west of its strip, which every read and
+write of the victim column crosses to and from the east band. AA mirrored
+the victim column, its pins east toward the migration buffers, and ended
+with 1, 1, 4 and 2 tracks. AB widened the victim column's channel by 2 um
+instead, taken from the west band, and ended with 0, 0, 1 and 0; its one
+track lies on M6 just inside the second hot column's north macro among its
+write pins (123.1 to 125.4 um, y 104.9 to 107.2 um). The wide's first layout
+and sign-off (run 100) took AB.
+
+Run 100's placed layout then failed the early sign-off's placement check in
+CI: 4.05% of the rows lay over 30 um from a tap (limit 2%), the rows of the
+row gap, whose taps had been taken out from under its blockage. Three ways
+were tried:
+
+* Taps kept under the row gap and the mouths: the detailed placer stops on
+  fixed cells under a hard blockage (DPL-0033).
+* Soft blockages over the row gap and the mouths, with their taps: the early
+  check passed (0.82%), but 453 cells came to lie in the blockages, and the
+  floorplan check's keep-outs failed.
+* The rows cut out of the row gap (``CUT_ROW_GAP``), as the compact cuts
+  its mouths' rows: the early check passed (0.86%). Cutting the mouths' rows
+  as well stops the supply grid stage (PDN-0179, channels it cannot repair,
+  trial AD).
+
+The wide takes the row gap's rows cut, and its global route then ends with
+0, 0, 3 and 2 tracks, with 862 delay cells on input paths. Trial AC placed
+the update buffer freely beside the response buffer (the update register
+alone in its region), as AB's port class was over its limit; it gave 863
+delay cells on input paths and 1, 1, 4 and 3 tracks, so the regions stay.
+
 Not run or not checked
 ----------------------
 

@@ -51,19 +51,26 @@ wide-banks-equivalence:
 		grep -q '^FAIL' $(BANKS_DIR)/banks_equivalence.log || \
 		echo "FAIL banks_equivalence: exit $$status, see $(BANKS_DIR)/banks_equivalence.log"; exit 1; fi
 
-# Two mutants, each of which must end in a port mismatch: bits 100 and 101 of hot way 2's write data
+# Mutants, each of which must end in a port mismatch: bits 100 and 101 of hot way 2's write data
 # swapped in the wide copy, and the high half of victim way 1 enabled by way 0 in the released copy.
 BANKS_WIDE_MUTANT := /u_hot_w2 (/,/);/s/\.wdata *(hot_write)/.wdata ({hot_write[255:102], hot_write[100], hot_write[101], hot_write[99:0]})/
 BANKS_NARROW_MUTANT := /u_vic_w1_hi (/,/);/s/victim_ce\[1\]/victim_ce[0]/
+# A third, the wide wrapper's chip enable left on in test mode, survives the sign-off mutants, since
+# release 1.1's bench never raises test_mode during traffic.
+BANKS_TEST_MUTANT := s/ce \&\& !test_mode/ce/
 
 wide-banks-equivalence-negative:
 	@mkdir -p $(BANKS_DIR)
 	@failed=0; \
-	for mutant in wide narrow; do \
-		if [ $$mutant = wide ]; then mutation='$(BANKS_WIDE_MUTANT)'; else mutation='$(BANKS_NARROW_MUTANT)'; fi; \
+	for mutant in wide narrow test; do \
+		case $$mutant in \
+			wide) mutation='$(BANKS_WIDE_MUTANT)'; file=wide_cpe_data_banks.sv;; \
+			narrow) mutation='$(BANKS_NARROW_MUTANT)'; file=narrow_cpe_data_banks.sv;; \
+			test) mutation='$(BANKS_TEST_MUTANT)'; file=wide_cpe_sram_256x256.sv;; \
+		esac; \
 		directory=$(BANKS_DIR)/negative_$$mutant; \
 		if $(MAKE) --no-print-directory wide-banks-equivalence BANKS_DIR=$$directory \
-			BANKS_MUTATE_FILE=$${mutant}_cpe_data_banks.sv BANKS_MUTATION="$$mutation" > $$directory.log 2>&1; then \
+			BANKS_MUTATE_FILE=$$file BANKS_MUTATION="$$mutation" > $$directory.log 2>&1; then \
 			echo "FAIL banks_equivalence_negative: the $$mutant mutant passed"; failed=1; \
 		elif grep -q '^mutated: ' $$directory.log && grep -q '^mismatch: ' $$directory.log && \
 			grep -q '^FAIL banks_equivalence: [0-9]* mismatches' $$directory.log; then \

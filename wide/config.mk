@@ -20,6 +20,10 @@ export DATA_ROW_GAP_ROWS = 0
 export DATA_SOUTH_FLIP = 0
 export DATA_NORTH_FLIP = 1
 export WIDE_MOUTH_DEPTH = 6.0
+# The row gap's rows are cut, as its taps would stand under its blockage and its rows would
+# otherwise run over 30 um from a tap. The mouths keep theirs, since the supply grid's channel
+# repair fails where their rows are cut.
+export CUT_ROW_GAP = 1
 
 # west band: the tag SRAMs on either side of the row gap, 11 um clear of the registers' regions
 export WEST_BAND_WIDTH = 42.0

@@ -134,9 +134,42 @@ foreach inst $wb_macros {
 set wb_x1 [expr {$east_x0 + $width}]
 set wb_y1 [expr {$y - $y_grid}]
 
+# rows cut out of an area, so that no tap or end cap lands there and no row runs far from a tap
+proc cut_rows_in {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set left [ord::microns_to_dbu $x0]
+  set right [ord::microns_to_dbu $x1]
+  set bottom [ord::microns_to_dbu $y0]
+  set top [ord::microns_to_dbu $y1]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $left || [$box xMin] >= $right} continue
+    set site [$row getSite]
+    set width [$site getWidth]
+    set name [$row getName]
+    lassign [$row getOrigin] origin_x origin_y
+    set orient [$row getOrient]
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set sites [expr {($left - $origin_x) / $width}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $sites $width
+    }
+    set start [expr {$origin_x + (($right - $origin_x + $width - 1) / $width) * $width}]
+    set sites [expr {($row_end - $start) / $width}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $start $origin_y $orient HORIZONTAL $sites $width
+    }
+  }
+}
+
 # The row gap carries the write records across the block, so a level may keep cells out of it.
 if {!$::env(DATA_ROW_GAP_ROWS)} {
-  lappend gaps [list $block_x0 [expr {$row_y(south) + $data_height}] $block_x1 $row_y(north)]
+  set row_gap_box [list $block_x0 [expr {$row_y(south) + $data_height}] $block_x1 $row_y(north)]
+  if {[info exists ::env(CUT_ROW_GAP)] && $::env(CUT_ROW_GAP)} {
+    cut_rows_in {*}$row_gap_box
+  }
+  lappend gaps $row_gap_box
 }
 # Channel mouths: where a channel meets the row gap the nets turn between the gap and the channel,
 # so a level may keep cells out of the channel for a depth above and below the gap.
@@ -151,7 +184,11 @@ if {$mouth_depth > 0} {
       set x1 $macro_x
       set x0 [expr {$macro_x - $channel}]
     }
-    lappend gaps [list $x0 [expr {$row_y(south) + $data_height - $mouth_depth}] $x1 [expr {$row_y(north) + $mouth_depth}]]
+    set mouth [list $x0 [expr {$row_y(south) + $data_height - $mouth_depth}] $x1 [expr {$row_y(north) + $mouth_depth}]]
+    if {[info exists ::env(CUT_MOUTHS)] && $::env(CUT_MOUTHS)} {
+      cut_rows_in {*}$mouth
+    }
+    lappend gaps $mouth
   }
 }
 if {!$::env(DATA_SOUTH_CHANNEL_ROWS) && $row_y(south) > $core_y0} {

@@ -68,7 +68,7 @@ WIDE_SIGNOFF_CHECKS = handoff-wide check-handoff-sdc check-handoff-sdc-negative 
 	check-xreset check-vt clock-report check-floorplan check-floorplan-bands check-floorplan-bands-negative check-pins \
 	check-pins-negative check-overflow check-hold-buffers check-hold-classes-negative check-lef check-lef-negative \
 	check-liberty check-liberty-negative liberty-arc-search liberty-arc-search-negative wide-ir-macros wide-power \
-	wide-spares-dry-run
+	wide-spares-dry-run wide-banks-equivalence wide-banks-equivalence-negative
 
 .PHONY: handoff-wide handoff-wide-views signoff-command-wide signoff-wide
 
