@@ -149,7 +149,7 @@ check-floorplan-utilization-negative: $(filter-out $(FINAL_DEF) $(ECO_FINAL_DEF)
 	grep "^FAIL utilization .*limit $(FLOORPLAN_UTILIZATION_LIMIT)%)$$" $(CHECKS_DIR)/floorplan_filled.txt
 
 # the level's settings with signal routing raised to M8, read after its own file, must fail the layer
-check-floorplan-settings-negative: FLOORPLAN_SETTINGS += tests/cases/floorplan_raised_layer.mk
+check-floorplan-settings-negative: override FLOORPLAN_SETTINGS += tests/cases/floorplan_raised_layer.mk
 check-floorplan-settings-negative: $(filter-out $(FINAL_DEF) $(ECO_FINAL_DEF),$(FLOORPLAN_DEF))
 	mkdir -p $(CHECKS_DIR)
 	if CHECK_REPORT=$(CHECKS_DIR)/floorplan_raised.txt $(FLOORPLAN_CHECK) > $(CHECKS_DIR)/floorplan_raised.log 2>&1; then \

@@ -16,6 +16,7 @@ WIDE_FLOW = FLOW_VARIANT=$(WIDE_VARIANT) FLOW_CONFIG=$(WIDE_CONFIG) FLOW_MACROS=
 	FLOW_STAMP_EXTRA="compact/config.mk $(filter-out %/route_eco.tcl %/route_extract.tcl %/route_timing.tcl,$(wildcard compact/*.tcl))" \
 	SYNTH_MACROS="$(WIDE_MACROS)" FLOW_NETLIST=$(WIDE_DIR)/synth/tellin_cpe.v SYNTH_DIR=$(WIDE_DIR)/synth \
 	CHECKS_DIR=$(WIDE_CHECKS) EARLY_CONFIG=signoff/tellin_cpe_wide.toml PIN_REFERENCE_DEF=views/compact/tellin_cpe.lef \
+	MACRO_MODELS="$(filter-out %/fakeram_256x128.sv,$(sort $(wildcard tb/macros/*.sv))) $(WIDE_MODELS)" \
 	FLOORPLAN_SETTINGS="flow/config.mk compact/config.mk wide/config.mk $(filter-out wide/config.mk,$(WIDE_CONFIG))"
 
 wide-place: wide-synth
@@ -59,7 +60,6 @@ WIDE_VIEWS = $(WIDE_FLOW) SCAN_NETLIST=$(WIDE_RESULTS)/6_final.v SCAN_CHAINS=$(W
 	FLOORPLAN_CHAINS=$(WIDE_RESULTS)/scan_chains_cts.txt VT_DEF=$(WIDE_FINAL_DEF) FLOORPLAN_DEF=$(WIDE_FINAL_DEF) \
 	FLOORPLAN_UTILIZATION_LIMIT=$(WIDE_UTILIZATION_LIMIT) PIN_DEF=$(WIDE_FINAL_DEF) \
 	CLOCK_ODB=$(WIDE_RESULTS)/6_final.odb TREE_SLEW_LIMIT_PS=100 RTL_FILES="$$(echo $(WIDE_SRC)/rtl/*.sv)" \
-	MACRO_MODELS="$(filter-out %/fakeram_256x128.sv,$(sort $(wildcard tb/macros/*.sv))) $(WIDE_MODELS)" \
 	HANDOFF_DIR=build/handoff_wide HANDOFF_RESULTS=$(WIDE_RESULTS) \
 	HOLD_ODB=$(WIDE_RESULTS)/6_final.odb HOLD_BUFFER_LIMIT=$(WIDE_HOLD_BUFFER_LIMIT) \
 	HOLD_CLASS_LIMITS="$(WIDE_HOLD_CLASS_LIMITS)" OVERFLOW_LOGS=$(WIDE_LOGS)/5_1_grt.log \
