@@ -330,10 +330,10 @@ differs from the compact as follows:
 - The timing models were searched over every port at SS, TT and FF,
   setup and hold, against the layout (``make liberty-arc-search``). No
   port's worst path takes an arc between two outputs of a cell. The
-  models read no port more than 0.01 ps better than the layout, and at
-  most 0.93 ps worse (setup of ``dma_awaddr[60]`` at SS).
+  models read no port more than 0.10 ps better than the layout, and at
+  most 1.09 ps worse (setup of ``scan_out[13]`` at SS).
 
-.. list-table:: Model errors of the wide, model slack less layout slack (run 100)
+.. list-table:: Model errors of the wide, model slack less layout slack (run 101)
    :header-rows: 1
 
    * - Corner
@@ -342,28 +342,28 @@ differs from the compact as follows:
      - Most pessimistic
    * - SS
      - setup
-     - +0.01 ps, ``dma_rdata[156]``
-     - -0.93 ps, ``dma_awaddr[60]``
+     - +0.01 ps, ``csr_wdata[21]``
+     - -1.09 ps, ``scan_out[13]``
    * - SS
      - hold
-     - +0.01 ps, ``dma_araddr[42]``
-     - -0.01 ps, ``csr_rdata[13]``
+     - +0.01 ps, ``csr_bvalid``
+     - -0.01 ps, ``csr_rdata[31]``
    * - TT
      - setup
-     - +0.00 ps
-     - -0.51 ps, ``tcp_rsp_data[268]``
+     - +0.01 ps, ``dma_rdata[11]``
+     - -0.69 ps, ``dma_araddr[6]``
    * - TT
      - hold
-     - +0.01 ps, ``dma_araddr[25]``
-     - -0.01 ps, ``dma_araddr[57]``
+     - +0.01 ps, ``dma_awaddr[36]``
+     - -0.01 ps, ``csr_rdata[23]``
    * - FF
      - setup
-     - +0.00 ps
-     - -0.42 ps, ``scan_out[10]``
+     - +0.10 ps, ``dma_bvalid``
+     - -0.54 ps, ``tcp_rsp_data[102]``
    * - FF
      - hold
-     - +0.01 ps, ``scan_out[14]``
-     - -0.01 ps, ``csr_rdata[15]``
+     - +0.01 ps, ``dma_awaddr[41]``
+     - -0.01 ps, ``dma_rready``
 
 Of the 1,525 ports, 1,394 are timed in both views, ``scan_en`` and
 ``test_mode`` in the layout alone, and 129 tied or unused bits in neither.

@@ -1785,9 +1785,10 @@ along the block, and the read pins face the block's south and north edges.
 Each column has its channel west of the strip. The channels are 21.5 um
 for the hot columns and 23.5 um for the victim column, whose reads and
 writes all cross it to and from the east band. The row gap is 6.74 um and
-free of cells, and the channels are kept free of cells for 6 um above and
-below it, where the nets turn between the gap and the channels. The south
-row stands 2.16 um above the core edge.
+free of cells, with its rows cut so that no row runs far from a tap, and
+the channels are kept free of cells for 6 um above and below it, where the
+nets turn between the gap and the channels. The south row stands 2.16 um
+above the core edge.
 
 The west band holds the tag SRAMs on either side of the row gap and the
 parked queue's register file at the south edge. The response register is
@@ -1802,9 +1803,10 @@ holds the write-back column open level with the row gap and the ECO
 region, which it shares with the band's logic.
 
 The floorplan was chosen at global routing over trials A to AB
-(``runs/wide_floorplan.rst``). The flow's global route ends with no
-overflow at its first route and after every repair only where the
-overflow check passes. Band and strip densities are held to 60%, the
+(``runs/wide_floorplan.rst``). Its best, trial AB, ended its routes with
+0, 0, 1 and 0 tracks, and the layout with the row gap's rows cut ends with
+0, 0, 3 and 2, so the goal of no overflow at every route is not met and
+stands open. Band and strip densities are held to 60%, the
 target density of global placement, as in the compact. Regions of
 registers placed by plan count with their members.
 
@@ -1817,11 +1819,13 @@ post-route stage with its ECO to a 5 ps margin in up to three rounds, the
 SRAMs' own clock buffers two stages ahead of the registers, and scan
 chains by clock gate. The hold-buffer limits by class were set before the
 first routed run from the compact's limits, the macro class scaled by the
-macro count (13 of 19), and are not moved afterwards. The first layout
-(run 100) holds 1,584 port-class buffers, over the limit: with the
-capture registers of ``tcp_upd_data`` beside their pins, the padding of
-the inputs to the ports' 30 ps hold margin takes 769 delay cells, where
-the compact's takes 537.
+macro count (13 of 19), and are not moved afterwards. The layout for
+release 1.5 (run 101) holds 1,774 port-class and 520 macro-class buffers,
+over both limits. With the capture registers of ``tcp_upd_data`` beside
+their pins, the padding of the inputs to the ports' 30 ps hold margin
+takes 862 delay cells, where the compact's takes 537, and the write-back
+register files and the victim macros lead their registers by less than
+in the compact.
 
 .. list-table:: Hold-buffer limits of the wide-memory derivative
    :header-rows: 1
@@ -1870,7 +1874,7 @@ bit and 0.13 mW of leakage, so six macros fewer save about 15 mW by the
 views alone, and a real 256x256, which reads about twice a 256x128's array
 energy, would save less. The figures are the views' estimate.
 
-.. list-table:: Power by part on the sustained workload (runs 69 and 100)
+.. list-table:: Power by part on the sustained workload (runs 69 and 101)
    :header-rows: 1
 
    * - Part
@@ -1881,22 +1885,22 @@ energy, would save less. The figures are the views' estimate.
      - 43.58 mW
    * - Macro pins
      - 0.20 mW
-     - 0.17 mW
+     - 0.16 mW
    * - Leakage
      - 2.57 mW
-     - 1.79 mW
+     - 1.78 mW
    * - Macro adder (6 mW a 256x256, 3 mW a 256x128, 1 mW each other)
      - 43.00 mW
      - 43.00 mW
    * - Clock tree
      - 3.89 mW
-     - 2.83 mW
+     - 3.16 mW
    * - Other cells
      - 7.78 mW
      - 7.63 mW
    * - Total
      - 115.55 mW
-     - 99.00 mW
+     - 99.32 mW
 
 Drop-in rules
 ~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
-Wide-memory derivative, first layout and sign-off
-=================================================
+Wide-memory derivative, layout and sign-off
+===========================================
 
-Run 100 is the wide-memory derivative's layout for release 1.5: the
+Run 100 is the wide-memory derivative's first layout: the
 floorplan of trial AB (``runs/wide_floorplan.rst``) in ``wide/config.mk``,
 ``make wide-final`` at 8 threads from the synthesized netlist of 51,256
 cells (the same at 2 and at 8 threads), then its hand-off views, committed
@@ -29,6 +29,22 @@ ps at FF and +59.6 ps of setup at SS.
 The ``record`` line is not applicable because the level had no recorded
 figures to compare; the run wrote its first ones.
 
+Run 100's placed layout then failed the early sign-off in CI, as the row
+gap's rows ran over 30 um from a tap (``runs/wide_floorplan.rst``, After
+trial Z). Run 101 is the layout for release 1.5: run 100's settings with the
+row gap's rows cut (``CUT_ROW_GAP``), the same flow at 8 threads, its views
+committed in 47aa28f and signed off again with ``--record`` at 7fa6f85. Its
+global route ends with 0, 0, 3 and 2 tracks, and its post-route stage took
+one round (one delay cell) and read +65.4 ps of setup at SS and +5.7 ps of
+hold at FF.
+
+.. code-block:: text
+
+   SIGNOFF PASS tellin_cpe_wide: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every project check of the summary passes but the overflow and the hold
+buffers, which read OPEN.
+
 Figures
 -------
 
@@ -38,39 +54,51 @@ Figures
    * - Figure
      - Compact, run 69
      - Wide, run 100
+     - Wide, run 101
    * - Macros
      - 19
+     - 13
      - 13
    * - Placed standard cells
      - 65,203
      - 64,653
+     - 65,045
    * - Utilization
      - 64.4%
      - 63.7%
+     - 63.9%
    * - Setup slack SS / TT / FF (ps)
      - +73.1 / +236.5 / +299.1
      - +70.4 / +246.9 / +306.7
+     - +72.9 / +252.9 / +315.1
    * - Hold slack SS / TT / FF (ps)
      - +15.9 / +10.0 / +4.3
      - +26.1 / +16.6 / +3.9
+     - +25.3 / +15.9 / +6.4
    * - Clock skew at SS, sign-off / registers in the clock report (ps)
      - 49.4 / 30.3
      - 40.9 / 26.5
+     - 40.3 / 29.6
    * - Global-route overflow after the four routes (tracks)
      - 2, 2, 2, 0
      - 0, 0, 1, 0
+     - 0, 0, 3, 2
    * - Hold buffers: macro, scan, port, register
      - 7, 786, 1,305, 445
      - 403, 736, 1,584, 290
+     - 520, 768, 1,774, 184
    * - Hold buffers, total
      - 2,543 (limit 4,000)
      - 3,013 (limit 3,780)
+     - 3,246 (limit 3,780)
    * - IR drop, worst (limit 3%)
      - 1.03%
+     - 1.05%
      - 1.05%
    * - Power on the sustained workload (goal 105 mW for the wide)
      - 115.6 mW
      - 99.0 mW
+     - 99.3 mW
 
 The slacks, utilization, the first skew, IR and power are the sign-off
 command's; the registers' skew, the overflow and the hold buffers are the
@@ -89,29 +117,37 @@ on each 64x64 register file), the macro adder the limits' power per macro.
    * - Part (mW)
      - Compact, run 69
      - Wide, run 100
+     - Wide, run 101
    * - Macro clock
      - 58.11
+     - 43.58
      - 43.58
    * - Macro pins
      - 0.20
      - 0.17
+     - 0.16
    * - Leakage
      - 2.57
      - 1.79
+     - 1.78
    * - Macro adder (3 or 6 mW a data macro, 1 mW each other)
+     - 43.00
      - 43.00
      - 43.00
    * - Clock tree
      - 3.89
      - 2.83
+     - 3.16
    * - Other cells
      - 7.78
+     - 7.63
      - 7.63
    * - Total
      - 115.55
      - 99.00
+     - 99.32
 
-The saving of 16.6 mW is almost all the macros' clock (14.5 mW for six
+The saving of 16.6 mW in run 100 (16.2 mW in run 101) is almost all the macros' clock (14.5 mW for six
 macros fewer), their leakage and the shorter clock tree. The kit's views
 draw the same clock energy for every size and the adder gives a 256x256 the
 two halves' 6 mW, so the figure is the views' estimate; a real 256x256
@@ -121,7 +157,8 @@ would save less.
 Drop at each macro
 ------------------
 
-``make wide-ir-macros`` reads the sign-off run's voltage files. The data
+``make wide-ir-macros`` reads the sign-off run's voltage files (run 100;
+run 101 reads the same to 0.001%). The data
 macros, now 33.25 um wide under one supply stack in four, see the worst
 drop, about what the compact's widest macro saw (1.03% in run 69).
 
@@ -150,17 +187,19 @@ the macros, and its drop was not measured.
 Hold buffers
 ------------
 
-The port class holds 1,584 buffers against a limit of 1,500, set from the
-compact's limits before this run and not moved. The padding of the input
-ports to their 30 ps hold margin put 769 delay cells on input paths, where
-the compact's run 69 put 537, because the capture registers of
-``tcp_upd_data`` now stand beside their pins. Trial AC placed the update
-buffer freely and gave 863 and more overflow, as the placer keeps those
-registers by the pins as well. The item stands in ``signoff/pending``.
-The macro class rose from the compact's 7 to 403, within its limit of 480:
-the write-back register files 0 to 2 and the victim macros lead their
-registers by only 0 to 20 ps at SS, against the compact's least lead of
-about 40 ps, and their data inputs took the buffers.
+The port class holds 1,584 buffers in run 100 and 1,774 in run 101, against
+a limit of 1,500 set from the compact's limits before run 100 and not
+moved. The padding of the input ports to their 30 ps hold margin put 769
+and 862 delay cells on input paths, where the compact's run 69 put 537,
+because the capture registers of ``tcp_upd_data`` stand beside their pins.
+Trial AC placed the update buffer freely and gave 863 and more overflow, as
+the placer keeps those registers by the pins as well. The macro class rose
+from the compact's 7 to 403 in run 100 and 520 in run 101, over its limit
+of 480 in the second: the write-back register files and the victim macros
+lead their registers by less than the compact's (at FF in run 101 two
+register files lag by 8 to 14 ps and the victim macros lead by 1 to 6 ps),
+and their data inputs took the buffers. Both classes stand in
+``signoff/pending``.
 
 Checks of the first run
 -----------------------
@@ -175,16 +214,17 @@ take the level's models (``MACRO_MODELS``) and pass on this layout:
    PASS reset_xcheck: no unknown control output after the chip, core and register resets
 
 The model-error search, the spare finder's dry run and the power breakdown
-joined the wide's check list after this run and were run on its layout by
-hand: every port's model is within +0.01 ps on the optimistic side and
--0.93 ps on the other at the three corners, no worst path takes an arc
-between two outputs of a cell, and the dry run found the 144 spares as
-placed with the database unchanged.
+joined the wide's check list after run 100 and were run on its layout by
+hand, then in run 101's list: every port's model is within +0.01 ps (run
+100) and +0.10 ps (run 101) on the optimistic side and -0.93 and -1.09 ps
+on the other at the three corners, no worst path takes an arc between two
+outputs of a cell, and the dry run found the 144 spares as placed with the
+database unchanged.
 
 Not run
 -------
 
-The release run (``runs/release.rst``) rebuilds this layout from a clean
-checkout; its figures are those of that run. No DRC beyond the sign-off
+The release run (``runs/release.rst``) rebuilds run 101's layout from a
+clean checkout. No DRC beyond the sign-off
 command's was run, and the router left 65 minimum-step markers on the
 ``VSS`` straps of M9, none on a signal net.
