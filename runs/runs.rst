@@ -561,3 +561,14 @@ Figures that rest on the macros' typical-only views are estimates.
      - 0 DRC; 65 router markers on ``VSS`` of M9
      - 10,435
      - ``wide_closure.rst``
+   * - 101
+     - wide (47aa28f, signed off at 7fa6f85)
+     - sign-off with ``--record`` of the layout with the row gap's rows
+       cut: SIGNOFF PASS; overflow and the port and macro hold classes open
+     - +72.9
+     - 0
+     - +6.4 (FF)
+     - 0, 0, 3, 2
+     - 0 DRC; 65 router markers on ``VSS`` of M9
+     - 10,523
+     - ``wide_closure.rst``
