@@ -529,6 +529,24 @@ tree and the other cells (``flow/checks/power_breakdown.py``). It fails
 where the parts do not add up to the sign-off figure within 0.05 mW, which
 it did when given the wide's limits on the compact's run.
 
+``make wide-banks-equivalence`` simulates both forms of the data banks side
+by side in the four-state simulator, each copied with its module names
+prefixed, from the same random accesses: every word of every way written
+and read back, then random traffic with several ways at once, the window
+records, ``test_mode`` runs and unknown inputs, 27,127 cycles with seed 1.
+All three outputs are compared twice a cycle, and an unknown bit matches
+only the same unknown bit of the other form. It also checks the released
+form's reads against its own model of the banks, and fails unless every
+word was written and read back. ``make wide-banks-equivalence-negative``
+runs it on three mutated copies (two write-data bits swapped in the wide
+form, a victim half enabled by the other way in the released form, and the
+wide wrapper's chip enable left on in test mode), each of which must end
+in port mismatches. ``make wide-banks-proof`` proves the wide form's
+synthesized netlist, with the macro models read as logic, equal to the
+released RTL and to the wide RTL in two states, registers matched freely
+from the first cycle; its failing case exchanges two hot ways' read
+selects and must be refused.
+
 ``make spares-dry-run`` runs the metal revision's stage on a copy of a
 level's final database with ``METAL_DRY_RUN=1``, which finds and reports
 the free spares by kind and the ECO region and stops. It passes when every

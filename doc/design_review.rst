@@ -1269,8 +1269,8 @@ cause, or stands open with the run that shows it.
      - Run on a copy of run 69's routed database at a 1,011 ps clock and a
        200 ps slew limit, one round left 8 setup endpoints and 24 slew
        misses. The stage now runs further rounds while misses remain, up to
-       three, and closed the case in two. The wide's own layout took two
-       rounds.
+       three, and closed the case in two. The wide's first layout (run 100)
+       took two rounds.
      - ``make route-eco-miss`` with its failing case
        (``runs/compact_eco_checks.rst``).
    * - 86
