@@ -337,3 +337,64 @@ the compact's is run 69's:
 CI on a clean clone of commit 527238c, alone, passed in 8 minutes 18
 seconds. The commits after 321e16e change the documents, the records and
 the tool notes, and no built file.
+
+Release 1.5, run 102
+--------------------
+
+Run 102 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit 7fa6f85, with the shared documents beside it, from 21:30 to 23:21
+(1 hour 51 minutes). The lanes were those of run 70 with the wide
+derivative between the compact and the grade: the three released levels in
+one lane, and the compact, the wide and the grade in the other, the grade's
+checks waiting for release 1.1's final DEF. Each level's flow ran at 8
+threads and each sign-off run with 7 checks at a time.
+
+.. code-block:: text
+
+   SIGNOFF PASS tellin_cpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tellin_cpe_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_metal: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_wide: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_1ghz: 31 passed; not applicable: antenna, levels, faults
+   signoff: released levels exit 0, derivatives and grade exit 0
+
+Every figure of each level equalled the recorded one (``record`` passed on
+all six; the wide's figures are run 101's). Of the 103 project checks of
+the summary, 100 passed. The three that fail read OPEN, as
+``signoff/pending`` lists them, so neither derivative is signed off:
+
+.. code-block:: text
+
+   OPEN tellin_cpe_compact check-overflow
+   OPEN tellin_cpe_wide check-overflow
+   OPEN tellin_cpe_wide check-hold-buffers
+
+The model check's failing case failed as it must on the compact and the
+grade (``check-liberty-negative`` PASS), and the compact's model check
+itself now passes. The final DEFs of the released levels and the grade are
+byte for byte run 70's, the compact's is run 69's and the wide's is run
+101's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Final DEF
+   * - ``tellin_cpe``
+     - 5b44c9e3ad922fe1..., as runs 20, 27, 61 and 70
+   * - ``tellin_cpe_eco``
+     - 4edeec2d4d5c4437..., as runs 20, 27, 61 and 70
+   * - ``tellin_cpe_metal``
+     - 74a9a7b068fd66a1..., as runs 20, 27, 61 and 70
+   * - ``tellin_cpe_1ghz``
+     - 2e094d383b78984a..., as runs 26, 27, 61 and 70
+   * - ``tellin_cpe_compact``
+     - 84073cb606f952fa..., as runs 69 and 70
+   * - ``tellin_cpe_wide``
+     - a24c35789579aefe..., as run 101
+
+An earlier release run of commit 1845bbd was stopped after eight minutes,
+when the wide's placed layout was found to fail the early sign-off's tap
+check in CI (``runs/wide_floorplan.rst``); the layout was mended, signed off
+again (run 101) and run 102 started from the new commit.

@@ -572,3 +572,15 @@ Figures that rest on the macros' typical-only views are estimates.
      - 0 DRC; 65 router markers on ``VSS`` of M9
      - 10,523
      - ``wide_closure.rst``
+   * - 102
+     - release 1.5 (7fa6f85)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout: six
+       levels, SIGNOFF PASS on each, 100 of 103 project checks passing and
+       three open
+     - see ``signoff.csv``
+     - see ``signoff.csv``
+     - see ``signoff.csv``
+     - 2, 2, 2, 0 (compact); 0, 0, 3, 2 (wide); the others as run 70
+     - 0 router violations on signal nets, 0 DRC
+     - see ``signoff.csv``
+     - ``release.rst``
