@@ -104,6 +104,16 @@ The slacks, utilization, the first skew, IR and power are the sign-off
 command's; the registers' skew, the overflow and the hold buffers are the
 project's checks.
 
+Run 101's routed layout, and its overflow after the last global route
+(``flow/scripts/layout_maps.py`` on ``congestion_post_repair.rpt``, two
+edges in the second hot column's channel):
+
+.. image:: ../doc/images/wide_routed.png
+   :width: 400
+
+.. image:: ../doc/images/wide_congestion.png
+   :width: 400
+
 Power
 -----
 
