@@ -398,3 +398,8 @@ An earlier release run of commit 1845bbd was stopped after eight minutes,
 when the wide's placed layout was found to fail the early sign-off's tap
 check in CI (``runs/wide_floorplan.rst``); the layout was mended, signed off
 again (run 101) and run 102 started from the new commit.
+
+CI on a clean clone of commit e0bedaf, alone, passed in 13 minutes 31
+seconds, with the wide derivative as a fourth part. The commits after
+7fa6f85 change the documents, the records and the pending rows' text, and
+no built file.
