@@ -38,6 +38,15 @@ export REGISTER_REGION_SPLIT = 87.5
 export REGISTER_REGION_TOP = 178.0
 export RESPONSE_REGION_PATTERNS = u_pipe.response_register*
 
+# clock tree: the SRAM clock buffers fed three stages above the registers in place of the compact's
+# two, and the update buffer's two clock gates hung one stage higher in the tree (wide/cts_post.tcl),
+# as the write-back register files lagged their registers and the update buffer's registers were
+# clocked about 25 ps after the mean arrival that the input budgets count from, and both took hold
+# buffers over their classes' limits (trials AE to AG)
+export POST_CTS_TCL = $(PROJECT_DIR)/wide/cts_post.tcl
+export PORT_GATE_ADVANCE = u_pipe.g_update_buffer*.u_gate.u_icg
+export MACRO_CLOCK_ADVANCE = 3
+
 # supply grid: the compact's one stack in four along each strap over the macros, because each
 # stack takes an M6 track over the macros and one in two left the last overflow there; IR is
 # reported per macro
