@@ -1282,3 +1282,18 @@ cause, or stands open with the run that shows it.
        database unchanged.
      - ``make compact-spares-dry-run`` with its failing case
        (``runs/compact_eco_checks.rst``).
+   * - 87
+     - The wide's layout of run 101 held 1,774 port-class and 520
+       macro-class hold buffers against limits of 1,500 and 480, after one
+       attempt (trial AC) on the port class and none on the macro class.
+     - serious
+     - The cause was read on the placed tree: the update buffer's
+       registers were clocked 24.6 ps after the mean arrival that the
+       input budgets count from, and the write-back register files after
+       the registers that write them. The update buffer's two clock gates
+       now hang one tree stage higher, and the SRAM clock buffers are fed
+       one stage higher than the compact's (trials AE to AG). The limits
+       were not moved.
+     - ``make check-hold-buffers`` on run 103 (54, 782, 1,391 and 341
+       buffers by class) and the sign-off command's clock checks
+       (``runs/wide_closure.rst``).

@@ -319,7 +319,12 @@ differs from the compact as follows:
   The LEF abstract has the compact's size and pins, and its obstructions
   on M2 to M6 differ.
 - The clock's latency to the registers is not the compact's. The wide's
-  Liberty models carry it.
+  Liberty models carry it. The update buffer's registers, which capture
+  ``tcp_upd_data``, are clocked one tree stage earlier than the tree
+  builder places them, and the SRAMs one stage earlier than in the
+  compact, both for hold (specification, Wide-memory derivative). The
+  sign-off command's port skew figure is 38.2 ps (run 103; 16.9 ps in
+  run 101).
 - The spare pool stands beside the write-back macros in an ECO region
   shared with the logic around it, as in the compact. A dry run of the
   metal-revision stage finds all 144 spares, twelve of each kind, and
@@ -330,10 +335,10 @@ differs from the compact as follows:
 - The timing models were searched over every port at SS, TT and FF,
   setup and hold, against the layout (``make liberty-arc-search``). No
   port's worst path takes an arc between two outputs of a cell. The
-  models read no port more than 0.10 ps better than the layout, and at
-  most 1.09 ps worse (setup of ``scan_out[13]`` at SS).
+  models read no port more than 0.01 ps better than the layout, and at
+  most 0.95 ps worse (setup of ``tcp_rsp_data[265]`` at SS).
 
-.. list-table:: Model errors of the wide, model slack less layout slack (run 101)
+.. list-table:: Model errors of the wide, model slack less layout slack (run 103)
    :header-rows: 1
 
    * - Corner
@@ -342,28 +347,28 @@ differs from the compact as follows:
      - Most pessimistic
    * - SS
      - setup
-     - +0.01 ps, ``csr_wdata[21]``
-     - -1.09 ps, ``scan_out[13]``
+     - +0.01 ps, ``scan_in[0]``
+     - -0.95 ps, ``tcp_rsp_data[265]``
    * - SS
      - hold
-     - +0.01 ps, ``csr_bvalid``
-     - -0.01 ps, ``csr_rdata[31]``
+     - +0.01 ps, ``dma_araddr[10]``
+     - -0.01 ps, ``dma_araddr[20]``
    * - TT
      - setup
-     - +0.01 ps, ``dma_rdata[11]``
-     - -0.69 ps, ``dma_araddr[6]``
+     - +0.01 ps, ``dma_rdata[125]``
+     - -0.58 ps, ``tcp_rsp_data[151]``
    * - TT
      - hold
-     - +0.01 ps, ``dma_awaddr[36]``
-     - -0.01 ps, ``csr_rdata[23]``
+     - +0.01 ps, ``dma_araddr[54]``
+     - -0.01 ps, ``csr_rdata[18]``
    * - FF
      - setup
-     - +0.10 ps, ``dma_bvalid``
-     - -0.54 ps, ``tcp_rsp_data[102]``
+     - +0.01 ps, ``dma_rdata[137]``
+     - -0.52 ps, ``tcp_rsp_data[87]``
    * - FF
      - hold
-     - +0.01 ps, ``dma_awaddr[41]``
-     - -0.01 ps, ``dma_rready``
+     - +0.01 ps, ``tcp_rsp_data[117]``
+     - -0.03 ps, ``dma_wdata[122]``
 
 Of the 1,525 ports, 1,394 are timed in both views, ``scan_en`` and
 ``test_mode`` in the layout alone, and 129 tied or unused bits in neither.

@@ -1815,17 +1815,29 @@ Hold, clocks and repair
 
 The derivative takes the compact's flow as built: hold repaired on
 global-route parasitics up to a 15 ps margin and no further, the
-post-route stage with its ECO to a 5 ps margin in up to three rounds, the
-SRAMs' own clock buffers two stages ahead of the registers, and scan
-chains by clock gate. The hold-buffer limits by class were set before the
-first routed run from the compact's limits, the macro class scaled by the
-macro count (13 of 19), and are not moved afterwards. The layout for
-release 1.5 (run 101) holds 1,774 port-class and 520 macro-class buffers,
-over both limits. With the capture registers of ``tcp_upd_data`` beside
-their pins, the padding of the inputs to the ports' 30 ps hold margin
-takes 862 delay cells, where the compact's takes 537, and the write-back
-register files and the victim macros lead their registers by less than
-in the compact.
+post-route stage with its ECO to a 5 ps margin in up to three rounds, and
+scan chains by clock gate. The hold-buffer limits by class were set before
+the first routed run from the compact's limits, the macro class scaled by
+the macro count (13 of 19), and are not moved afterwards.
+
+Two clock settings depart from the compact's, both for hold. The layout of
+run 101 held 1,774 port-class and 520 macro-class buffers, over both
+limits: the update buffer's registers, which capture ``tcp_upd_data``
+beside their pins, were clocked about 25 ps after the mean arrival that the
+input budgets count from, so each of their 552 data inputs took two delay
+cells, and the write-back register files were clocked after the registers
+that write them.
+
+- The update buffer's two clock gates take their clock one stage higher in
+  the tree than the tree builder hangs them (``PORT_GATE_ADVANCE``), so
+  that their registers are clocked near the mean arrival.
+- The SRAMs' own clock buffers are fed from the net one buffer stage higher
+  in the tree than the compact's (``MACRO_CLOCK_ADVANCE`` of 3 in place of
+  2, counted as the compact's setting counts them).
+
+With both, the layout for release 1.5 (run 103) holds 54 macro-class and
+1,391 port-class buffers, and the register class takes the update
+pipeline's extra hold repair (341 of 600).
 
 .. list-table:: Hold-buffer limits of the wide-memory derivative
    :header-rows: 1

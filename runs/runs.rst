@@ -584,3 +584,16 @@ Figures that rest on the macros' typical-only views are estimates.
      - 0 router violations on signal nets, 0 DRC
      - see ``signoff.csv``
      - ``release.rst``
+   * - 103
+     - wide (e107409, views eb4fd3b)
+     - global route for trials AE to AG (the update buffer's gates a stage
+       higher, the SRAM clocks a stage higher, both), then AG's layout to
+       sign-off with ``--record``: SIGNOFF PASS; every hold class met,
+       overflow open
+     - +72.3 (trials +48.9 to +67.5 at global route)
+     - 0
+     - +6.5 (FF)
+     - 0, 0, 1, 1 (trials 0, 0, 2, 2 to 1, 1, 3, 1)
+     - 0 DRC; 65 router markers on ``VSS`` of M9
+     - 10,433
+     - ``wide_closure.rst``, ``wide_floorplan.rst``

@@ -105,16 +105,16 @@ tellin_cpe_wide,bench_hit_stream_end_ns,23431.5
 tellin_cpe_wide,bench_hit_stream_start_ns,9882.9
 tellin_cpe_wide,bench_lookup_mps,450.04
 tellin_cpe_wide,bench_update_mps,450.05
-tellin_cpe_wide,cell_area_um2,10522.9
+tellin_cpe_wide,cell_area_um2,10432.6
 tellin_cpe_wide,core_area_um2,46386.3
 tellin_cpe_wide,die_area_um2,48306.5
 tellin_cpe_wide,excepted_endpoints,4302
 tellin_cpe_wide,exceptions,9
-tellin_cpe_wide,hold_slack_ns,0.006417
+tellin_cpe_wide,hold_slack_ns,0.006498
 tellin_cpe_wide,max_delays_ns,13.333
 tellin_cpe_wide,period_ns,1.111
-tellin_cpe_wide,power_mw,99.3186
-tellin_cpe_wide,setup_slack_ns,0.072894
+tellin_cpe_wide,power_mw,99.1766
+tellin_cpe_wide,setup_slack_ns,0.072277
 tellin_cpe_wide,synth_cells,51256
 tellin_cpe_wide,timed_endpoints,65095
-tellin_cpe_wide,wire_length_um,1.06141e+06
+tellin_cpe_wide,wire_length_um,1.05791e+06

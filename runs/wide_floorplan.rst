@@ -405,6 +405,92 @@ the update buffer freely beside the response buffer (the update register
 alone in its region), as AB's port class was over its limit; it gave 863
 delay cells on input paths and 1, 1, 4 and 3 tracks, so the regions stay.
 
+Trials AE to AG: hold classes
+-----------------------------
+
+Run 101 left the port class at 1,774 hold buffers (limit 1,500) and the
+macro class at 520 (limit 480), with trial AC as the only attempt on
+either. Trials AE to AG went on from the wide's placement (the settings
+differ only after it, so each trial's variant was seeded with the wide's
+results through placement and ran the clock tree and global routing at 8
+threads, about a minute each), and were judged at global route with ``make
+check-hold-buffers`` on ``5_1_grt.odb`` and ``make check-overflow``.
+
+The cause was read first, on the wide's ``4_cts.odb`` at FF with the
+placement estimates: of 848 input-port endpoints under the ports' 30 ps
+hold margin, 552 are the update buffer's registers behind its two clock
+gates, at 22 to 23 ps of hold slack before repair; their gates hang on a
+leaf of the tree and their registers are clocked 24.6 ps after the mean
+arrival that the input budgets count from (217.0 against 192.4 ps on
+``tcp_upd_data[100]``), so each took a repair buffer and a padding cell.
+The next groups were the DMA read data (156 endpoints, +5.1 ps), the
+lookup buffers (59, +12 to +15 ps) and the CSR write data (24, +13.5 ps).
+
+* AE: the update buffer's two clock gates take their clock from the net
+  above their leaf buffer (``PORT_GATE_ADVANCE``, ``wide/cts_post.tcl``),
+  one stage higher in the tree.
+* AF: the SRAM clock buffers fed three stages above the registers
+  (``MACRO_CLOCK_ADVANCE``) in place of the compact's two, for the macro
+  class.
+* AG: both, the settings of ``wide/config.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Macro
+     - Scan
+     - Port (repair + padding)
+     - Register
+     - Total
+     - Overflow (tracks)
+     - Setup / hold slack at global route (ps)
+   * - Run 101's settings
+     - 520
+     - 767
+     - 1,774 (927 + 847)
+     - 184
+     - 3,245
+     - 0, 0, 3, 2
+     - +49.9 / +0.7
+   * - AE
+     - 532
+     - 751
+     - 1,442 (615 + 827)
+     - 375
+     - 3,100
+     - 0, 0, 2, 2
+     - +50.3 / +7.8
+   * - AF
+     - 52
+     - 780
+     - 1,733 (866 + 867)
+     - 233
+     - 2,798
+     - 1, 1, 3, 1
+     - +67.5 / +7.9
+   * - AG
+     - 54
+     - 780
+     - 1,391 (547 + 844)
+     - 341
+     - 2,566
+     - 0, 0, 1, 1
+     - +48.9 / +11.3
+
+The gate advance moves the update buffer's repair buffers (927 to 615 in
+the port class) into the register class (184 to 375), as its registers
+now launch earlier into the update pipeline; the register class stays well
+under its limit of 600. The padding count barely moves, because each
+padded endpoint takes one cell either way. The SRAM advance takes the
+macro class from 520 to 52. AG keeps both gains; its routes end with 0, 0,
+1 and 1 tracks, at one gcell edge each in the second hot column's channel
+(106.0 um, 119.1 um, horizontal) and the victim column's (171.6 um, 115.7
+um, vertical), where the router reports free tracks beyond its adjusted
+capacity. The wide's layout for release 1.5 takes AG (run 103,
+``runs/wide_closure.rst``); that layout, built from its netlist with no
+seeded stage, gave the same classes and overflow at global route.
+
 Not run or not checked
 ----------------------
 
@@ -414,8 +500,8 @@ Not run or not checked
   DRC.
 * The supply drop with one stack in four over the 256x256 (T to Z) was not
   measured. IR per macro was not run on any trial.
-* Band and strip densities, hold buffers by class and power were not read
-  for the trials.
+* Band and strip densities and power were not read for the trials, nor
+  hold buffers by class before trial AE.
 * ``make check-overflow`` reports the stock stage's incremental route as
   unread in K, R, T, X and Z, because that route prints nothing when the
   first route ends clean.
