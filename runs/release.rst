@@ -403,3 +403,65 @@ CI on a clean clone of commit e0bedaf, alone, passed in 13 minutes 31
 seconds, with the wide derivative as a fourth part. The commits after
 7fa6f85 change the documents, the records and the pending rows' text, and
 no built file.
+
+Release 1.5, run 104
+--------------------
+
+A CI run on the commits after run 102 failed, because the machine's disk
+was full and every part stopped part-way (``No space left on device``);
+CI now stops at once, naming the free space, when under 15 GB are free for
+the build, and passed on a clean clone of 3c343c9 in 12 minutes 37
+seconds. The wide's layout was then taken further:
+trials AE to AG and run 103 (``runs/wide_closure.rst``) brought every hold
+class of the wide within its limit, and its overflow to 0, 0, 1 and 1
+tracks. Release 1.5 is therefore commit 96832db.
+
+Run 104 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit 96832db, with the shared documents beside it, from 01:12 to 03:45
+(2 hours 32 minutes), in the lanes of run 102: the three released levels in one lane,
+and the compact, the wide and the grade in the other. Each level's flow ran
+at 8 threads and each sign-off run with 7 checks at a time.
+
+.. code-block:: text
+
+   SIGNOFF PASS tellin_cpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tellin_cpe_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_metal: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_wide: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_1ghz: 31 passed; not applicable: antenna, levels, faults
+   signoff: released levels exit 0, derivatives and grade exit 0
+
+Every figure of each level equalled the recorded one (``record`` passed on
+all six; the wide's figures are run 103's). Of the 103 project checks of
+the summary, 101 passed. The two that fail read OPEN, as
+``signoff/pending`` lists them, so neither derivative is signed off:
+
+.. code-block:: text
+
+   OPEN tellin_cpe_compact check-overflow
+   OPEN tellin_cpe_wide check-overflow
+
+The final DEFs of the released levels and the grade are byte for byte run
+70's, the compact's is run 69's and the wide's is run 103's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Final DEF
+   * - ``tellin_cpe``
+     - 5b44c9e3ad922fe1..., as runs 20, 27, 61, 70 and 102
+   * - ``tellin_cpe_eco``
+     - 4edeec2d4d5c4437..., as runs 20, 27, 61, 70 and 102
+   * - ``tellin_cpe_metal``
+     - 74a9a7b068fd66a1..., as runs 20, 27, 61, 70 and 102
+   * - ``tellin_cpe_1ghz``
+     - 2e094d383b78984a..., as runs 26, 27, 61, 70 and 102
+   * - ``tellin_cpe_compact``
+     - 84073cb606f952fa..., as runs 69, 70 and 102
+   * - ``tellin_cpe_wide``
+     - ec7a6934bd393b66..., as run 103
+
+The run took 41 minutes longer than run 102 on the same lanes; the cause
+was not looked into.

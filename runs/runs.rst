@@ -597,3 +597,15 @@ Figures that rest on the macros' typical-only views are estimates.
      - 0 DRC; 65 router markers on ``VSS`` of M9
      - 10,433
      - ``wide_closure.rst``, ``wide_floorplan.rst``
+   * - 104
+     - release 1.5 (96832db)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout: six
+       levels, SIGNOFF PASS on each, 101 of 103 project checks passing and
+       the two overflow checks open
+     - see ``signoff.csv``
+     - see ``signoff.csv``
+     - see ``signoff.csv``
+     - 2, 2, 2, 0 (compact); 0, 0, 1, 1 (wide); the others as run 70
+     - 0 router violations on signal nets, 0 DRC
+     - see ``signoff.csv``
+     - ``release.rst``
