@@ -1804,9 +1804,10 @@ region, which it shares with the band's logic.
 
 The floorplan was chosen at global routing over trials A to AB
 (``runs/wide_floorplan.rst``). Its best, trial AB, ended its routes with
-0, 0, 1 and 0 tracks, and the layout with the row gap's rows cut ends with
-0, 0, 3 and 2, so the goal of no overflow at every route is not met and
-stands open. Band and strip densities are held to 60%, the
+0, 0, 1 and 0 tracks; the layout with the row gap's rows cut ended with
+0, 0, 3 and 2, and with the clock settings below (run 103) ends with 0, 0,
+1 and 1, so the goal of no overflow at every route is not met and stands
+open. Band and strip densities are held to 60%, the
 target density of global placement, as in the compact. Regions of
 registers placed by plan count with their members.
 
