@@ -465,3 +465,7 @@ The final DEFs of the released levels and the grade are byte for byte run
 
 The run took 41 minutes longer than run 102 on the same lanes; the cause
 was not looked into.
+
+CI on a clean clone of commit 3329379, alone, passed in 13 minutes 30
+seconds. The commits after 96832db change the documents and the records,
+and no built file.
