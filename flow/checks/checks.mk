@@ -69,24 +69,33 @@ check-metal-count-negative:
 	else echo "FAIL metal_count_negative: not the expected failure, see $(CHECKS_DIR)/metal_count_moved.log"; exit 1; fi
 
 # the hand-off abstract against the final layout: size, pins, obstructions, the reserved M7 tracks
+# and the spacing to them under the kit's M7 rules
 LEF_VIEW ?= $(HANDOFF_DIR)/tellin_cpe.lef
 LEF_DEF ?= $(HANDOFF_DEF)
+LEF_TECH ?= $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 
 .PHONY: check-lef check-lef-negative check-liberty
 
 check-lef:
 	@mkdir -p $(CHECKS_DIR)
-	@python3 flow/checks/lef_abstract.py $(LEF_VIEW) $(LEF_DEF) $(CHECKS_DIR)/lef_abstract.txt
+	@python3 flow/checks/lef_abstract.py $(LEF_VIEW) $(LEF_DEF) $(CHECKS_DIR)/lef_abstract.txt $(LEF_TECH)
 
-# an abstract with M7 blocked over the reserved tracks and a moved clock pin must fail
+# an abstract with M7 blocked over the reserved tracks and a moved clock pin must fail, and so must
+# one with a single strip brought within spacing of a reserved track, on that strip alone
 check-lef-negative:
 	@mkdir -p $(CHECKS_DIR)
 	@python3 tests/cases/lef_blocked_track.py $(LEF_VIEW) > $(CHECKS_DIR)/lef_blocked.lef
-	@if python3 flow/checks/lef_abstract.py $(CHECKS_DIR)/lef_blocked.lef $(LEF_DEF) $(CHECKS_DIR)/lef_blocked.txt \
+	@if python3 flow/checks/lef_abstract.py $(CHECKS_DIR)/lef_blocked.lef $(LEF_DEF) $(CHECKS_DIR)/lef_blocked.txt $(LEF_TECH) \
 		> $(CHECKS_DIR)/lef_blocked.log 2>&1; then echo "FAIL lef_abstract_negative: the blocked abstract passed"; exit 1; fi
 	@if grep -q '^FAIL m7_reserved' $(CHECKS_DIR)/lef_blocked.txt && grep -q '^FAIL pin_shapes' $(CHECKS_DIR)/lef_blocked.txt; then \
 		echo "PASS lef_abstract_negative: reserved tracks and the moved pin both failed"; \
 	else echo "FAIL lef_abstract_negative: see $(CHECKS_DIR)/lef_blocked.txt"; exit 1; fi
+	@python3 tests/cases/lef_blocked_track.py $(LEF_VIEW) near > $(CHECKS_DIR)/lef_near.lef
+	@if python3 flow/checks/lef_abstract.py $(CHECKS_DIR)/lef_near.lef $(LEF_DEF) $(CHECKS_DIR)/lef_near.txt $(LEF_TECH) \
+		> $(CHECKS_DIR)/lef_near.log 2>&1; then echo "FAIL lef_abstract_negative: a strip within spacing of a reserved track passed"; exit 1; fi
+	@if grep -q '^FAIL m7_reserved .* 0 M7 obstructions on them, 1 within spacing of them' $(CHECKS_DIR)/lef_near.txt; then \
+		echo "PASS lef_abstract_negative: the strip within spacing of a reserved track failed"; \
+	else echo "FAIL lef_abstract_negative: not the one strip within spacing, see $(CHECKS_DIR)/lef_near.txt"; exit 1; fi
 
 # each timing model against the layout's own timing of a few port paths, a corner a session
 check-liberty:

@@ -113,7 +113,10 @@ close $file
 
 # abstract: M7 is declared blocked between the reserved tracks and free on
 # them, because the merged shapes of the layout would cover the reserved tracks
-# and the routing blockages that keep them free would read as obstructions
+# and the routing blockages that keep them free would read as obstructions.
+# Each strip stops one spacing short of a reserved track's wire and carries the
+# minimum width as its design rule width, because a strip read at its own width
+# takes the wide-metal spacing and shuts a bus wire out of the track.
 if {$::env(CORNER) eq "slow"} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -131,16 +134,20 @@ if {$::env(CORNER) eq "slow"} {
   }
   write_abstract_lef $::env(VIEW_LEF)
 
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set rule_width [$m7 getWidth]
+  set height [expr {[$die yMax] - [$die yMin]}]
   set rects {}
   set left [$die xMin]
   foreach track [lsort -integer -index 0 $reserved] {
     lassign $track low high
-    if {$low > $left} {
+    set spacing [$m7 getSpacing [expr {max($rule_width, $high - $low)}] $height]
+    if {$low - $spacing > $left} {
       lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" \
         [expr {double($left) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
-        [expr {double($low) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+        [expr {double($low - $spacing) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
     }
-    set left $high
+    set left [expr {$high + $spacing}]
   }
   if {$left < [$die xMax]} {
     lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" \
@@ -159,8 +166,8 @@ if {$::env(CORNER) eq "slow"} {
     if {[regexp {^\s+OBS} $line]} {
       set obstructions 1
     }
-    if {$obstructions && [regexp {^\s+LAYER M7 ;} $line]} {
-      lappend out $line {*}$rects
+    if {$obstructions && [regexp {^(\s+)LAYER M7 ;} $line -> indent]} {
+      lappend out [format "%sLAYER M7 DESIGNRULEWIDTH %.3f ;" $indent [expr {double($rule_width) / $dbu}]] {*}$rects
       set skipping 1
       set replaced 1
       continue
@@ -178,5 +185,6 @@ if {$::env(CORNER) eq "slow"} {
   set file [open $::env(VIEW_LEF) w]
   puts -nonewline $file [join $out "\n"]
   close $file
-  puts "abstract: M7 blocked in [llength $rects] strips, free on [llength $reserved] reserved tracks"
+  puts [format "abstract: M7 blocked in %d strips at design rule width %.3f, free on %d reserved tracks with %.3f um each side" \
+    [llength $rects] [expr {double($rule_width) / $dbu}] [llength $reserved] [expr {double($spacing) / $dbu}]]
 }
