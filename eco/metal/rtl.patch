@@ -32,6 +32,152 @@
        OCCUPANCY:        read_value[23:0] = {wb_used, park_used, tracker_live};
        LOOKUPS:          read_value = counter_value[0];
        UPDATES:          read_value = counter_value[1];
+--- a/rtl/cpe_migrate.sv
++++ b/rtl/cpe_migrate.sv
+@@ -107,6 +107,8 @@
+   logic [ENTRY_BITS-1:0]  fill_index;
+   logic [ENTRY_BITS-1:0]  invalidate_index;
+   logic [ENTRY_BITS-1:0]  allocate_index;
++  logic [N-1:0] allocate_after;
++  logic [N-1:0] allocate_ahead;
+   logic        fill_any;
+   logic        invalidate_any;
+   logic        allocate_any;
+@@ -165,12 +167,20 @@
+   logic [N-1:0] fetch_candidates;
+   logic        fetch_clock;
+   logic [ENTRY_BITS-1:0] fetch_next;
++  logic [N-1:0] fetch_after;
++  logic [N-1:0] fetch_mask;
++  logic [N-1:0] fetch_ahead;
+   logic        match_hit;
+   logic        forward_hit;
+   logic        forward_made;
+   logic [ENTRY_BITS-1:0]  match_entry;
+ 
+   // work choice: fill, invalidation, allocation, swap
++  // Allocations go round the waiting entries from the one after the last allocation window, so
++  // that a miss never waits behind a stream of later ones. Fills and invalidations hold off every
++  // allocation while they wait, so no entry can come back ahead of them and lowest first is enough.
++  assign allocate_ahead = allocating & allocate_after;
++
+   always_comb begin
+     fill_index = '0;
+     invalidate_index = '0;
+@@ -186,6 +196,22 @@
+         allocate_index = ENTRY_BITS'(e);
+       end
+     end
++    for (int e = N - 1; e >= 0; e--) begin
++      if (allocate_ahead[e]) begin
++        allocate_index = ENTRY_BITS'(e);
++      end
++    end
++  end
++
++  // entries after the last allocation window, ended or skipped on a pinned set
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      allocate_after <= '0;
++    end else if (allocate_done || allocate_blocked) begin
++      for (int e = 0; e < N; e++) begin
++        allocate_after[e] <= ENTRY_BITS'(e) > choice_entry;
++      end
++    end
+   end
+ 
+   assign fill_any = |filling;
+@@ -624,25 +650,42 @@
+   assign writeback_release = match_valid && !window_open && waiting_writeback[match_entry] && !match_hit;
+   assign writeback_release_entry = match_entry;
+ 
+-  // fetch issue, lowest entry first, from a request register
++  // fetch issue from a request register, round the pending entries from the one after the last
++  // issued, because the read channel can be slower than the entries that come back for it
+   always_comb begin
+     fetch_candidates = fetch_pending;
++    fetch_mask = fetch_after;
+     if (fetch_issue) begin
+       fetch_candidates[fetch_issue_entry] = 1'b0;
++      for (int e = 0; e < N; e++) begin
++        fetch_mask[e] = ENTRY_BITS'(e) > fetch_issue_entry;
++      end
+     end
++    fetch_ahead = fetch_candidates & fetch_mask;
+     fetch_next = '0;
+     for (int e = N - 1; e >= 0; e--) begin
+       if (fetch_candidates[e]) begin
+         fetch_next = ENTRY_BITS'(e);
+       end
+     end
++    for (int e = N - 1; e >= 0; e--) begin
++      if (fetch_ahead[e]) begin
++        fetch_next = ENTRY_BITS'(e);
++      end
++    end
+   end
+ 
+   always_ff @(posedge clk) begin
+     if (reset) begin
+       fetch_valid <= 1'b0;
+-    end else if (!fetch_valid || fetch_issue) begin
+-      fetch_valid <= |fetch_candidates;
++      fetch_after <= '0;
++    end else begin
++      if (!fetch_valid || fetch_issue) begin
++        fetch_valid <= |fetch_candidates;
++      end
++      if (fetch_issue) begin
++        fetch_after <= fetch_mask;
++      end
+     end
+   end
+ 
+--- a/rtl/cpe_tracker.sv
++++ b/rtl/cpe_tracker.sv
+@@ -77,6 +77,8 @@
+   logic         unpin;
+   logic [5:0]   free_total;
+   logic [15:0]  checks_armed;
++  logic [N-1:0] free_after;
++  logic [N-1:0] free_ahead;
+   logic [255:0] record [N];
+ 
+   // entry status
+@@ -127,7 +129,10 @@
+     end
+   end
+ 
+-  // free entry, lowest index first
++  // free entry, the first after the last one taken, so that allocations go round in the order
++  // in which misses took their entries
++  assign free_ahead = free & free_after;
++
+   always_comb begin
+     free_entry = '0;
+     for (int e = N - 1; e >= 0; e--) begin
+@@ -135,6 +140,21 @@
+         free_entry = ENTRY_BITS'(e);
+       end
+     end
++    for (int e = N - 1; e >= 0; e--) begin
++      if (free_ahead[e]) begin
++        free_entry = ENTRY_BITS'(e);
++      end
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      free_after <= '0;
++    end else if (allocate) begin
++      for (int e = 0; e < N; e++) begin
++        free_after[e] <= ENTRY_BITS'(e) > free_entry;
++      end
++    end
+   end
+ 
+   // occupancy, one cycle old
 --- a/rtl/tellin_cpe.sv
 +++ b/rtl/tellin_cpe.sv
 @@ -90,6 +90,7 @@
@@ -42,18 +188,16 @@
    logic [7:0]   park_used;
    logic [7:0]   wb_used;
    logic [9:0]   count_event;
-@@ -525,6 +526,10 @@
+@@ -525,6 +526,8 @@
      .live_count              (tracker_live)
    );
  
-+  // The live count never exceeds the entry count, a power of two, so its top bit alone marks a
-+  // full tracker.
-+  assign tracker_full = tracker_live[ENTRY_BITS];
++  assign tracker_full = tracker_live == 8'(N);
 +
    // parked queue
    cpe_park_queue #(
      .TRACKER_ENTRIES (N)
-@@ -684,6 +689,8 @@
+@@ -684,6 +687,8 @@
      .aging_interval  (aging_interval),
      .initialized     (initialized),
      .dma_idle        (dma_idle),

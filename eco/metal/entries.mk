@@ -1,0 +1,53 @@
+# the metal bench at a tracker count that is not a power of two, outside the sign-off bench, which
+# keeps every parameter at its default
+
+METAL_ENTRIES ?= 24
+METAL_ENTRIES_SRC ?= $(METAL_SRC)
+METAL_ENTRIES_DIR ?= build/entries$(METAL_ENTRIES)
+METAL_ENTRIES_RUNS := csr full
+METAL_ENTRIES_LOGS = $(addprefix $(METAL_ENTRIES_DIR)/sim/,$(METAL_ENTRIES_RUNS:=.log))
+
+.PHONY: metal-sim-entries
+
+# Verilator sets a parameter below the top only from the instantiating module, so the count is
+# written onto the dut instance of a copy of the bench top.
+$(METAL_ENTRIES_DIR)/tb/tellin_cpe_tb.sv: $(METAL_ENTRIES_SRC)/tb/tellin_cpe_tb.sv eco/metal/entries.mk
+	mkdir -p $(@D)
+	sed 's/^\( *\)tellin_cpe dut (/\1tellin_cpe #(.TRACKER_ENTRIES($(METAL_ENTRIES))) dut (/' $< > $@
+	grep -q 'TRACKER_ENTRIES($(METAL_ENTRIES))) dut (' $@ || { echo "no dut instance in $<"; rm -f $@; exit 1; }
+
+$(METAL_ENTRIES_DIR)/sim/bench.f: eco/metal/entries.mk
+$(METAL_ENTRIES_DIR)/sim/bench.f: override TB_FILES := $(METAL_TB_DEFINES) $(TB_FILES)
+
+# The file list is written again on every call, because another source folder may hold older files.
+metal-sim-entries: $(if $(filter $(METAL_SRC),$(METAL_ENTRIES_SRC)),metal-sources)
+	rm -f $(METAL_ENTRIES_DIR)/tb/tellin_cpe_tb.sv $(METAL_ENTRIES_DIR)/sim/bench.f $(METAL_ENTRIES_LOGS)
+	$(MAKE) --no-print-directory sim SIM_DIR=$(METAL_ENTRIES_DIR)/sim TB_RUNS="$(METAL_ENTRIES_RUNS)" \
+	RTL_FILES="$$(echo $(METAL_ENTRIES_SRC)/rtl/*.sv)" TB_MODELS="$(addprefix $(METAL_ENTRIES_SRC)/,$(TB_MODELS))" \
+	TB_FILES="$(patsubst %/tellin_cpe_tb.sv,$(METAL_ENTRIES_DIR)/tb/tellin_cpe_tb.sv,$(addprefix $(METAL_ENTRIES_SRC)/,$(TB_FILES)))" \
+	|| { grep -h -s -m 5 -E 'BENCH FAIL|ERROR|%Error' $(METAL_ENTRIES_LOGS); exit 1; }
+
+# The miss streams of the full run with the host taking one read address in twenty cycles on
+# average, so that entries come back for the read channel faster than it takes them.
+METAL_THROTTLED_SRC ?= $(METAL_SRC)
+METAL_THROTTLED_DIR ?= build/throttled
+METAL_THROTTLED_PERCENT := 5
+
+.PHONY: metal-sim-throttled
+
+$(METAL_THROTTLED_DIR)/tb/tellin_cpe_tb.sv: $(METAL_THROTTLED_SRC)/tb/tellin_cpe_tb.sv eco/metal/entries.mk
+	mkdir -p $(@D)
+	sed 's/^\( *\)host_latency(40, 40, 20, 40);/&\n\1host.arready_percent = $(METAL_THROTTLED_PERCENT);/' $< > $@
+	test $$(grep -c 'host.arready_percent = $(METAL_THROTTLED_PERCENT);' $@) -eq 1 \
+		|| { echo "no single miss stream in $<"; rm -f $@; exit 1; }
+
+$(METAL_THROTTLED_DIR)/sim/bench.f: eco/metal/entries.mk
+$(METAL_THROTTLED_DIR)/sim/bench.f: override TB_FILES := $(METAL_TB_DEFINES) $(TB_FILES)
+
+metal-sim-throttled: $(if $(filter $(METAL_SRC),$(METAL_THROTTLED_SRC)),metal-sources)
+	rm -f $(METAL_THROTTLED_DIR)/tb/tellin_cpe_tb.sv $(METAL_THROTTLED_DIR)/sim/bench.f $(METAL_THROTTLED_DIR)/sim/full.log
+	$(MAKE) --no-print-directory sim SIM_DIR=$(METAL_THROTTLED_DIR)/sim TB_RUNS=full \
+	RTL_FILES="$$(echo $(METAL_THROTTLED_SRC)/rtl/*.sv)" TB_MODELS="$(addprefix $(METAL_THROTTLED_SRC)/,$(TB_MODELS))" \
+	TB_FILES="$(patsubst %/tellin_cpe_tb.sv,$(METAL_THROTTLED_DIR)/tb/tellin_cpe_tb.sv,$(addprefix $(METAL_THROTTLED_SRC)/,$(TB_FILES)))" \
+	|| { grep -h -s -m 5 -E 'BENCH FAIL|ERROR|%Error' $(METAL_THROTTLED_DIR)/sim/full.log; exit 1; }
+	grep -h 'stream:' $(METAL_THROTTLED_DIR)/sim/full.log
