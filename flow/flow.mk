@@ -29,9 +29,10 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
 # the stock flow does not follow every hook and setting, so any change restarts it; the stages after
-# routing that a level runs itself (route_*.tcl) are not the stock flow's. A level whose settings
+# routing that a level runs itself (route_*.tcl), the views and the metal-change scripts are not the
+# stock flow's. A level whose settings
 # include another's names that level's files in FLOW_STAMP_EXTRA.
-$(FLOW_RESULTS)/flow_settings.stamp: flow/config.mk $(FLOW_CONFIG) $(FLOW_STAMP_EXTRA) $(filter-out %/route_eco.tcl %/route_extract.tcl %/route_timing.tcl,$(wildcard $(dir $(FLOW_CONFIG))*.tcl)) $(filter-out flow/scripts/eco_%.tcl,$(wildcard flow/scripts/*.tcl)) tools/tree_balance.tcl tools/hold_repair.tcl
+$(FLOW_RESULTS)/flow_settings.stamp: flow/config.mk $(FLOW_CONFIG) $(FLOW_STAMP_EXTRA) $(filter-out %/route_eco.tcl %/route_extract.tcl %/route_timing.tcl,$(wildcard $(dir $(FLOW_CONFIG))*.tcl)) $(filter-out flow/scripts/eco_%.tcl flow/scripts/handoff_%.tcl flow/scripts/metal_%.tcl,$(wildcard flow/scripts/*.tcl)) tools/tree_balance.tcl tools/hold_repair.tcl
 	mkdir -p $(@D)
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 	touch $@
@@ -291,28 +292,16 @@ signoff-command-eco:
 	signoff run signoff/tellin_cpe_eco.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
 	grep -q '"verdict": "PASS"' build/signoff/tellin_cpe_eco/report.json
 
-# metal revision on the released layout: spare gates and metal only
+# metal revision, laid out afresh from its own netlist with the released block's settings
 METAL_RESULTS = $(FLOW_WORK)/results/asap7/tellin_cpe/metal
-METAL_LOGS = $(FLOW_WORK)/logs/asap7/tellin_cpe/metal
-METAL_REPORTS = $(FLOW_WORK)/reports/asap7/tellin_cpe/metal
 METAL_FINAL_DEF = $(METAL_RESULTS)/6_final_reserved.def
+METAL_FLOW = FLOW_VARIANT=metal FLOW_NETLIST=build/metal/synth/tellin_cpe.v SYNTH_DIR=build/metal/synth \
+	CHECKS_DIR=$(CHECKS_DIR)/metal
 
 .PHONY: metal-layout
 
-metal-layout: $(ECO_RESULTS)/6_final.odb $(ECO_FINAL_DEF)
-	rm -rf $(METAL_RESULTS) $(METAL_LOGS) $(METAL_REPORTS)
-	mkdir -p $(METAL_RESULTS) $(METAL_LOGS) $(METAL_REPORTS)
-	python3 flow/scripts/metal_taps.py $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def \
-		$(METAL_RESULTS)/metal_taps.tcl | tee $(METAL_LOGS)/metal_taps.log
-	cp $(ECO_RESULTS)/6_final.odb $(METAL_RESULTS)/5_route.odb
-	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/5_route.sdc
-	cp $(ECO_RESULTS)/scan_chains_eco.txt $(METAL_RESULTS)/scan_chains_metal.txt
-	$(FLOW_MAKE) FLOW_VARIANT=metal SDC_FILE=$(abspath $(FLOW_SDC)) RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_stage.tcl \
-		RUN_LOG_NAME_STEM=6_0_metal METAL_TAPS=$(METAL_RESULTS)/metal_taps.tcl run
-	grep -E "FLW-096[047]" $(METAL_LOGS)/6_0_metal.log
-	$(FLOW_MAKE) FLOW_VARIANT=metal SDC_FILE=$(abspath $(FLOW_SDC)) do-6_final.sdc do-6_report do-gds
-	$(MAKE) --no-print-directory PLACED_ODB=$(METAL_RESULTS)/6_final.odb PLACED_DEF=$(METAL_FINAL_DEF) \
-		PLACED_NETLIST=$(METAL_RESULTS)/6_final_reserved.v $(METAL_FINAL_DEF)
+metal-layout: metal-synth
+	$(MAKE) --no-print-directory final $(METAL_FLOW)
 
 # global-route overflow of the released and the metal layout, with the flow's settings
 .PHONY: metal-overflow
@@ -329,13 +318,13 @@ metal-overflow:
 	test $$(grep -c 'Overflow:' $(CHECKS_DIR)/overflow.txt) -eq 2
 
 # sign-off of the metal revision and the project's checks on its layout
-METAL_VIEWS = SCAN_NETLIST=$(METAL_RESULTS)/6_final.v SCAN_CHAINS=$(METAL_RESULTS)/scan_chains_metal.txt \
-	FLOORPLAN_CHAINS=$(METAL_RESULTS)/scan_chains_metal.txt VT_DEF=$(METAL_FINAL_DEF) FLOORPLAN_DEF=$(METAL_FINAL_DEF) \
-	CLOCK_ODB=$(METAL_RESULTS)/6_final.odb RTL_FILES="$$(echo build/metal/src/rtl/*.sv)" CHECKS_DIR=$(CHECKS_DIR)/metal \
+METAL_VIEWS = $(METAL_FLOW) SCAN_NETLIST=$(METAL_RESULTS)/6_final.v SCAN_CHAINS=$(METAL_RESULTS)/scan_chains_cts.txt \
+	FLOORPLAN_CHAINS=$(METAL_RESULTS)/scan_chains_cts.txt VT_DEF=$(METAL_FINAL_DEF) FLOORPLAN_DEF=$(METAL_FINAL_DEF) \
+	CLOCK_ODB=$(METAL_RESULTS)/6_final.odb RTL_FILES="$$(echo build/metal/src/rtl/*.sv)" \
 	HANDOFF_DIR=build/handoff_metal HANDOFF_RESULTS=$(METAL_RESULTS)
 METAL_SIGNOFF_CHECKS = handoff-metal check-handoff-sdc check-handoff-sdc-negative signoff-command-metal check-scan \
-	check-xreset check-vt clock-report check-floorplan check-metal-count check-metal-count-negative check-lef \
-	check-lef-negative check-liberty metal-overflow metal-sim-eco
+	check-xreset check-vt clock-report check-floorplan check-lef check-lef-negative check-liberty metal-overflow \
+	metal-sim-eco
 
 .PHONY: signoff-command-metal
 
@@ -344,12 +333,3 @@ signoff-command-metal:
 	signoff run signoff/tellin_cpe_metal.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
 	grep -q '"verdict": "PASS"' build/signoff/tellin_cpe_metal/report.json
 
-# picture of the nets that the metal revision routed again, between the eco region and the register block
-.PHONY: metal-picture
-
-metal-picture: $(METAL_FINAL_DEF)
-	mkdir -p doc/images $(CHECKS_DIR)
-	python3 flow/checks/metal_count.py $(ECO_FINAL_DEF) $(METAL_FINAL_DEF) $(CHECKS_DIR)/metal_picture_count.txt
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$(CURDIR)/doc/images/metal.png PICTURE_AREA="120 55 265 195" \
-		CHANGED_NETS="$$(sed -n 's/^nets added: [0-9]* //p; s/^nets with changed pins: [0-9]* //p' $(CHECKS_DIR)/metal_picture_count.txt)" \
-		openroad -no_init -exit flow/scripts/metal_picture.tcl

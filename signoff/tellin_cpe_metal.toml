@@ -1,7 +1,8 @@
 include = ["signoff/tellin_cpe.limits.toml", "signoff/tellin_cpe.common.toml"]
 design = "eco/metal/design.json"
 
-# the metal revision: the released layout after the scripted metal change (make metal-layout)
+# the metal revision, laid out afresh from its own netlist with the released block's settings
+# (make metal-layout)
 [files]
 synth = "build/metal/synth/tellin_cpe.v"
 def = "build/flow/results/asap7/tellin_cpe/metal/6_final_reserved.def"
@@ -9,9 +10,8 @@ gds = "build/flow/results/asap7/tellin_cpe/metal/6_final.gds"
 
 [frozen]
 start = "build/flow/results/asap7/tellin_cpe/eco/6_final_reserved.def"
-keep = ["pins", "pin_order", "outline", "base_layers"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "a metal-only change: spare gates of the released pool are reconnected, and only the nets whose pins change are routed again, on M2 to M4; the tracker count net that the change extends had M5 wiring, which goes"
+keep = ["pins", "pin_order", "outline"]
+reason = "a drop-in part for release 1.0: the layout is new, because the mended work choices add registers and gates that no metal-only change could, but the outline and every pin stay where the chip has them"
 
 # hand-off views, committed and rebuilt by make handoff
 [[rebuilt]]

@@ -32,14 +32,25 @@ metal-sim: metal-sources
 	$(MAKE) --no-print-directory sim SIM_DIR=$(METAL_DIR)/sim RTL_FILES="$(metal_rtl_files)" \
 	TB_FILES="$(addprefix $(METAL_SRC)/,$(TB_FILES))" TB_MODELS="$(addprefix $(METAL_SRC)/,$(TB_MODELS))"
 
-# the metal bench on the released changed RTL, without CPE_METAL: every run passes and the new
-# bits read 0 there
+# The metal bench on the released changed RTL, without CPE_METAL, where the new bits read 0. Every
+# run passes but the full run, whose miss stream finds release 1.0's starved misses, and that run
+# must fail by them alone.
 $(METAL_DIR)/sim_eco/bench.f: eco/metal/metal.mk
 $(METAL_DIR)/sim_eco/bench.f: override TB_FILES := $(ECO_TB_DEFINES) $(TB_FILES)
 
 metal-sim-eco: metal-sources
+	mkdir -p $(METAL_DIR)/sim_eco
 	$(MAKE) --no-print-directory sim SIM_DIR=$(METAL_DIR)/sim_eco RTL_FILES="$(eco_rtl_files)" \
-	TB_FILES="$(addprefix $(METAL_SRC)/,$(TB_FILES))" TB_MODELS="$(addprefix $(METAL_SRC)/,$(TB_MODELS))"
+	TB_FILES="$(addprefix $(METAL_SRC)/,$(TB_FILES))" TB_MODELS="$(addprefix $(METAL_SRC)/,$(TB_MODELS))" \
+	| tee $(METAL_DIR)/sim_eco/runs.txt; true
+	@grep -E '^[^ ]+ +(pass|FAIL) +[0-9.]+ s$$' $(METAL_DIR)/sim_eco/runs.txt > $(METAL_DIR)/sim_eco/verdicts.txt; \
+	test $$(wc -l < $(METAL_DIR)/sim_eco/verdicts.txt) -eq $(words $(TB_RUNS)) \
+		&& test "$$(awk '$$2 == "FAIL" { print $$1 }' $(METAL_DIR)/sim_eco/verdicts.txt)" = full \
+		|| { echo "FAIL metal_sim_eco: a run other than the full run failed, the full run passed, or a run is missing"; exit 1; }
+	@grep 'BENCH ERROR' $(METAL_DIR)/sim_eco/full.log | grep -v -E 'waited [0-9]+ cycles (while later misses were answered|behind a stream of updates)' \
+		&& { echo "FAIL metal_sim_eco: the full run failed by more than the starved misses"; exit 1; }; \
+	echo "PASS metal_sim_eco: every run but the full one passes, and that one fails by the starved misses alone:"; \
+	grep 'BENCH ERROR' $(METAL_DIR)/sim_eco/full.log
 
 metal-synth: metal-sources
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(METAL_DIR)/synth RTL_FILES="$(metal_rtl_files)"

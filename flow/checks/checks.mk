@@ -46,28 +46,6 @@ check-eco-count-negative:
 		echo "PASS eco_count_negative: $$(sed -n 's/^FAIL eco_count: //p' $(CHECKS_DIR)/eco_count_padded.log)"; \
 	else echo "FAIL eco_count_negative: no count failure, see $(CHECKS_DIR)/eco_count_padded.log"; exit 1; fi
 
-# the metal revision against the released layout: spares taken and nets changed, and no cell
-# added, removed, resized or moved
-METAL_START_DEF ?= $(ECO_FINAL_DEF)
-METAL_COUNT_DEF ?= $(METAL_FINAL_DEF)
-
-.PHONY: check-metal-count check-metal-count-negative
-
-check-metal-count:
-	@mkdir -p $(CHECKS_DIR)
-	@python3 flow/checks/metal_count.py $(METAL_START_DEF) $(METAL_COUNT_DEF) $(CHECKS_DIR)/metal_count.txt
-
-# the final layout with a filler moved and a spare resized must fail the count
-check-metal-count-negative:
-	@mkdir -p $(CHECKS_DIR)
-	@python3 tests/cases/metal_count_moved.py $(METAL_COUNT_DEF) > $(CHECKS_DIR)/metal_count_moved.def
-	@if python3 flow/checks/metal_count.py $(METAL_START_DEF) $(CHECKS_DIR)/metal_count_moved.def \
-		$(CHECKS_DIR)/metal_count_moved.txt > $(CHECKS_DIR)/metal_count_moved.log 2>&1; then \
-		echo "FAIL metal_count_negative: a moved and a resized cell passed the count"; exit 1; fi
-	@if grep -q '^FAIL metal_count: 0 added, 0 removed, 1 resized, 1 moved' $(CHECKS_DIR)/metal_count_moved.log; then \
-		echo "PASS metal_count_negative: $$(sed -n 's/^FAIL metal_count: //p' $(CHECKS_DIR)/metal_count_moved.log)"; \
-	else echo "FAIL metal_count_negative: not the expected failure, see $(CHECKS_DIR)/metal_count_moved.log"; exit 1; fi
-
 # the hand-off abstract against the final layout: size, pins, obstructions, the reserved M7 tracks
 # and the spacing to them under the kit's M7 rules
 LEF_VIEW ?= $(HANDOFF_DIR)/tellin_cpe.lef
