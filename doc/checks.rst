@@ -162,16 +162,15 @@ be at most 1,500. From the final DEF it also gives each added cell's distance
 from the nearest write-back macro. ``make check-eco-count-negative`` adds
 1,501 buffers to the frozen netlist and must see the count fail.
 
-Metal revision: spare count
----------------------------
+Metal revision: bench runs of its own
+-------------------------------------
 
-``flow/checks/metal_count.py`` compares the released block's final DEF with
-the metal revision's. It lists the spares taken by kind (a spare whose inputs
-have all left their tie net), the nets added, the nets whose pins changed
-and any net routed again with the same pins, and fails on any cell added,
-removed, resized or moved, filler cells included. ``make
-check-metal-count-negative`` moves one filler cell by a site and gives one
-spare buffer another size, and must see the count fail on exactly those two.
+``make metal-sim-entries`` builds the metal revision's testbench with the
+block at 24 tracker entries, a count that is not a power of two, and runs
+its ``csr`` and ``full`` runs, which the sign-off bench cannot, as it keeps
+every parameter at its default. ``make metal-sim-eco`` runs the same bench
+on release 1.0's RTL. Every run passes there but ``full``, and that one must
+fail by its starved-miss messages alone, because release 1.0 keeps the fault.
 
 Floorplan targets
 -----------------
@@ -404,8 +403,13 @@ Hand-off views
 ``flow/checks/lef_abstract.py`` holds the LEF abstract to the final DEF: the
 size, every pin's layer and shape to the database unit (the supply pins by
 their layers), an obstruction on each of M1 to M7, and no M7 obstruction on
-a reserved track. ``make check-lef-negative`` blocks M7 over the whole
-abstract and moves the clock pin by one track, and both items must fail.
+a reserved track or within the kit's M7 spacing of a minimum-width wire on
+it. The spacing is read from the technology LEF's table, for the
+obstruction's design rule width where it has one and for its own width
+otherwise. ``make check-lef-negative`` blocks M7 over the whole abstract and
+moves the clock pin by one track, and both items must fail. It then widens
+one M7 strip by 0.016 um toward its reserved track, without covering it,
+and that strip alone must fail.
 ``make check-liberty`` times 20 port paths under one plain constraint set,
 on the layout with its SPEF and through each corner's timing model, one
 corner a session, and prints how far the slacks agree: inputs and outputs of

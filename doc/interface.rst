@@ -15,10 +15,12 @@ from a record still waiting for its write to host memory. Both form release
 1.0. ``tellin_cpe_metal`` is the metal revision of ``tellin_cpe_eco``
 (release 1.1), which adds two status bits and a revision field to the
 registers. Ports and formats are the same in all three. Where the behaviour
-differs, the rule names the level (see Misses against a held write-back and
-Registers). The speed grade ``tellin_cpe_1ghz`` is release 1.1 with a faster
-clock (see Speed grade), and the compact derivative ``tellin_cpe_compact`` is
-release 1.1 in a smaller outline (see Compact derivative).
+differs, the rule names the level (see Misses against a held write-back,
+Request handshakes and Registers). The speed grade ``tellin_cpe_1ghz`` is
+release 1.1 with a faster clock (see Speed grade). The compact derivative
+``tellin_cpe_compact`` is release 1.1 in a smaller outline (see Compact
+derivative), and the wide-memory derivative ``tellin_cpe_wide`` is release
+1.1 with one data macro a way in that outline (see Wide-memory derivative).
 
 Ports
 -----
@@ -216,7 +218,8 @@ Formats
    * - [19:0]
      - Handle. Set index is [7:0], tag is [19:8].
    * - [43:20]
-     - Request tag. Returned unchanged in the response.
+     - Request tag. Returned unchanged in the response. Tags need not be
+       unique.
    * - [63:44]
      - Reserved. Ignored.
 
@@ -258,7 +261,15 @@ Request handshakes
 
 A request is accepted in the cycle in which its valid and ready are both high.
 Ready does not depend on valid in the same cycle. Each accepted lookup gets
-exactly one response. Updates get no response.
+exactly one response. Updates get no response. Once ``tcp_rsp_valid`` is high,
+it and ``tcp_rsp_data`` hold until the response handshake.
+
+In ``tellin_cpe_metal``, with ``tcp_rsp_ready``, ``dma_arready``,
+``dma_awready`` and ``dma_wready`` high and the host answering every read and
+write within 60 cycles, each accepted lookup is answered within 2,000 cycles
+of its handshake, however many misses are accepted after it. In ``tellin_cpe`` and
+``tellin_cpe_eco`` a miss can wait for as long as later misses keep
+arriving.
 
 Hit latency is counted from the request handshake edge to the response
 handshake edge. A hot or victim hit with no request ahead of it, and with
@@ -295,8 +306,7 @@ below orders them, the order is free.
    * - Case
      - Outcome
    * - Lookup of H after an update of H (later cycle)
-     - The lookup returns that update's record or a later one, never an
-       older one.
+     - The lookup returns the latest update of H accepted before it.
    * - Lookup of H and update of H accepted in the same cycle
      - The lookup is ordered first. It returns the record without that update.
    * - Lookup of H and update of H in consecutive cycles, either order
@@ -429,11 +439,12 @@ of the last B, is a plain miss in both levels and reads H.
 Errors
 ------
 
-A host read that returns SLVERR or DECERR ends its fetch with an error. Each
-lookup of H that waits for that fetch, and that has no update of H accepted
-between the fetch's first request and itself, is answered with the error bit
-set, source 2 and a zero record. A lookup behind such an update returns the
-update's record. The engine keeps the failed entry until its waiting lookups
+A host read that returns SLVERR or DECERR ends its fetch with an error. With
+``tcp_rsp_ready`` high and no update of H accepted ahead of it since the
+fetch's first request, every lookup of H accepted from that request up to the
+failed read's R handshake is answered with the error bit set, source 2 and a
+zero record. A lookup still waiting at issue when the read fails may instead
+read H again. A lookup behind such an update returns the update's record. The engine keeps the failed entry until its waiting lookups
 are answered and its slot is released, so a lookup of H accepted up to 200
 cycles after the failed read's R handshake (with ``tcp_rsp_ready`` high and
 STEAL_THRESHOLD at most 16) can also be answered with the error. A lookup of H
@@ -460,7 +471,8 @@ Registers
 
 Registers are 32 bits wide at 4-byte aligned offsets of the 12-bit address.
 Writes take effect per byte lane by ``csr_wstrb``. Reads of undefined offsets
-return 0, and writes to them or to read-only registers are ignored. All
+return 0, and writes to them or to read-only registers are ignored. Bits
+outside a register's fields read 0 and ignore writes. All
 responses are OKAY. One write and one read can be in progress at once. A write
 is answered once both its address and data are accepted, and a read once its
 address is accepted. Response latency is free.
@@ -483,7 +495,8 @@ address is accepted. Response latency is free.
      - RO
      -
      - [0] initialized (tags cleared after the core reset), [1] DMA idle (no
-       read or write issued and unanswered), [2] write-back buffer full (all
+       AR, AW or W offered and not taken, and no read or write unanswered),
+       [2] write-back buffer full (all
        64 entries in use), [3] tracker full (live count at the tracker
        entries). Bits [3:2] read 0 in ``tellin_cpe`` and ``tellin_cpe_eco``.
    * - 0x008
@@ -579,7 +592,10 @@ loads the read data, the first edge after the one that accepts the address.
 The status, occupancy and counter values come from the ``clk`` domain, whose
 edges include every ``clk_reg`` edge. They are taken as the core registers
 held them in the ``clk`` cycle that ends at that edge, so a change made by the
-same edge is seen only by a later read.
+same edge is seen only by a later read. LOOKUPS and UPDATES move one ``clk``
+cycle after the request handshake, the other counters two ``clk`` cycles
+after their event. A write takes effect at the ``clk_reg`` edge that raises
+``csr_bvalid``, and a read loaded at that edge returns the old value.
 
 STATUS[2] is 1 exactly when OCCUPANCY[23:16] reads 64, and STATUS[3] exactly
 when OCCUPANCY[7:0] reads the tracker entries of PARAMETERS[7:0], at the same
@@ -599,7 +615,9 @@ registers (CONTROL, TABLE_BASE, STEAL_THRESHOLD, AGING_INTERVAL) are cleared
 only by the chip reset, both resets at once. Software must change the table
 base only while no fetch or write-back is outstanding (STATUS[1] high and no
 traffic). Otherwise a transfer uses the base of the cycle in which its
-address is formed, held until its handshake.
+address is formed, held until its handshake. The tiers keep their records
+across a change, and dirty ones are written back at the new base. A core
+reset drops them.
 
 Resets
 ------
@@ -642,13 +660,17 @@ valid was already high is held until its handshake. A write whose AW or W
 handshake has happened is completed: its missing AW or W is still sent, with
 the address and data that it was issued with. AW is at most one write ahead
 of W. ``dma_rready`` and ``dma_bready`` stay high, and each R and B for a
-transfer issued before the reset is taken and dropped. None of them reaches
-the new core state. In ``tellin_cpe_eco`` a miss that was being answered from
+transfer issued before the reset is taken and dropped. None of them reaches a
+record, a tag or the tracker. Those taken after the release count in
+FETCHES, WRITEBACKS and the error counters. In ``tellin_cpe_eco`` a miss that was being answered from
 a held write-back as the reset took effect can still hold ``dma_rready`` low
 for one cycle within the first 3 cycles after ``rst_n`` falls.
 
-During ``csr_rst_n`` the ``csr_*`` readies and valids are low. A transfer in
-progress at the reset is dropped. An access presented in the first
+The ``csr_*`` readies and valids fall within 3 ``clk_reg`` cycles after
+``csr_rst_n`` falls, through the synchronizer, and stay low until it is
+released. In a chip reset the DMA valids fall within 3 ``clk_reg`` cycles
+after the later of the two resets falls. A register transfer in progress at
+the reset is dropped. An access presented in the first
 ``clk_reg`` cycle after the release waits until the synchronized reset is
 released and then completes normally.
 
@@ -731,3 +753,15 @@ narrower edge, so each has another x position.
      - M5, spread over the core's width, about 1.99 um apart
      - M5 in release 1.1's order, spread over the core's width, about
        1.69 um apart
+
+Wide-memory derivative
+----------------------
+
+The wide-memory derivative, ``tellin_cpe_wide``, has the behaviour of
+``tellin_cpe_metal`` at every port in every cycle. Its data banks take one
+256x256 macro for each hot and victim way (13 macros in all), and it is laid
+out in the compact derivative's outline with the compact derivative's pins.
+Its ports, formats, order rules, registers and resets are as specified above
+for ``tellin_cpe_metal``, and PARAMETERS[31:24] reads 0x01, as in release 1.1.
+The clocks are release 1.1's, as are the functional and scan shift modes and
+the input and output delays at every port.

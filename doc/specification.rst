@@ -285,6 +285,19 @@ and a window with nothing left to do ends empty. An allocation whose set was
 found fully pinned is skipped until some entry unpins. The write-back wait
 polls one tracker entry a cycle through a registered match.
 
+In ``tellin_cpe_metal`` a new miss takes the first free tracker entry after
+the last one taken, and an allocation window takes the first waiting entry
+after the entry of the last allocation window, whether that window ran or was
+skipped on a pinned set. Allocations thus follow the order in which misses
+took their entries, and no miss waits behind a stream of later ones. The
+fetch request register takes the first entry in fetch after the last one
+issued, because a slow read channel lets entries come back for it faster
+than it takes them. Fills and invalidations are taken lowest entry first,
+because no allocation runs while one of them waits, so no entry can come back
+ahead of it. In ``tellin_cpe`` and ``tellin_cpe_eco`` every one of these
+choices takes the lowest entry, and a miss in a high entry can wait for as
+long as misses keep arriving.
+
 A window starts only when its work can finish. An allocation needs an
 unpinned hot way in its set and a free write-back entry, and a fill needs its
 record buffer written.
@@ -320,11 +333,12 @@ invalid way is taken first. Otherwise the clock sweep runs from the hand and
 takes the first way with its reference bit clear, clearing the bits of the
 ways it passes. If all unpinned ways are referenced, it takes the first
 unpinned way from the hand and clears those bits. The hand then points past
-h. The sweep clears the reference bits of unpinned ways only.
+h after every allocation, an invalid way's included. The sweep clears the
+reference bits of unpinned ways only.
 
-The victim way is an invalid way first, and otherwise the way that the
-pointer names. After a demotion the pointer is set to the other way. It is
-left alone when nothing is demoted.
+The victim way is an invalid way first, the lower of two, and otherwise the
+way that the pointer names. After a demotion the pointer is set to the other
+way. It is left alone when nothing is demoted.
 
 .. list-table:: Other windows
    :header-rows: 1
@@ -344,9 +358,11 @@ left alone when nothing is demoted.
        the window's last cycle, before issue resumes.
    * - Swap (queued victim hit of B in set S, way v)
      - W0 reads tags and flags. W1 drops the swap unless v still holds B and
-       an unpinned hot way h exists. W2 reads h (A) and v (B), W3 captures
-       both, W4 writes B into h and A into v (v invalid if A was), with tags
-       and dirty bits moved and h's reference bit set.
+       an unpinned hot way h exists. h is chosen as for an allocation (lowest
+       invalid unpinned way, then the clock sweep). W2 reads h (A) and v (B),
+       W3 captures both, W4 writes B into h and A into v (v invalid if A
+       was), with tags and dirty bits moved and h's reference bit set. The
+       hand moves past h, and the victim pointer is left alone.
 
 Tracker
 -------
@@ -448,8 +464,7 @@ upper bits of the base or their registered successor. Read errors are SLVERR
 and DECERR. Any write response other than OKAY counts as a write error.
 
 The register block answers at least two ``clk_reg`` edges after the last
-handshake of a transfer, and its event counters move two ``clk`` cycles after
-their event.
+handshake of a transfer.
 
 The frozen design waits for the write response of a matching write-back
 before it fetches. The late change forwards the record from the buffer
@@ -1938,8 +1953,8 @@ Tag initialization
 
 After the core reset the pipeline writes zero into all 256 words of both tag
 SRAMs, one set a cycle, with both request readies low. Of the flags only the
-clock hands and victim pointers are reset. Reference and dirty bits need no
-reset, because they are written whenever a way becomes valid.
+clock hands and victim pointers are reset, to 0. Reference and dirty bits need
+no reset, because they are written whenever a way becomes valid.
 
 Clocks, resets and modes
 ------------------------
