@@ -25,9 +25,9 @@ include wide/banks.mk
 
 # continuous integration, in four parts side by side. The released levels: their function checks and
 # early sign-off on each synthesized netlist, with the late change's bench on the frozen RTL and
-# the metal revision's bench at 24 tracker entries and under a slow read channel. The
-# speed grade: its function checks with coverage and mutants, resets from random and unknown start
-# states, the flow through global placement with its gates, then detailed placement, equivalence of
+# the metal revision's bench at 24 tracker entries, under a slow read channel and on the allocation
+# order. The speed grade: its function checks with coverage and mutants, resets from random and
+# unknown start states, the flow through global placement with its gates, then detailed placement, equivalence of
 # the placed netlist, early sign-off on the placed layout and the floorplan, scan and Vt targets.
 # The compact derivative: its function checks, the flow through placement with its gates, equivalence
 # of the placed netlist, early sign-off, and the floorplan, pin, scan and Vt targets.
@@ -63,7 +63,7 @@ ci-released:
 	signoff run signoff/tellin_cpe_eco.toml --early build/eco/synth/tellin_cpe.v
 	$(MAKE) --no-print-directory metal-synth THREADS=3
 	signoff run signoff/tellin_cpe_metal.toml -j 3 --only lock,design,bench --out build/signoff/metal_function
-	$(MAKE) --no-print-directory metal-sim-entries metal-sim-throttled SIM_THREADS=3
+	$(MAKE) --no-print-directory -j 3 metal-sim-entries metal-sim-throttled metal-sim-order SIM_THREADS=2
 	signoff run signoff/tellin_cpe_metal.toml --early build/metal/synth/tellin_cpe.v
 
 ci-grade:

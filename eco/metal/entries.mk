@@ -51,3 +51,29 @@ metal-sim-throttled: $(if $(filter $(METAL_SRC),$(METAL_THROTTLED_SRC)),metal-so
 	TB_FILES="$(patsubst %/tellin_cpe_tb.sv,$(METAL_THROTTLED_DIR)/tb/tellin_cpe_tb.sv,$(addprefix $(METAL_THROTTLED_SRC)/,$(TB_FILES)))" \
 	|| { grep -h -s -m 5 -E 'BENCH FAIL|ERROR|%Error' $(METAL_THROTTLED_DIR)/sim/full.log; exit 1; }
 	grep -h 'stream:' $(METAL_THROTTLED_DIR)/sim/full.log
+
+# Misses of new handles in distinct sets, accepted back to back, read from the host in the order
+# of acceptance. The test is included into a copy of the bench top and added to its case list.
+METAL_ORDER_SRC ?= $(METAL_SRC)
+METAL_ORDER_DIR ?= build/order
+
+.PHONY: metal-sim-order
+
+$(METAL_ORDER_DIR)/tb/tellin_cpe_tb.sv: $(METAL_ORDER_SRC)/tb/tellin_cpe_tb.sv eco/metal/order_test.svh eco/metal/entries.mk
+	mkdir -p $(@D)
+	sed -e 's/^\( *\)default: model.fail({"unknown test ", test_name});/\1"order": test_allocation_order();\n&/' \
+		-e 's/^endmodule$$/`include "order_test.svh"\n\n&/' $< > $@
+	test $$(grep -c '^ *"order": test_allocation_order();$$' $@) -eq 1 \
+		&& test $$(grep -c '^`include "order_test.svh"$$' $@) -eq 1 \
+		|| { echo "no single test case list or module end in $<"; rm -f $@; exit 1; }
+
+$(METAL_ORDER_DIR)/sim/bench.f: eco/metal/entries.mk eco/metal/order_test.svh
+$(METAL_ORDER_DIR)/sim/bench.f: override TB_FILES := $(METAL_TB_DEFINES) +incdir+eco/metal $(TB_FILES)
+
+metal-sim-order: $(if $(filter $(METAL_SRC),$(METAL_ORDER_SRC)),metal-sources)
+	rm -f $(METAL_ORDER_DIR)/tb/tellin_cpe_tb.sv $(METAL_ORDER_DIR)/sim/bench.f $(METAL_ORDER_DIR)/sim/order.log
+	$(MAKE) --no-print-directory sim SIM_DIR=$(METAL_ORDER_DIR)/sim TB_RUNS=order \
+	RTL_FILES="$$(echo $(METAL_ORDER_SRC)/rtl/*.sv)" TB_MODELS="$(addprefix $(METAL_ORDER_SRC)/,$(TB_MODELS))" \
+	TB_FILES="$(patsubst %/tellin_cpe_tb.sv,$(METAL_ORDER_DIR)/tb/tellin_cpe_tb.sv,$(addprefix $(METAL_ORDER_SRC)/,$(TB_FILES)))" \
+	|| { grep -h -s -m 5 -E 'BENCH FAIL|ERROR|%Error' $(METAL_ORDER_DIR)/sim/order.log; exit 1; }
+	grep -h 'allocation order:' $(METAL_ORDER_DIR)/sim/order.log
