@@ -292,11 +292,12 @@ signoff-command-eco:
 	signoff run signoff/tellin_cpe_eco.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
 	grep -q '"verdict": "PASS"' build/signoff/tellin_cpe_eco/report.json
 
-# metal revision, laid out afresh from its own netlist with the released block's settings
+# metal revision, laid out afresh from its own netlist with the released block's settings and its
+# port buffers held from repair
 METAL_RESULTS = $(FLOW_WORK)/results/asap7/tellin_cpe/metal
 METAL_FINAL_DEF = $(METAL_RESULTS)/6_final_reserved.def
-METAL_FLOW = FLOW_VARIANT=metal FLOW_NETLIST=build/metal/synth/tellin_cpe.v SYNTH_DIR=build/metal/synth \
-	CHECKS_DIR=$(CHECKS_DIR)/metal
+METAL_FLOW = FLOW_VARIANT=metal FLOW_CONFIG=eco/metal/config.mk FLOW_NETLIST=build/metal/synth/tellin_cpe.v \
+	SYNTH_DIR=build/metal/synth CHECKS_DIR=$(CHECKS_DIR)/metal
 
 .PHONY: metal-layout
 
