@@ -49,8 +49,14 @@ remove_fillers
 global_route -start_incremental
 
 set_dont_use $::env(DONT_USE_CELLS)
+# the test pins' nets are repaired with their case analysis lifted, as the timing stage counts them
 if {$electrical_count} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design
+  set_case_analysis 0 [get_ports test_mode]
+  if {![info exists ::env(TEST_PINS_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 }
 if {$setup_count} {
   repair_timing -setup -setup_margin 0

@@ -53,6 +53,9 @@ foreach path $setup_misses {
 }
 
 # electrical limits
+# Sign-off holds the nets of the test pins to the slew limit too, which their case analysis hides
+# from the timer, so the slews are counted with it lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
 set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
 set fanout_misses [sta::max_fanout_violation_count]
