@@ -626,12 +626,11 @@ shift were found sound.
    * - 50
      - The fetch rate is measured at a shorter round trip. The testbench's
        host read latency of 900 cycles is 0.9 us at 1.000 ns, so its figure
-       (release 1.1's 17.66 per us scaled by 1.111, about 19.6) is not the
-       requirement's figure at 1 us.
+       is not the requirement's figure at 1 us.
      - minor
      - The grade's documents give the figure at a 0.9 us round trip.
-     - ``bench_fetches_per_us`` of ``tellin_cpe_1ghz``, 19.62 per us,
-       recorded by run 26.
+     - ``bench_fetches_per_us`` of ``tellin_cpe_1ghz``, 17.07 per us over
+       whole rounds of the tracker, recorded by run 105.
 
 The grade's own plan was then reviewed by reading, in the same way: the
 Speed grade sections of the specification and the interface, the grade's
@@ -1297,3 +1296,44 @@ cause, or stands open with the run that shows it.
      - ``make check-hold-buffers`` on run 103 (54, 782, 1,391 and 341
        buffers by class) and the sign-off command's clock checks
        (``runs/wide_closure.rst``).
+   * - 88
+     - A lookup of a new handle can wait without bound while later misses
+       keep arriving, in release 1.1 and every level built from its RTL
+       (testing at the ports after release 1.5).
+     - serious
+     - Allocation windows and new misses both took the lowest entry. A new
+       miss now takes the first free entry after the last one taken, a
+       window the first waiting entry after the last window's, and the read
+       issue the first entry in fetch after the last one issued, which a
+       slow read channel showed to starve as well. Fills and invalidations
+       keep lowest first. Release 1.0 keeps the fault.
+     - The metal bench's miss streams (``test=full``, longest waits 331
+       and 130 cycles), ``make metal-sim-throttled`` (572 cycles) and
+       ``make metal-sim-eco`` on release 1.0 (``runs/miss_order.rst``).
+   * - 89
+     - STATUS[3] never reads 1 at a tracker size that is not a power of
+       two.
+     - minor
+     - The live count is compared with the entry count, the same function
+       at 16 entries.
+     - ``make metal-sim-entries`` at 24 entries (``runs/miss_order.rst``).
+   * - 90
+     - The hand-off abstracts leave each reserved M7 track free by one wire
+       width only, so a bus wire on it shorts or violates spacing against
+       the block.
+     - serious
+     - Each M7 strip stops one spacing short of the track's wire and
+       carries the minimum width as its design rule width, at every level.
+     - ``make check-lef`` with its spacing rule from the technology LEF
+       and its negative case (``runs/miss_order.rst``).
+   * - 91
+     - The interface left fifteen behaviours at the ports open or gave them
+       wrong, among them the counters' timing, the register interface's
+       reset and the fetch rate, taken over part of a round of bunched
+       reads.
+     - minor
+     - Each stated in the interface or the specification, where a reader
+       looks for it. The testbench takes the fetch rate over twelve whole
+       rounds of the tracker.
+     - The documents, and ``bench_fetches_per_us`` of every level in run
+       105.

@@ -135,8 +135,11 @@ Reserved M7 tracks
 One M7 track in three, starting with the second track of the M7 grid, is
 free over the whole block for the chip's MAC-to-host packet bus (1,517
 tracks). The block has routing blockages on them and no power via on them,
-and the LEF abstract obstructs M7 between them and leaves them free. The
-chip may route straight over the block on those tracks.
+and the LEF abstract obstructs M7 between them and leaves them free. Each
+obstruction stops 0.032 um, one M7 spacing, short of a minimum-width wire on
+a reserved track and carries DESIGNRULEWIDTH 0.032, so the free gap around
+each track is 0.096 um. The chip may route straight over the block on those
+tracks.
 
 Views
 -----
@@ -190,15 +193,18 @@ Release 1.1
 For the chip, release 1.1 changes the register map and nothing at the pins.
 STATUS[2] and STATUS[3] report a full write-back buffer and a full tracker,
 and PARAMETERS[31:24] reads the revision, 0x01 (Tellin-CPE interface,
-Registers). Software must mask each field of PARAMETERS and OCCUPANCY. The
-outline, pins, pin order, macro placement, cells, scan chains, clock tree and
-power grid are those of release 1.0, as are M6 and above with the reserved M7
-tracks. M1 to M5 and V1 to V4 change. ``make handoff`` writes the views of
-release 1.1 to ``build/handoff_metal/``, and ``views/metal/`` holds its LEF,
-Liberty and SDC. The LEF differs from release 1.0 only in the obstructions on
-M1 to M5. The Liberty models are written again from the new layout and
-differ from release 1.0 in the index points and values of their tables. The
-SDC files are the same as release 1.0's.
+Registers). Software must mask each field of PARAMETERS and OCCUPANCY. It
+also bounds a lookup's wait under a stream of later misses, which release
+1.0 does not (Tellin-CPE interface, Request handshakes).
+
+``tellin_cpe_metal`` is laid out afresh from its own netlist. The outline,
+the pins with their layers, shapes and order, the macro placement, the M8
+and M9 grid and the reserved M7 tracks are those of release 1.0. The cells,
+scan chains, clock tree and M1 to M7 wiring are new. ``make handoff`` writes
+its views to ``build/handoff_metal/``, and ``views/metal/`` holds its LEF,
+Liberty and SDC. The LEF has release 1.0's size and pins and differs in the
+obstructions of M1 to M6 inside the block. The Liberty models and the SDC
+files are written again from the new layout.
 
 Speed grade
 -----------

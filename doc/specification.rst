@@ -1012,83 +1012,30 @@ and the latency are not modelled.
 Metal revision
 --------------
 
-The metal revision, ``tellin_cpe_metal``, is release 1.1. It adds two status
-bits and a revision field to the register map (Tellin-CPE interface,
-Registers) and changes nothing at the ports. It is built on the final
-database of ``tellin_cpe_eco`` by changing metal and vias only. Every cell,
-filler cells included, keeps its master, place and orientation. The logic is
-made from spare gates of the pool placed at release 1.0 in the eco region
-and from the pool's tie cells, which hold the unused inputs low.
+The metal revision, ``tellin_cpe_metal``, adds two status bits and a
+revision field to the register map of ``tellin_cpe_eco`` (Tellin-CPE
+interface, Registers), and takes its tracker entries in the order given
+under Migration windows. STATUS[2] is the write-back buffer's own full term
+(its count at 64), which already holds back allocations. STATUS[3] compares
+the tracker's live count register with the entry count, so it is right at
+every size from 8 to 32, one ``clk`` cycle behind the entries, as the
+interface states. The revision reads 0x01 in bits [31:24] of PARAMETERS.
+The new bits are ORed into the read multiplexer ahead of ``csr_rdata``.
 
-STATUS[2] is the write-back buffer's own full term (its count at 64), which
-already holds back allocations. STATUS[3] is the top bit of the tracker's
-live count register, which never exceeds 16, so that bit alone marks a full
-tracker. The count is written from the entries in every cycle, and its
-complement, the free count, is what the admission of new misses reads. The
-read data register ``csr_rdata`` has no reset and loads its D inputs on the
-register clock when a read fires, so each new bit is ORed into the read
-multiplexer output of its bit, ahead of that register. The revision reads
-0x01 in bits [31:24] of PARAMETERS. Only bit 24 is new.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Term
-     - Function
-     - Taken from
-   * - Read of offset 0x004 (STATUS)
-     - ``read_index`` = 1
-     - the read multiplexer's decode of ``read_index[9:4]`` = 0, and the
-       ``read_index`` flip-flops
-   * - Read of offset 0x018 (PARAMETERS)
-     - ``read_index`` = 6
-     - the same
-   * - Write-back buffer full
-     - ``count`` = 64
-     - the write-back buffer's full term
-   * - Tracker full
-     - ``live_count[4]``
-     - the buffered output of that flip-flop
-   * - ``csr_rdata[2]``, ``[3]``, ``[24]`` D inputs
-     - old input OR the new term
-     - one AND-OR gate at each
-
-The pool had none of the two-input AND and OR gates left after the late
-change, so the decode is written with the kinds that remain in its north
-rows: a three-input NAND for ``read_index[3:1]`` not 0, AOI22 gates with both
-inputs of each pair joined as two-input NORs, a NAND3 with one input doubled
-as a two-input NAND, and NAND3 gates with all inputs joined as inverters.
-Each AND-OR gate takes the old multiplexer output on both inputs of one
-pair. Eleven spares are used: three AO22, three AOI22 and five NAND3. The
-pool's NOR2 and inverter rows lie 160 um south of the register block, and
-the read index flip-flops, which drive the decode, broke the slew limit at
-SS on wires to them in a first trial. The nets that
-the change taps are found in the released netlist by their function, not by
-name, each over every value of the flip-flops that it depends on.
-
-The new terms start at registers of both clocks. The ``read_index``
+The status paths start at registers of both clocks. The ``read_index``
 flip-flops are on ``clk_reg``, so those paths have the full register clock
 period of 2,222 ps. The write-back count and the tracker's live count are on
 ``clk``, and every ``clk_reg`` edge is a ``clk`` edge, so their paths have one
-``clk`` period, as the OCCUPANCY fields already do. The spare gates stand in
-the eco region, 60 to 110 um south of the register block's flip-flops. The
-change
-adds no flip-flop and no clock net, so scan chains, resets and the clock tree
-are those of ``tellin_cpe_eco``.
+``clk`` period, as the OCCUPANCY fields already do.
 
-Only the nets whose pins change are routed again: the new nets, the tapped
-nets, the three old D-input nets and the tie nets of the spares taken. Their
-old wiring is removed and they are routed on M2 to M4, while every other net
-is held as it is. The live count net had two M5 segments, which go, so M5
-and V4 change with M1 to M4 and V1 to V3. M6 and above, with the reserved M7
-tracks, and V5 and above are as released.
-
-Two earlier forms did not hold. The free-entry adder's last OR term, tapped
-first for STATUS[3], is 0 with 8 or 16 free entries as well, and its path
-missed setup by 191 ps. A form from the free state of each entry needed 16
-taps in the tracker, 140 um west of the spares, and their routes on M2 to M5
-did not close with the other nets held. The live count is one ``clk`` cycle
-behind the entries, which the interface states.
+It is laid out afresh from its own netlist with the released block's flow
+settings, the ports' buffers held from the repair after the clock tree, in
+release 1.0's outline with its pins, pin order, macro placement, M8 and M9
+grid and reserved M7 tracks, which its sign-off holds to the late change's
+final DEF. Release 1.1 was first made as a change of metal and vias only on
+the late change's layout, from eleven spare gates (``runs/metal.rst``). The
+mended work choices add 48 flip-flops, which the spare pool could not
+carry.
 
 Speed grade
 -----------

@@ -609,3 +609,18 @@ Figures that rest on the macros' typical-only views are estimates.
      - 0 router violations on signal nets, 0 DRC
      - see ``signoff.csv``
      - ``release.rst``
+   * - 105
+     - release 1.6 (0fd200d; the metal revision's settings ca5c498)
+     - the metal revision, the grade and both derivatives laid out afresh
+       from the mended RTL and signed off with ``--record`` in the working
+       build (SIGNOFF PASS on each; the metal revision's first layout failed
+       the port buffer item and was laid out again with its port buffers
+       held); the frozen and the changed block's bench figures recorded with
+       ``--only bench``
+     - see ``signoff.csv``
+     - see ``signoff.csv``
+     - see ``signoff.csv``
+     - 2, 2, 8, 4 (compact); 0, 0, 2, 0 (wide); 205 after repair (grade)
+     - 0 router violations on signal nets, 0 DRC
+     - see ``signoff.csv``
+     - ``miss_order.rst``, ``release.rst``
