@@ -469,3 +469,78 @@ was not looked into.
 CI on a clean clone of commit 3329379, alone, passed in 13 minutes 30
 seconds. The commits after 96832db change the documents and the records,
 and no built file.
+
+Release 1.6, run 105
+--------------------
+
+Release 1.6 mends release 1.1's work choices and STATUS[3] and the
+abstracts' reserved tracks (``runs/miss_order.rst``). The machine's build
+cache was empty at the start, so every level was built again from the
+committed files at 8 threads: the frozen and the changed block's final DEFs
+came out byte for byte run 104's (5b44c9e3... and 4edeec2d...).
+
+Run 105 is the sign-off of the six levels in the working build, not from a
+clean checkout. A release run with ``--release --record`` together is
+refused by the command (CI and releases compare figures with the record),
+and a recording run followed by a release run from a clean checkout did not
+fit the session. The metal revision, the grade and both derivatives were
+laid out from the mended RTL and signed off with ``--record``, each alone
+once its layout held. The frozen and the changed block, whose layouts did
+not change, had their bench figures recorded with ``--only bench`` and were
+then signed off at the release bars. The project's checks ran on every
+level in the working build.
+
+The sign-off command on each level, in the order they ran (four of them
+two or three at a time, at 5 to 7 checks each):
+
+.. code-block:: text
+
+   SIGNOFF PASS tellin_cpe_1ghz: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS tellin_cpe_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS tellin_cpe_metal: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS tellin_cpe_wide: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS tellin_cpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tellin_cpe_eco: 31 passed; not applicable: antenna, levels, faults
+
+The first ``--release`` run of the changed block was stopped by the
+machine's memory (the kernel killed it with four sign-off runs and the
+project's checks side by side) and was run again with 4 checks at a time.
+The project's checks ran on the four new layouts, every one passing but
+the compact's and the wide's overflow, which read OPEN. On release 1.0's
+levels only the hand-off, abstract and model checks of the changed block
+ran again, as their layouts are unchanged; the frozen block's checks were
+not run again.
+
+.. list-table:: Final DEFs of run 105
+   :header-rows: 1
+
+   * - Level
+     - Final DEF
+   * - ``tellin_cpe``
+     - 5b44c9e3ad922fe1..., as run 104
+   * - ``tellin_cpe_eco``
+     - 4edeec2d4d5c4437..., as run 104
+   * - ``tellin_cpe_metal``
+     - 8ea66df5f13f439b...
+   * - ``tellin_cpe_1ghz``
+     - f5a8d057055db268...
+   * - ``tellin_cpe_compact``
+     - 19795f88d2ac4f11...
+   * - ``tellin_cpe_wide``
+     - 6630691f7330407f...
+
+
+Two levels needed a second layout before they passed. The metal revision's
+first sign-off failed one item, the port buffer check on ``dma_rid[3]``:
+the setup repair after the clock tree had rebuilt the port's inverter into
+the AO22 behind it. Its settings now hold the ports' buffers around that
+repair, as the compact's do. The wide's first sign-off failed slew at SS on
+four pins of the ``test_mode`` net (388 ps at ``u_clock_divider``'s clock
+gate against 320), which the post-route timing had not counted because case
+analysis makes the net constant. The timing stage now counts the slew of
+the test pins' nets with their case analysis lifted, and the ECO round
+repairs them; the compact's counts stay 0 and its final DEF is unchanged.
+
+CI on a clean clone of commit adf9b17 passed in 23 minutes 54 seconds, with
+the changed block's sign-off run beside it. The commits after adf9b17
+change the README and this record, and no built file.
