@@ -1,5 +1,5 @@
 Starved misses, STATUS[3] and the abstracts' M7 tracks
-=====================================================
+======================================================
 
 Three faults of release 1.1 and its derivatives were found by testing at the
 ports and by reading the hand-off views. The first two are in the metal
