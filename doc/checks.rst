@@ -8,7 +8,10 @@ and exits nonzero on failure. A missing input, a line that cannot be read,
 a crash or a time-out (``CHECK_TIMEOUT_S``, 1,200 s) is a failure. Results are
 written under ``build/checks/``.
 
-``make prove-mutant`` proves that the mutant surviving in ``cpe_migrate`` cannot change the block's ports, and ``make check-mutant-environment`` checks the proof's input constraints in every testbench run (``runs/mutant_proof.rst``).
+``make prove-mutant`` proves that the mutant surviving in ``cpe_migrate``
+cannot change the block's ports, and ``make check-mutant-environment`` checks
+the proof's input constraints in every testbench run
+(``runs/mutant_proof.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -1,11 +1,11 @@
 Integration notes
 =================
 
-Tellin-CPE is delivered as one hardened block, ``tellin_cpe``, placed twice
-on the chip, once per NIC port. Release 1.0 is the design after the late
-change (``tellin_cpe_eco`` in the sign-off configurations). Release 1.1 is its
-metal revision (``tellin_cpe_metal``), which changes metal and vias only. Both
-have the cell and port names of ``tellin_cpe``. Ports, formats and registers are
+Tellin-CPE is delivered as one hardened block, ``tellin_cpe``, placed twice on
+the chip, once per NIC port. Release 1.0 is the design after the late change
+(``tellin_cpe_eco`` in the sign-off configurations). Release 1.1 is its metal
+revision (``tellin_cpe_metal``), which changes metal and vias only. Both have
+the cell and port names of ``tellin_cpe``. Ports, formats and registers are
 specified in Tellin-CPE interface, and the structure in Tellin-CPE
 specification.
 
@@ -125,8 +125,8 @@ Power
 
 ``VDD`` and ``VSS`` are M9 straps 1.6 um wide across the core, alternating
 every 3.264 um, with an M8 mesh below them. The static IR drop inside the
-block is at most 3% of the supply with the block fed at its M9 pins, and
-0.91% was measured (runs 13 and 15), so the chip's share of the drop comes on top.
+block is at most 3% of the supply with the block fed at its M9 pins, and 0.91%
+was measured (runs 13 and 15), so the chip's share of the drop comes on top.
 The chip's grid must feed the M9 straps from above on every strap.
 
 Reserved M7 tracks

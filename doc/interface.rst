@@ -267,8 +267,8 @@ it and ``tcp_rsp_data`` hold until the response handshake.
 In ``tellin_cpe_metal``, with ``tcp_rsp_ready``, ``dma_arready``,
 ``dma_awready`` and ``dma_wready`` high and the host answering every read and
 write within 60 cycles, each accepted lookup is answered within 2,000 cycles
-of its handshake, however many misses are accepted after it. In ``tellin_cpe`` and
-``tellin_cpe_eco`` a miss can wait for as long as later misses keep
+of its handshake, however many misses are accepted after it. In ``tellin_cpe``
+and ``tellin_cpe_eco`` a miss can wait for as long as later misses keep
 arriving.
 
 Hit latency is counted from the request handshake edge to the response
@@ -444,12 +444,13 @@ A host read that returns SLVERR or DECERR ends its fetch with an error. With
 fetch's first request, every lookup of H accepted from that request up to the
 failed read's R handshake is answered with the error bit set, source 2 and a
 zero record. A lookup still waiting at issue when the read fails may instead
-read H again. A lookup behind such an update returns the update's record. The engine keeps the failed entry until its waiting lookups
-are answered and its slot is released, so a lookup of H accepted up to 200
-cycles after the failed read's R handshake (with ``tcp_rsp_ready`` high and
-STEAL_THRESHOLD at most 16) can also be answered with the error. A lookup of H
-accepted later, or after an update of H, reads host memory again or returns
-that update. The counter ``DMA_READ_ERRORS`` counts each failed read.
+read H again. A lookup behind such an update returns the update's record. The
+engine keeps the failed entry until its waiting lookups are answered and its
+slot is released, so a lookup of H accepted up to 200 cycles after the failed
+read's R handshake (with ``tcp_rsp_ready`` high and STEAL_THRESHOLD at most
+16) can also be answered with the error. A lookup of H accepted later, or
+after an update of H, reads host memory again or returns that update. The
+counter ``DMA_READ_ERRORS`` counts each failed read.
 
 A write response other than OKAY frees its write-back entry as OKAY does, and
 counts in ``DMA_WRITE_ERRORS``. The record in host memory is then undefined.
@@ -658,13 +659,14 @@ outstanding host response, whichever is later.
 With ``rst_n`` alone, the DMA master issues no new AR or AW. A transfer whose
 valid was already high is held until its handshake. A write whose AW or W
 handshake has happened is completed: its missing AW or W is still sent, with
-the address and data that it was issued with. AW is at most one write ahead
-of W. ``dma_rready`` and ``dma_bready`` stay high, and each R and B for a
+the address and data that it was issued with. AW is at most one write ahead of
+W. ``dma_rready`` and ``dma_bready`` stay high, and each R and B for a
 transfer issued before the reset is taken and dropped. None of them reaches a
-record, a tag or the tracker. Those taken after the release count in
-FETCHES, WRITEBACKS and the error counters. In ``tellin_cpe_eco`` a miss that was being answered from
-a held write-back as the reset took effect can still hold ``dma_rready`` low
-for one cycle within the first 3 cycles after ``rst_n`` falls.
+record, a tag or the tracker. Those taken after the release count in FETCHES,
+WRITEBACKS and the error counters. In ``tellin_cpe_eco`` a miss that was being
+answered from a held write-back as the reset took effect can still hold
+``dma_rready`` low for one cycle within the first 3 cycles after ``rst_n``
+falls.
 
 The ``csr_*`` readies and valids fall within 3 ``clk_reg`` cycles after
 ``csr_rst_n`` falls, through the synchronizer, and stay low until it is

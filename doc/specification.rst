@@ -1383,13 +1383,13 @@ them in 3.99 of its 4.58 um. Run 59 gives:
      - 45%
 
 At 77% the row gap is loaded beyond every crossing of the plan, where the
-released way-pair channels' 72% was the reason to widen them. Its densest
-cuts lie over the second pair and over the victim pair's low half. A wider gap does not lower the load, because its
-rows take cells as well: at 6.74 um (trial AK) the gap holds 210 nets on
-284 tracks at its worst cut, 74%. The strip beside the ``dma_*`` pins is not
-short of tracks across its depth. Its overflow in run 59 lay on single
-gcell edges among the cells packed there, and that is a matter of density
-(Bands and strips, below).
+released way-pair channels' 72% was the reason to widen them. Its densest cuts
+lie over the second pair and over the victim pair's low half. A wider gap does
+not lower the load, because its rows take cells as well: at 6.74 um (trial AK)
+the gap holds 210 nets on 284 tracks at its worst cut, 74%. The strip beside
+the ``dma_*`` pins is not short of tracks across its depth. Its overflow in
+run 59 lay on single gcell edges among the cells packed there, and that is a
+matter of density (Bands and strips, below).
 
 Floorplan
 ~~~~~~~~~
@@ -1469,16 +1469,16 @@ excluded, over its rows outside hard placement blockages and outside the
 region of a group. A group's region serves the group's members alone, so
 they are left out as well.
 
-The limit is 60%, the target density of global placement
-(``PLACE_DENSITY`` 0.60). Placement spreads the synthesized cells until no
-bin holds much more than 60%, and the repairs then add about 30% to the
-cell area. Over the whole core the final 10,700 um2 of cells lie on about
-20,000 um2 of free rows (53%) while the ECO region is kept for its spare
-pool, and on about 22,000 um2 (49%) when the region is shared. A band or
-strip that ends above 60% has taken cells for which placement left no room,
-and the tracks over it are spent on their pins. The compact sets the limit in its settings
-(``BAND_DENSITY_LIMIT = 60``), and the floorplan check measures the two
-bands and three strips only for a level that sets it.
+The limit is 60%, the target density of global placement (``PLACE_DENSITY``
+0.60). Placement spreads the synthesized cells until no bin holds much more
+than 60%, and the repairs then add about 30% to the cell area. Over the whole
+core the final 10,700 um2 of cells lie on about 20,000 um2 of free rows (53%)
+while the ECO region is kept for its spare pool, and on about 22,000 um2 (49%)
+when the region is shared. A band or strip that ends above 60% has taken cells
+for which placement left no room, and the tracks over it are spent on their
+pins. The compact sets the limit in its settings (``BAND_DENSITY_LIMIT =
+60``), and the floorplan check measures the two bands and three strips only
+for a level that sets it.
 
 .. list-table:: Band and strip densities of run 59
    :header-rows: 1

@@ -122,11 +122,11 @@ timing and power through the macros rest on their typical-only views.
 Run 18
 ------
 
-``make signoff-command-eco SIGNOFF_FLAGS=--record`` at commit ba02989, on
-the working build whose changed DEF, SPEF, netlist and testbench are byte
-for byte those of run 17, recorded the changed block's figures with a passing run. The
-figures it wrote are the ones run 15 had recorded, so ``runs/signoff.csv``
-did not change.
+``make signoff-command-eco SIGNOFF_FLAGS=--record`` at commit ba02989, on the
+working build whose changed DEF, SPEF, netlist and testbench are byte for byte
+those of run 17, recorded the changed block's figures with a passing run. The
+figures it wrote are the ones run 15 had recorded, so ``runs/signoff.csv`` did
+not change.
 
 .. code-block:: text
 
@@ -247,11 +247,11 @@ once release 1.1's final DEF stood:
 
    SIGNOFF PASS tellin_cpe_1ghz: 31 passed; not applicable: antenna, levels, faults
 
-Every figure of each level equalled the recorded one (``record`` passed on
-all five). Of the 68 project checks of the summary, 65 passed; the grade's sign-off
-command failed as above and passed in run 62. The
-compact's two that fail read OPEN, as ``signoff/pending`` lists them, so the
-compact is not signed off:
+Every figure of each level equalled the recorded one (``record`` passed on all
+five). Of the 68 project checks of the summary, 65 passed; the grade's
+sign-off command failed as above and passed in run 62. The compact's two that
+fail read OPEN, as ``signoff/pending`` lists them, so the compact is not
+signed off:
 
 .. code-block:: text
 
@@ -417,10 +417,10 @@ class of the wide within its limit, and its overflow to 0, 0, 1 and 1
 tracks. Release 1.5 is therefore commit 96832db.
 
 Run 104 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
-commit 96832db, with the shared documents beside it, from 01:12 to 03:45
-(2 hours 32 minutes), in the lanes of run 102: the three released levels in one lane,
-and the compact, the wide and the grade in the other. Each level's flow ran
-at 8 threads and each sign-off run with 7 checks at a time.
+commit 96832db, with the shared documents beside it, from 01:12 to 03:45 (2
+hours 32 minutes), in the lanes of run 102: the three released levels in one
+lane, and the compact, the wide and the grade in the other. Each level's flow
+ran at 8 threads and each sign-off run with 7 checks at a time.
 
 .. code-block:: text
 
