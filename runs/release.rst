@@ -507,9 +507,9 @@ machine's memory (the kernel killed it with four sign-off runs and the
 project's checks side by side) and was run again with 4 checks at a time.
 The project's checks ran on the four new layouts, every one passing but
 the compact's and the wide's overflow, which read OPEN. On release 1.0's
-levels only the hand-off, abstract and model checks of the changed block
-ran again, as their layouts are unchanged; the frozen block's checks were
-not run again.
+levels, whose layouts are unchanged, the frozen block's scan, reset,
+threshold, clock and floorplan checks and the changed block's hand-off,
+abstract and model checks ran again and passed.
 
 .. list-table:: Final DEFs of run 105
    :header-rows: 1
