@@ -544,3 +544,5 @@ repairs them; the compact's counts stay 0 and its final DEF is unchanged.
 CI on a clean clone of commit adf9b17 passed in 23 minutes 54 seconds, with
 the changed block's sign-off run beside it. The commits after adf9b17
 change the README and this record, and no built file.
+CI on a clean clone of commit 7425101, alone, passed in 22 minutes 11
+seconds; the commit after it adds this line only.
