@@ -662,8 +662,9 @@ handshake has happened is completed: its missing AW or W is still sent, with
 the address and data that it was issued with. AW is at most one write ahead of
 W. ``dma_rready`` and ``dma_bready`` stay high, and each R and B for a
 transfer issued before the reset is taken and dropped. None of them reaches a
-record, a tag or the tracker. Those taken after the release count in FETCHES,
-WRITEBACKS and the error counters. In ``tellin_cpe_eco`` a miss that was being
+record, a tag or the tracker. Those taken from the second clk edge after
+``rst_n`` rises count in FETCHES, WRITEBACKS and the error counters, and one
+taken at the first does not. In ``tellin_cpe_eco`` a miss that was being
 answered from a held write-back as the reset took effect can still hold
 ``dma_rready`` low for one cycle within the first 3 cycles after ``rst_n``
 falls.
