@@ -285,18 +285,19 @@ and a window with nothing left to do ends empty. An allocation whose set was
 found fully pinned is skipped until some entry unpins. The write-back wait
 polls one tracker entry a cycle through a registered match.
 
-In ``tellin_cpe_metal`` a new miss takes the first free tracker entry after
-the last one taken, and an allocation window takes the first waiting entry
-after the entry of the last allocation window, whether that window ran or was
-skipped on a pinned set. Allocations thus follow the order in which misses
-took their entries, and no miss waits behind a stream of later ones. The
-fetch request register takes the first entry in fetch after the last one
-issued, because a slow read channel lets entries come back for it faster
-than it takes them. Fills and invalidations are taken lowest entry first,
-because no allocation runs while one of them waits, so no entry can come back
-ahead of it. In ``tellin_cpe`` and ``tellin_cpe_eco`` every one of these
-choices takes the lowest entry, and a miss in a high entry can wait for as
-long as misses keep arriving.
+In ``tellin_cpe_metal`` an allocation window takes, of the waiting entries not
+skipped since the last unpin, the one whose miss was accepted first. Each pair
+of entries keeps one flip-flop, loaded when either entry is taken, that
+records which of the two was taken first. A skipped entry thus keeps its
+place, and no miss waits behind a stream of later ones, also when every miss
+falls in one set. A new miss takes the first free tracker entry after the last
+one taken. The fetch request register takes the first entry in fetch after the
+last one issued, because a slow read channel lets entries come back for it
+faster than it takes them. Fills and invalidations are taken lowest entry
+first, because no allocation runs while one of them waits, so no entry can
+come back ahead of it. In ``tellin_cpe`` and ``tellin_cpe_eco`` every one of
+these choices takes the lowest entry, and a miss in a high entry can wait for
+as long as misses keep arriving.
 
 A window starts only when its work can finish. An allocation needs an
 unpinned hot way in its set and a free write-back entry, and a fill needs its
@@ -1034,7 +1035,7 @@ release 1.0's outline with its pins, pin order, macro placement, M8 and M9
 grid and reserved M7 tracks, which its sign-off holds to the late change's
 final DEF. Release 1.1 was first made as a change of metal and vias only on
 the late change's layout, from eleven spare gates (``runs/metal.rst``). The
-mended work choices add 48 flip-flops, which the spare pool could not
+mended work choices add 152 flip-flops, which the spare pool could not
 carry.
 
 Speed grade

@@ -34,16 +34,7 @@
        UPDATES:          read_value = counter_value[1];
 --- a/rtl/cpe_migrate.sv
 +++ b/rtl/cpe_migrate.sv
-@@ -107,6 +107,8 @@
-   logic [ENTRY_BITS-1:0]  fill_index;
-   logic [ENTRY_BITS-1:0]  invalidate_index;
-   logic [ENTRY_BITS-1:0]  allocate_index;
-+  logic [N-1:0] allocate_after;
-+  logic [N-1:0] allocate_ahead;
-   logic        fill_any;
-   logic        invalidate_any;
-   logic        allocate_any;
-@@ -165,12 +167,20 @@
+@@ -165,12 +165,17 @@
    logic [N-1:0] fetch_candidates;
    logic        fetch_clock;
    logic [ENTRY_BITS-1:0] fetch_next;
@@ -56,38 +47,12 @@
    logic [ENTRY_BITS-1:0]  match_entry;
  
    // work choice: fill, invalidation, allocation, swap
-+  // Allocations go round the waiting entries from the one after the last allocation window, so
-+  // that a miss never waits behind a stream of later ones. Fills and invalidations hold off every
-+  // allocation while they wait, so no entry can come back ahead of them and lowest first is enough.
-+  assign allocate_ahead = allocating & allocate_after;
-+
++  // The tracker offers one allocating entry, the one that began waiting first. Fills and
++  // invalidations hold off every allocation while they wait, so lowest first is enough for them.
    always_comb begin
      fill_index = '0;
      invalidate_index = '0;
-@@ -186,6 +196,22 @@
-         allocate_index = ENTRY_BITS'(e);
-       end
-     end
-+    for (int e = N - 1; e >= 0; e--) begin
-+      if (allocate_ahead[e]) begin
-+        allocate_index = ENTRY_BITS'(e);
-+      end
-+    end
-+  end
-+
-+  // entries after the last allocation window, ended or skipped on a pinned set
-+  always_ff @(posedge clk) begin
-+    if (reset) begin
-+      allocate_after <= '0;
-+    end else if (allocate_done || allocate_blocked) begin
-+      for (int e = 0; e < N; e++) begin
-+        allocate_after[e] <= ENTRY_BITS'(e) > choice_entry;
-+      end
-+    end
-   end
- 
-   assign fill_any = |filling;
-@@ -624,25 +650,42 @@
+@@ -624,25 +629,42 @@
    assign writeback_release = match_valid && !window_open && waiting_writeback[match_entry] && !match_hit;
    assign writeback_release_entry = match_entry;
  
@@ -135,28 +100,38 @@
  
 --- a/rtl/cpe_tracker.sv
 +++ b/rtl/cpe_tracker.sv
-@@ -77,6 +77,8 @@
+@@ -77,6 +77,10 @@
    logic         unpin;
    logic [5:0]   free_total;
    logic [15:0]  checks_armed;
 +  logic [N-1:0] free_after;
 +  logic [N-1:0] free_ahead;
++  logic [N-1:0] allocate_ready;
++  logic [N-1:0] waited_longer [N];
    logic [255:0] record [N];
  
    // entry status
-@@ -127,7 +129,10 @@
+@@ -86,7 +90,7 @@
+     assign free[e] = state[e] == FREE;
+     assign replaying[e] = state[e] == REPLAY;
+     assign filling[e] = state[e] == FILL;
+-    assign allocating[e] = state[e] == ALLOCATE && !blocked[e];
++    assign allocate_ready[e] = state[e] == ALLOCATE && !blocked[e];
+     assign waiting_writeback[e] = state[e] == WRITEBACK_WAIT;
+     assign fetch_pending[e] = state[e] == FETCH && !issued[e];
+     assign match_vector[e] = live[e] && entry_handle[e] == match_handle;
+@@ -127,7 +131,9 @@
      end
    end
  
 -  // free entry, lowest index first
-+  // free entry, the first after the last one taken, so that allocations go round in the order
-+  // in which misses took their entries
++  // free entry, the first after the last one taken
 +  assign free_ahead = free & free_after;
 +
    always_comb begin
      free_entry = '0;
      for (int e = N - 1; e >= 0; e--) begin
-@@ -135,6 +140,21 @@
+@@ -135,6 +141,48 @@
          free_entry = ENTRY_BITS'(e);
        end
      end
@@ -175,6 +150,33 @@
 +        free_after[e] <= ENTRY_BITS'(e) > free_entry;
 +      end
 +    end
++  end
++
++  // Allocation goes to the ready entry that began waiting first. Each pair of entries keeps one
++  // flip-flop, loaded when either is taken, that tells which of the two was taken first.
++  for (genvar i = 0; i < N; i++) begin : g_order
++    for (genvar j = 0; j < N; j++) begin : g_pair
++      if (i < j) begin : g_kept
++        logic first;
++
++        always_ff @(posedge clk) begin
++          if (allocate && free_entry == ENTRY_BITS'(j)) begin
++            first <= 1'b1;
++          end else if (allocate && free_entry == ENTRY_BITS'(i)) begin
++            first <= 1'b0;
++          end
++        end
++
++        assign waited_longer[j][i] = first;
++        assign waited_longer[i][j] = !first;
++      end else if (i == j) begin : g_self
++        assign waited_longer[i][j] = 1'b0;
++      end
++    end
++  end
++
++  for (genvar e = 0; e < N; e++) begin : g_allocating
++    assign allocating[e] = allocate_ready[e] && !(|(waited_longer[e] & allocate_ready));
    end
  
    // occupancy, one cycle old
