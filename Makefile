@@ -63,7 +63,7 @@ ci-released:
 	signoff run signoff/tellin_cpe_eco.toml --early build/eco/synth/tellin_cpe.v
 	$(MAKE) --no-print-directory metal-synth THREADS=3
 	signoff run signoff/tellin_cpe_metal.toml -j 3 --only lock,design,bench --out build/signoff/metal_function
-	$(MAKE) --no-print-directory -j 3 metal-sim-entries metal-sim-throttled metal-sim-order SIM_THREADS=2
+	$(MAKE) --no-print-directory -j 5 metal-sim-entries metal-sim-throttled metal-sim-order metal-sim-one-set SIM_THREADS=2
 	signoff run signoff/tellin_cpe_metal.toml --early build/metal/synth/tellin_cpe.v
 
 ci-grade:

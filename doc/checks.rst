@@ -175,6 +175,15 @@ every parameter at its default. ``make metal-sim-eco`` runs the same bench
 on release 1.0's RTL. Every run passes there but ``full``, and that one must
 fail by its starved-miss messages alone, because release 1.0 keeps the fault.
 
+``make metal-sim-one-set`` offers lookups of new handles all in set 0xbe,
+with an update of another new handle of the set after about one lookup in
+three, while the host answers each read a fixed latency after its AR and
+each write 1 to 60 cycles after the later of its AW and W. It runs at 16
+tracker entries with a latency of 46 cycles for 120,000 cycles, and at 24
+entries with 56 cycles for 100,000. A run fails when any lookup waits over
+the interface's 2,000 cycles, when no dirty record is written back, or when
+its line with the longest wait is missing.
+
 Floorplan targets
 -----------------
 

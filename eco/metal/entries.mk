@@ -77,3 +77,42 @@ metal-sim-order: $(if $(filter $(METAL_SRC),$(METAL_ORDER_SRC)),metal-sources)
 	TB_FILES="$(patsubst %/tellin_cpe_tb.sv,$(METAL_ORDER_DIR)/tb/tellin_cpe_tb.sv,$(addprefix $(METAL_ORDER_SRC)/,$(TB_FILES)))" \
 	|| { grep -h -s -m 5 -E 'BENCH FAIL|ERROR|%Error' $(METAL_ORDER_DIR)/sim/order.log; exit 1; }
 	grep -h 'allocation order:' $(METAL_ORDER_DIR)/sim/order.log
+
+# Lookups of new handles all in set 0xbe, with an update of another new handle of the set after
+# about one in three, under a fixed read latency, at the planned tracker count and at 24. No lookup
+# may wait past the bound. The test is included into a copy of the bench top for each count, and
+# each count runs its own streams, named with their latency and length in cycles.
+METAL_ONE_SET_SRC ?= $(METAL_SRC)
+METAL_ONE_SET_DIR ?= build/one_set
+METAL_ONE_SET_RUNS_16 ?= one_set,read_latency=46,cycles=120000
+METAL_ONE_SET_RUNS_24 ?= one_set,read_latency=56,cycles=100000
+
+.PHONY: metal-sim-one-set metal-sim-one-set-16 metal-sim-one-set-24
+
+$(METAL_ONE_SET_DIR)/%/tb/tellin_cpe_tb.sv: $(METAL_ONE_SET_SRC)/tb/tellin_cpe_tb.sv eco/metal/one_set_test.svh eco/metal/entries.mk
+	mkdir -p $(@D)
+	sed -e 's/^\( *\)tellin_cpe dut (/\1tellin_cpe #(.TRACKER_ENTRIES($*)) dut (/' \
+		-e 's/^\( *\)default: model.fail({"unknown test ", test_name});/\1"one_set": test_one_set();\n&/' \
+		-e 's/^endmodule$$/`include "one_set_test.svh"\n\n&/' $< > $@
+	test $$(grep -c 'TRACKER_ENTRIES($*)) dut (' $@) -eq 1 \
+		&& test $$(grep -c '^ *"one_set": test_one_set();$$' $@) -eq 1 \
+		&& test $$(grep -c '^`include "one_set_test.svh"$$' $@) -eq 1 \
+		|| { echo "no single dut instance, test case list or module end in $<"; rm -f $@; exit 1; }
+
+$(METAL_ONE_SET_DIR)/%/sim/bench.f: override TB_FILES := $(METAL_TB_DEFINES) +incdir+eco/metal $(TB_FILES)
+
+metal-sim-one-set: metal-sim-one-set-16 metal-sim-one-set-24
+
+# A run without its longest-wait line fails as well.
+metal-sim-one-set-16 metal-sim-one-set-24: metal-sim-one-set-%: $(if $(filter $(METAL_SRC),$(METAL_ONE_SET_SRC)),metal-sources)
+	@dir=$(METAL_ONE_SET_DIR)/$*; failed=0; \
+	rm -f $$dir/tb/tellin_cpe_tb.sv $$dir/sim/bench.f $$dir/sim/one_set*.log; \
+	$(MAKE) --no-print-directory sim SIM_DIR=$$dir/sim TB_RUNS="$(METAL_ONE_SET_RUNS_$*)" \
+	RTL_FILES="$$(echo $(METAL_ONE_SET_SRC)/rtl/*.sv)" TB_MODELS="$(addprefix $(METAL_ONE_SET_SRC)/,$(TB_MODELS))" \
+	TB_FILES="$(patsubst %/tellin_cpe_tb.sv,$$dir/tb/tellin_cpe_tb.sv,$(addprefix $(METAL_ONE_SET_SRC)/,$(TB_FILES)))" \
+	|| { failed=1; grep -h -s -m 5 -E 'BENCH (ERROR|FAIL)|%Error' $$dir/sim/one_set*.log; }; \
+	for run in $(METAL_ONE_SET_RUNS_$*); do \
+	  latency=$$(echo $$run | sed -n 's/.*read_latency=\([0-9]*\).*/\1/p'); \
+	  grep -h -s -E "^one set: .*, $* tracker entries, read latency $$latency, .*longest wait [0-9]+ cycles" "$$dir/sim/$$run.log" \
+	  || { echo "no longest wait at $* entries in $$dir/sim/$$run.log"; failed=1; }; \
+	done; exit $$failed
