@@ -9,7 +9,9 @@ ROUTE_MODES = func shift
 ROUTE_CORNERS = slow typical fast
 ROUTE_LIBERTY = $(FLOW_RESULTS)/liberty
 ROUTE_CONSTRAINTS = flow/constraints
-ROUTE_SCRIPTS = compact/route_extract.tcl compact/route_timing.tcl $(ROUTE_CONSTRAINTS)/func.sdc $(ROUTE_CONSTRAINTS)/shift.sdc
+ROUTE_FUNC_SDC ?= $(ROUTE_CONSTRAINTS)/func.sdc
+ROUTE_SHIFT_SDC ?= $(ROUTE_CONSTRAINTS)/shift.sdc
+ROUTE_SCRIPTS = compact/route_extract.tcl compact/route_timing.tcl $(ROUTE_FUNC_SDC) $(ROUTE_SHIFT_SDC)
 
 # The kit's clock gates pass no edge in the timer while ENA or SE is held at 1 (the condition on
 # their GCLK arcs), which leaves every gated register untimed in the shift mode. The stage reads
@@ -37,7 +39,8 @@ define route_timing
 	for mode in $(ROUTE_MODES); do for corner in $(ROUTE_CORNERS); do echo $$mode $$corner; done; done | \
 	xargs -P $(THREADS) -L 1 sh -c 'case $$1 in slow) libs="$(call route_corner_libs,SS)";; \
 		typical) libs="$(call route_corner_libs,TT)";; fast) libs="$(call route_corner_libs,FF)";; esac; \
-		CORNER=$$1 MODE=$$0 MODE_SDC=$(ROUTE_CONSTRAINTS)/$$0.sdc CORNER_LIBS="$$libs" ROUTE_ODB=$(FLOW_RESULTS)/$(1).odb \
+		case $$0 in func) sdc=$(ROUTE_FUNC_SDC);; *) sdc=$(ROUTE_SHIFT_SDC);; esac; \
+		CORNER=$$1 MODE=$$0 MODE_SDC=$$sdc CORNER_LIBS="$$libs" ROUTE_ODB=$(FLOW_RESULTS)/$(1).odb \
 		ROUTE_PARASITICS=$(FLOW_RESULTS)/$(1).spef ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) FLOW_SCRIPTS=flow/scripts \
 		TIMING_REPORT=$(FLOW_REPORTS)/$(1)_timing_$$0_$$1.txt \
 		$(LAYOUT_TOOL) -threads 1 -exit compact/route_timing.tcl > $(FLOW_LOGS)/$(1)_timing_$$0_$$1.log 2>&1 \

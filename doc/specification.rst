@@ -1168,7 +1168,11 @@ grade keeps these as release 1.1 has them:
 
 Pins, pin order and outline must equal those of the final layout of release
 1.1. The macros, standard cells and wiring inside the outline are placed and
-routed afresh.
+routed afresh. The routed layout then takes the compact derivative's
+post-route timing and ECO stages (see Compact derivative, Post-route stage)
+with the grade's functional constraints, because the flow's hold repair left
+the write-back register files' data inputs up to 3.3 ps short of hold at FF
+in sign-off's timing of the layout of release 1.7's RTL.
 
 RTL changes
 ~~~~~~~~~~~

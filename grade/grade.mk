@@ -56,7 +56,7 @@ grade-synth: grade-sources
 # the grade's layout: the stock flow's own variant, with the grade's netlist, constraints and settings
 GRADE_FLOW = FLOW_VARIANT=$(GRADE_VARIANT) FLOW_CONFIG=$(GRADE_CONFIG) FLOW_SDC=$(GRADE_SDC) \
 	FLOW_NETLIST=$(GRADE_DIR)/synth/tellin_cpe.v SYNTH_DIR=$(GRADE_DIR)/synth CHECKS_DIR=$(GRADE_CHECKS) \
-	EARLY_CONFIG=signoff/tellin_cpe_1ghz.toml
+	EARLY_CONFIG=signoff/tellin_cpe_1ghz.toml ROUTE_FUNC_SDC=$(GRADE_SDC)
 
 grade-place: grade-synth
 	$(MAKE) --no-print-directory place $(GRADE_FLOW)
@@ -74,8 +74,11 @@ grade-early:
 grade-floorplan:
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-negative check-vt check-vt-negative $(GRADE_FLOW)
 
+# the stock flow to the routed database, then the compact's post-route timing and ECO stages at the
+# grade's clocks, and the final stage on the ECO's database
 grade-final: grade-synth
-	$(MAKE) --no-print-directory final $(GRADE_FLOW)
+	$(MAKE) --no-print-directory route $(GRADE_FLOW)
+	$(MAKE) --no-print-directory route-final $(GRADE_FLOW)
 
 # sign-off of the grade and the project's checks on its layout, the views first, because sign-off
 # compares the committed ones with them. The models carry the SDC's OCV in their check arcs, so the
