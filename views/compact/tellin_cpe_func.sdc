@@ -37,63 +37,63 @@ set_load 5 [all_outputs]
 # fast corners. The pin is named in place of a latency in the numbers, because the latency differs by corner.
 
 # tcp engine ports
-set_input_delay -clock clk -reference_pin [get_pins {u_tracker.g_entry[4].record_word[187]$_DFF_P_/CLK}] -max 445 \
+set_input_delay -clock clk -reference_pin [get_pins {u_pipe.g_update_buffer[1].word[119]$_DFF_P_/CLK}] -max 445 \
     [get_ports {tcp_lkp_data[*] tcp_lkp_valid tcp_rsp_ready tcp_upd_data[*] tcp_upd_valid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_tracker.g_entry[4].record_word[187]$_DFF_P_/CLK}] -min 0 \
+set_input_delay -clock clk -reference_pin [get_pins {u_pipe.g_update_buffer[1].word[119]$_DFF_P_/CLK}] -min 0 \
     [get_ports {tcp_lkp_data[*] tcp_lkp_valid tcp_rsp_ready tcp_upd_data[*] tcp_upd_valid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_tracker.g_entry[4].record_word[187]$_DFF_P_/CLK}] -max 445 \
+set_output_delay -clock clk -reference_pin [get_pins {u_pipe.g_update_buffer[1].word[119]$_DFF_P_/CLK}] -max 445 \
     [get_ports {tcp_lkp_ready tcp_rsp_data[*] tcp_rsp_valid tcp_upd_ready}]
-set_output_delay -clock clk -reference_pin [get_pins {u_tracker.g_entry[4].record_word[187]$_DFF_P_/CLK}] -min 0 \
+set_output_delay -clock clk -reference_pin [get_pins {u_pipe.g_update_buffer[1].word[119]$_DFF_P_/CLK}] -min 0 \
     [get_ports {tcp_lkp_ready tcp_rsp_data[*] tcp_rsp_valid tcp_upd_ready}]
 
 # host dma ports
-set_input_delay -clock clk -reference_pin [get_pins {u_tracker.g_entry[4].record_word[187]$_DFF_P_/CLK}] -max 555 \
+set_input_delay -clock clk -reference_pin [get_pins {u_pipe.g_update_buffer[1].word[119]$_DFF_P_/CLK}] -max 555 \
     [get_ports {dma_arready dma_awready dma_bid[*] dma_bresp[*] dma_bvalid dma_rdata[*] dma_rid[*] \
         dma_rlast dma_rresp[*] dma_rvalid dma_wready}]
-set_input_delay -clock clk -reference_pin [get_pins {u_tracker.g_entry[4].record_word[187]$_DFF_P_/CLK}] -min 0 \
+set_input_delay -clock clk -reference_pin [get_pins {u_pipe.g_update_buffer[1].word[119]$_DFF_P_/CLK}] -min 0 \
     [get_ports {dma_arready dma_awready dma_bid[*] dma_bresp[*] dma_bvalid dma_rdata[*] dma_rid[*] \
         dma_rlast dma_rresp[*] dma_rvalid dma_wready}]
-set_output_delay -clock clk -reference_pin [get_pins {u_tracker.g_entry[4].record_word[187]$_DFF_P_/CLK}] -max 555 \
+set_output_delay -clock clk -reference_pin [get_pins {u_pipe.g_update_buffer[1].word[119]$_DFF_P_/CLK}] -max 555 \
     [get_ports {dma_araddr[*] dma_arburst[*] dma_arid[*] dma_arlen[*] dma_arsize[*] dma_arvalid \
         dma_awaddr[*] dma_awburst[*] dma_awid[*] dma_awlen[*] dma_awsize[*] dma_awvalid \
         dma_bready dma_rready dma_wdata[*] dma_wlast dma_wstrb[*] dma_wvalid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_tracker.g_entry[4].record_word[187]$_DFF_P_/CLK}] -min 0 \
+set_output_delay -clock clk -reference_pin [get_pins {u_pipe.g_update_buffer[1].word[119]$_DFF_P_/CLK}] -min 0 \
     [get_ports {dma_araddr[*] dma_arburst[*] dma_arid[*] dma_arlen[*] dma_arsize[*] dma_arvalid \
         dma_awaddr[*] dma_awburst[*] dma_awid[*] dma_awlen[*] dma_awsize[*] dma_awvalid \
         dma_bready dma_rready dma_wdata[*] dma_wlast dma_wstrb[*] dma_wvalid}]
 
 # register bus ports
-set_input_delay -clock clk_reg -reference_pin [get_pins {u_csr.base_high[52]$_DFFE_PP_/CLK}] -max 1000 \
+set_input_delay -clock clk_reg -reference_pin [get_pins {u_csr.csr_rdata[1]$_DFF_P_/CLK}] -max 1000 \
     [get_ports {csr_araddr[*] csr_arvalid csr_awaddr[*] csr_awvalid csr_bready csr_rready csr_rst_n \
         csr_wdata[*] csr_wstrb[*] csr_wvalid}]
-set_input_delay -clock clk_reg -reference_pin [get_pins {u_csr.base_high[52]$_DFFE_PP_/CLK}] -min 0 \
+set_input_delay -clock clk_reg -reference_pin [get_pins {u_csr.csr_rdata[1]$_DFF_P_/CLK}] -min 0 \
     [get_ports {csr_araddr[*] csr_arvalid csr_awaddr[*] csr_awvalid csr_bready csr_rready csr_rst_n \
         csr_wdata[*] csr_wstrb[*] csr_wvalid}]
-set_output_delay -clock clk_reg -reference_pin [get_pins {u_csr.base_high[52]$_DFFE_PP_/CLK}] -max 1000 \
+set_output_delay -clock clk_reg -reference_pin [get_pins {u_csr.csr_rdata[1]$_DFF_P_/CLK}] -max 1000 \
     [get_ports {csr_arready csr_awready csr_bresp[*] csr_bvalid csr_rdata[*] csr_rresp[*] csr_rvalid \
         csr_wready}]
-set_output_delay -clock clk_reg -reference_pin [get_pins {u_csr.base_high[52]$_DFFE_PP_/CLK}] -min 0 \
+set_output_delay -clock clk_reg -reference_pin [get_pins {u_csr.csr_rdata[1]$_DFF_P_/CLK}] -min 0 \
     [get_ports {csr_arready csr_awready csr_bresp[*] csr_bvalid csr_rdata[*] csr_rresp[*] csr_rvalid \
         csr_wready}]
 
 # divider enable
 # The chip's clock controller launches clk_reg_en from clk and gives it half the cycle.
-set_input_delay -clock clk -reference_pin [get_pins {u_tracker.g_entry[4].record_word[187]$_DFF_P_/CLK}] -max 555 [get_ports clk_reg_en]
-set_input_delay -clock clk -reference_pin [get_pins {u_tracker.g_entry[4].record_word[187]$_DFF_P_/CLK}] -min 0 [get_ports clk_reg_en]
+set_input_delay -clock clk -reference_pin [get_pins {u_pipe.g_update_buffer[1].word[119]$_DFF_P_/CLK}] -max 555 [get_ports clk_reg_en]
+set_input_delay -clock clk -reference_pin [get_pins {u_pipe.g_update_buffer[1].word[119]$_DFF_P_/CLK}] -min 0 [get_ports clk_reg_en]
 
 # scan and test ports
 # scan_en and test_mode are held in both modes, so they take no outside delay.
-set_input_delay -clock clk -reference_pin [get_pins {u_tracker.g_entry[4].record_word[187]$_DFF_P_/CLK}] 0 [get_ports {scan_en test_mode}]
-set_input_delay -clock clk -reference_pin [get_pins {u_tracker.g_entry[4].record_word[187]$_DFF_P_/CLK}] -max 555 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_tracker.g_entry[4].record_word[187]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_tracker.g_entry[4].record_word[187]$_DFF_P_/CLK}] -max 555 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_tracker.g_entry[4].record_word[187]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_pipe.g_update_buffer[1].word[119]$_DFF_P_/CLK}] 0 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk -reference_pin [get_pins {u_pipe.g_update_buffer[1].word[119]$_DFF_P_/CLK}] -max 555 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_pipe.g_update_buffer[1].word[119]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_pipe.g_update_buffer[1].word[119]$_DFF_P_/CLK}] -max 555 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_pipe.g_update_buffer[1].word[119]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[*]}]
 
 # resets
 # rst_n and csr_rst_n are asynchronous and reach only the first synchronizer stages. Setup is bounded to one
 # period of the synchronizer's clock from the pin, and hold is not checked. The input delay only gives
 # rst_n a clock, so that no endpoint is left unconstrained.
-set_input_delay -clock clk -reference_pin [get_pins {u_tracker.g_entry[4].record_word[187]$_DFF_P_/CLK}] 0 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_pipe.g_update_buffer[1].word[119]$_DFF_P_/CLK}] 0 [get_ports rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 2222 -ignore_clock_latency -from [get_ports csr_rst_n]
 set_false_path -hold -from [get_ports {rst_n csr_rst_n}]

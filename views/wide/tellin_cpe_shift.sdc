@@ -37,25 +37,25 @@ set_load 5 [all_outputs]
 
 # tester ports
 # The tester drives and strobes every pin within 3 ns of the shift clock edge.
-set_input_delay -clock clk_shift -reference_pin [get_pins {u_wb.occupied[9]$_SDFFE_PP0P_/CLK}] -max 3000 \
+set_input_delay -clock clk_shift -reference_pin [get_pins {u_migrate.swap_read_pointer$_SDFFE_PP0P_/CLK}] -max 3000 \
     [get_ports {clk_reg_en csr_araddr[*] csr_arvalid csr_awaddr[*] csr_awvalid csr_bready csr_rready \
         csr_rst_n csr_wdata[*] csr_wstrb[*] csr_wvalid dma_arready dma_awready dma_bid[*] \
         dma_bresp[*] dma_bvalid dma_rdata[*] dma_rid[*] dma_rlast dma_rresp[*] dma_rvalid \
         dma_wready rst_n scan_en scan_in[*] tcp_lkp_data[*] tcp_lkp_valid tcp_rsp_ready \
         tcp_upd_data[*] tcp_upd_valid test_mode}]
-set_input_delay -clock clk_shift -reference_pin [get_pins {u_wb.occupied[9]$_SDFFE_PP0P_/CLK}] -min 0 \
+set_input_delay -clock clk_shift -reference_pin [get_pins {u_migrate.swap_read_pointer$_SDFFE_PP0P_/CLK}] -min 0 \
     [get_ports {clk_reg_en csr_araddr[*] csr_arvalid csr_awaddr[*] csr_awvalid csr_bready csr_rready \
         csr_rst_n csr_wdata[*] csr_wstrb[*] csr_wvalid dma_arready dma_awready dma_bid[*] \
         dma_bresp[*] dma_bvalid dma_rdata[*] dma_rid[*] dma_rlast dma_rresp[*] dma_rvalid \
         dma_wready rst_n scan_en scan_in[*] tcp_lkp_data[*] tcp_lkp_valid tcp_rsp_ready \
         tcp_upd_data[*] tcp_upd_valid test_mode}]
-set_output_delay -clock clk_shift -reference_pin [get_pins {u_wb.occupied[9]$_SDFFE_PP0P_/CLK}] -max 3000 \
+set_output_delay -clock clk_shift -reference_pin [get_pins {u_migrate.swap_read_pointer$_SDFFE_PP0P_/CLK}] -max 3000 \
     [get_ports {csr_arready csr_awready csr_bresp[*] csr_bvalid csr_rdata[*] csr_rresp[*] csr_rvalid \
         csr_wready dma_araddr[*] dma_arburst[*] dma_arid[*] dma_arlen[*] dma_arsize[*] \
         dma_arvalid dma_awaddr[*] dma_awburst[*] dma_awid[*] dma_awlen[*] dma_awsize[*] \
         dma_awvalid dma_bready dma_rready dma_wdata[*] dma_wlast dma_wstrb[*] dma_wvalid \
         scan_out[*] tcp_lkp_ready tcp_rsp_data[*] tcp_rsp_valid tcp_upd_ready}]
-set_output_delay -clock clk_shift -reference_pin [get_pins {u_wb.occupied[9]$_SDFFE_PP0P_/CLK}] -min 0 \
+set_output_delay -clock clk_shift -reference_pin [get_pins {u_migrate.swap_read_pointer$_SDFFE_PP0P_/CLK}] -min 0 \
     [get_ports {csr_arready csr_awready csr_bresp[*] csr_bvalid csr_rdata[*] csr_rresp[*] csr_rvalid \
         csr_wready dma_araddr[*] dma_arburst[*] dma_arid[*] dma_arlen[*] dma_arsize[*] \
         dma_arvalid dma_awaddr[*] dma_awburst[*] dma_awid[*] dma_awlen[*] dma_awsize[*] \
