@@ -1301,12 +1301,12 @@ cause, or stands open with the run that shows it.
        keep arriving, in release 1.1 and every level built from its RTL
        (testing at the ports after release 1.5).
      - serious
-     - Allocation windows and new misses both took the lowest entry. A new
-       miss now takes the first free entry after the last one taken, a
-       window the first waiting entry after the last window's, and the read
-       issue the first entry in fetch after the last one issued, which a
-       slow read channel showed to starve as well. Fills and invalidations
-       keep lowest first. Release 1.0 keeps the fault.
+     - Allocation windows and new misses both took the lowest entry. A
+       window now takes the waiting entry whose miss was accepted first (row
+       92), a new miss the first free entry after the last one taken, and
+       the read issue the first entry in fetch after the last one issued,
+       which a slow read channel showed to starve as well. Fills and
+       invalidations keep lowest first. Release 1.0 keeps the fault.
      - The metal bench's miss streams (``test=full``, longest waits 331
        and 130 cycles), ``make metal-sim-throttled`` (572 cycles) and
        ``make metal-sim-eco`` on release 1.0 (``runs/miss_order.rst``).
@@ -1337,3 +1337,14 @@ cause, or stands open with the run that shows it.
        rounds of the tracker.
      - The documents, and ``bench_fetches_per_us`` of every level in run
        105.
+   * - 92
+     - With every miss in one set, a lookup can wait past the interface's
+       2,000-cycle bound, as later misses of the set take each way that
+       frees (release 1.6 and every level built from its RTL).
+     - serious
+     - The allocation pointer moved past each entry whose set was found
+       pinned. An allocation window now takes, of the waiting entries not
+       skipped since the last unpin, the one whose miss was accepted first,
+       by one flip-flop for each pair of entries.
+     - ``make metal-sim-one-set`` at 16 and 24 entries
+       (``runs/one_set.rst``).

@@ -546,3 +546,105 @@ the changed block's sign-off run beside it. The commits after adf9b17
 change the README and this record, and no built file.
 CI on a clean clone of commit 7425101, alone, passed in 22 minutes 11
 seconds; the commit after it adds this line only.
+
+Release 1.7, run 106
+--------------------
+
+Release 1.7 mends the allocation order of release 1.6's RTL for misses that
+all fall in one set (``runs/one_set.rst``). Run 106 is ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit 877041f, with an
+empty ``build/``, at 8 threads. Before it, the metal revision, the grade and
+both derivatives were laid out from the mended RTL in the working build, and
+the sign-off command recorded their figures with ``--record`` on its bench,
+size, layout and timing groups (commit 877041f). The grade's first layout
+failed hold there, by 3.3 ps at FF on five data inputs of a write-back
+register file, and was laid out again with the compact's post-route stages.
+
+Every level passed at the release bars, with its figures within the record
+(equal to the recorded ones, the die area of the compact and the wide read
+48,307 um2 against 48,306.5), in the order the two lanes finished them. The
+record line is each new level's; the frozen block's has 21 items:
+
+.. code-block:: text
+
+   SIGNOFF PASS tellin_cpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tellin_cpe_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_wide: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_metal: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_1ghz: 31 passed; not applicable: antenna, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+
+Every final DEF came out byte for byte that of the working build's layout:
+
+.. list-table:: Final DEFs of run 106
+   :header-rows: 1
+
+   * - Level
+     - Final DEF
+   * - ``tellin_cpe``
+     - 5b44c9e3ad922fe1..., as runs 104 and 105
+   * - ``tellin_cpe_eco``
+     - 4edeec2d4d5c4437..., as runs 104 and 105
+   * - ``tellin_cpe_metal``
+     - 1d04241ae9323956...
+   * - ``tellin_cpe_1ghz``
+     - a2ee6f787ebacf34...
+   * - ``tellin_cpe_compact``
+     - 398d84c9553a5c08...
+   * - ``tellin_cpe_wide``
+     - 2656b421477ad36c...
+
+The run took 185 minutes. The project's checks passed on every level but
+five, which read OPEN as ``signoff/pending`` lists them: the compact's
+overflow (1, 1, 3 and 1 tracks), and the wide's overflow (1, 1, 2 and 0),
+hold buffers (the port class at 1,628 of 1,500), floorplan and band checks
+(the north strip's density at 60.1% of 60%). The wide's two new misses are
+of the new layout; release 1.6's layout met both (``runs/one_set.rst``).
+
+.. list-table:: Run 106 against release 1.6's layouts (run 105)
+   :header-rows: 1
+
+   * - Level
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Placed cells
+     - Power (mW)
+     - Hold buffers
+     - Overflow
+   * - ``tellin_cpe_metal``
+     - +81.7 (+54.3)
+     - +5.4 (+6.4)
+     - 69,436 (68,116)
+     - 115.4 (115.1)
+     - 6,983 (6,240)
+     - 202 on a whole-block route (255)
+   * - ``tellin_cpe_1ghz``
+     - +47.4 (+59.6)
+     - +3.9 (+0.6)
+     - 66,930 (65,765)
+     - 127.5 (127.6)
+     - 4,085 (3,182)
+     - 123 after repair (205)
+   * - ``tellin_cpe_compact``
+     - +86.8 (+67.1)
+     - +5.7 (+6.7)
+     - 66,071 (65,026)
+     - 116.1 (115.1)
+     - 2,565 (2,477)
+     - 1, 1, 3, 1 (2, 2, 8, 4)
+   * - ``tellin_cpe_wide``
+     - +53.9 (+89.8)
+     - +6.3 (+2.2)
+     - 65,300 (64,953)
+     - 99.7 (99.1)
+     - 2,859 (2,536)
+     - 1, 1, 2, 0 (0, 0, 2, 0)
+
+The sign-off command's mutant draw on the metal revision, the grade and the
+compact now leaves only the mutant that the proof shows equivalent (the
+reference-clear load, ``runs/mutant_proof.rst``), and on the wide also the
+wrapper's test-mode gate, which the data banks' bench catches.
+
+CI on a clean clone of commit 877041f passed in 31 minutes 46 seconds, with
+run 106 beside it.

@@ -624,3 +624,17 @@ Figures that rest on the macros' typical-only views are estimates.
      - 0 router violations on signal nets, 0 DRC
      - see ``signoff.csv``
      - ``miss_order.rst``, ``release.rst``
+   * - 106
+     - release 1.7 (877041f)
+     - release run from a clean checkout at 8 threads: the metal revision,
+       the grade (with the compact's post-route stages) and both derivatives
+       laid out from the RTL with allocation by acceptance order, their
+       figures recorded beforehand in the working build; SIGNOFF PASS on
+       every level at the release bars
+     - see ``signoff.csv``
+     - see ``signoff.csv``
+     - see ``signoff.csv``
+     - 1, 1, 3, 1 (compact); 1, 1, 2, 0 (wide); 123 after repair (grade)
+     - 0 router violations on signal nets, 0 DRC
+     - see ``signoff.csv``
+     - ``one_set.rst``, ``release.rst``
