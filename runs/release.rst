@@ -648,3 +648,5 @@ wrapper's test-mode gate, which the data banks' bench catches.
 
 CI on a clean clone of commit 877041f passed in 31 minutes 46 seconds, with
 run 106 beside it.
+CI on a clean clone of commit f3c3ab6, alone, passed in 26 minutes 53
+seconds; the commit after it adds this line only.
