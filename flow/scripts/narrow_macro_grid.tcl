@@ -94,7 +94,7 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [$box getTechLayer] eq $m9 && [$box getDY] > [dbu 20]} {
-        dict lappend m9_straps [$net getName] [list [$box xMin] [$box xMax]]
+        dict lappend m9_straps [$net getName] [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
       }
     }
   }
@@ -238,14 +238,17 @@ foreach inst $narrow {
         incr stacks
       }
 
-      # M8 to M9 cuts where the strap crosses an M9 strap of its net
+      # M8 to M9 cuts where the strap crosses an M9 strap of its net. The cut's M9 pad is the
+      # cut's size, so a row of cuts stays inside the M9 strap's ends: the straps end at the
+      # outer rails, and a pad past an end leaves M9 edges under the kit's 40 nm (M9.L.1).
       foreach span [dict get $m9_straps $net_name] {
-        lassign $span mx0 mx1
+        lassign $span mx0 mx1 my0 my1
         set x0 [expr {max($mx0, $sx0) + $cut_half}]
         set x1 [expr {min($mx1, $sx1) - $cut_half}]
         for {set x $x0} {$x <= $x1} {incr x $cut_pitch} {
           foreach dy [list [expr {-$half + $cut_half + [dbu 0.01]}] 0 [expr {$half - $cut_half - [dbu 0.01]}]] {
             if {$half < [dbu 0.1] && $dy != 0} continue
+            if {$center + $dy - $cut_half < $my0 || $center + $dy + $cut_half > $my1} continue
             odb::dbSBox_create $swire $top_via $x [expr {$center + $dy}] STRIPE
             incr top_cuts
           }
