@@ -67,12 +67,12 @@ COMPACT_VIEWS = $(COMPACT_FLOW) SCAN_NETLIST=$(COMPACT_RESULTS)/6_final.v SCAN_C
 	HANDOFF_DIR=build/handoff_compact HANDOFF_RESULTS=$(COMPACT_RESULTS) \
 	HOLD_ODB=$(COMPACT_RESULTS)/6_final.odb HOLD_BUFFER_LIMIT=$(COMPACT_HOLD_BUFFER_LIMIT) \
 	HOLD_CLASS_LIMITS="$(COMPACT_HOLD_CLASS_LIMITS)" OVERFLOW_LOGS=$(COMPACT_LOGS)/5_1_grt.log \
-	LIBERTY_DERATE_PCT=5 LIBERTY_TOLERANCE_PS=5
+	LIBERTY_DERATE_PCT=5 LIBERTY_TOLERANCE_PS=5 SUPPLY_GDS=$(COMPACT_RESULTS)/6_final.gds
 COMPACT_SIGNOFF_CHECKS = handoff-compact check-handoff-sdc check-handoff-sdc-negative signoff-command-compact check-scan \
 	check-xreset check-vt clock-report check-floorplan check-floorplan-bands check-floorplan-bands-negative check-pins \
 	check-pins-negative check-overflow check-hold-buffers \
 	check-hold-classes-negative check-lef check-lef-negative check-liberty check-liberty-negative liberty-arc-search \
-	liberty-arc-search-negative compact-spares-dry-run
+	liberty-arc-search-negative compact-spares-dry-run check-short-edges check-short-edges-negative
 
 .PHONY: signoff-command-compact signoff-compact
 

@@ -180,9 +180,10 @@ early-synth: $(SYNTH_NETLIST)
 # whole sign-off: the flow to GDS, the sign-off command, then the project's own checks on the final layout
 FINAL_VIEWS = SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains_cts.txt \
 	FLOORPLAN_CHAINS=$(FLOW_RESULTS)/scan_chains_cts.txt VT_DEF=$(FINAL_DEF) FLOORPLAN_DEF=$(FINAL_DEF) \
-	CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb
+	CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb SUPPLY_GDS=$(FLOW_RESULTS)/6_final.gds
 SIGNOFF_SUMMARY = $(CHECKS_DIR)/signoff_summary.txt
-SIGNOFF_CHECKS = signoff-command check-scan check-xreset check-vt clock-report check-floorplan
+SIGNOFF_CHECKS = signoff-command check-scan check-xreset check-vt clock-report check-floorplan check-short-edges \
+	check-short-edges-negative
 
 .PHONY: signoff-command
 
@@ -281,10 +282,11 @@ eco-layout: eco-target
 # sign-off of the changed design and the project's checks on its layout
 ECO_VIEWS = SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_RESULTS)/scan_chains_eco.txt \
 	FLOORPLAN_CHAINS=$(ECO_RESULTS)/scan_chains_eco.txt VT_DEF=$(ECO_FINAL_DEF) FLOORPLAN_DEF=$(ECO_FINAL_DEF) \
-	CLOCK_ODB=$(ECO_RESULTS)/6_final.odb RTL_FILES="$$(echo build/eco/src/rtl/*.sv)" CHECKS_DIR=$(CHECKS_DIR)/eco
+	CLOCK_ODB=$(ECO_RESULTS)/6_final.odb RTL_FILES="$$(echo build/eco/src/rtl/*.sv)" CHECKS_DIR=$(CHECKS_DIR)/eco \
+	SUPPLY_GDS=$(ECO_RESULTS)/6_final.gds
 # the views first, because sign-off compares the committed ones with them
 ECO_SIGNOFF_CHECKS = handoff-eco check-handoff-sdc check-handoff-sdc-negative signoff-command-eco check-scan check-xreset check-vt clock-report check-floorplan \
-	check-eco-count check-eco-count-negative check-lef check-lef-negative check-liberty
+	check-eco-count check-eco-count-negative check-lef check-lef-negative check-liberty check-short-edges check-short-edges-negative
 
 .PHONY: signoff-command-eco
 
@@ -322,10 +324,10 @@ metal-overflow:
 METAL_VIEWS = $(METAL_FLOW) SCAN_NETLIST=$(METAL_RESULTS)/6_final.v SCAN_CHAINS=$(METAL_RESULTS)/scan_chains_cts.txt \
 	FLOORPLAN_CHAINS=$(METAL_RESULTS)/scan_chains_cts.txt VT_DEF=$(METAL_FINAL_DEF) FLOORPLAN_DEF=$(METAL_FINAL_DEF) \
 	CLOCK_ODB=$(METAL_RESULTS)/6_final.odb RTL_FILES="$$(echo build/metal/src/rtl/*.sv)" \
-	HANDOFF_DIR=build/handoff_metal HANDOFF_RESULTS=$(METAL_RESULTS)
+	HANDOFF_DIR=build/handoff_metal HANDOFF_RESULTS=$(METAL_RESULTS) SUPPLY_GDS=$(METAL_RESULTS)/6_final.gds
 METAL_SIGNOFF_CHECKS = handoff-metal check-handoff-sdc check-handoff-sdc-negative signoff-command-metal check-scan \
 	check-xreset check-vt clock-report check-floorplan check-lef check-lef-negative check-liberty metal-overflow \
-	metal-sim-eco
+	metal-sim-eco check-short-edges check-short-edges-negative
 
 .PHONY: signoff-command-metal
 

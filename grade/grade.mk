@@ -91,10 +91,11 @@ GRADE_VIEWS = $(GRADE_FLOW) SCAN_NETLIST=$(GRADE_RESULTS)/6_final.v SCAN_CHAINS=
 	CLOCK_ODB=$(GRADE_RESULTS)/6_final.odb RTL_FILES="$$(echo $(GRADE_SRC)/rtl/*.sv)" \
 	HANDOFF_DIR=build/handoff_1ghz HANDOFF_RESULTS=$(GRADE_RESULTS) HANDOFF_FUNC_SDC=$(GRADE_SDC) \
 	HOLD_ODB=$(GRADE_RESULTS)/6_final.odb HOLD_BUFFER_LIMIT=$(GRADE_HOLD_BUFFER_LIMIT) \
-	LIBERTY_DERATE_PCT=5 LIBERTY_TOLERANCE_PS=5
+	LIBERTY_DERATE_PCT=5 LIBERTY_TOLERANCE_PS=5 SUPPLY_GDS=$(GRADE_RESULTS)/6_final.gds
 GRADE_SIGNOFF_CHECKS = handoff-grade check-handoff-sdc check-handoff-sdc-negative signoff-command-grade check-scan \
 	check-xreset check-vt clock-report check-floorplan check-hold-buffers check-hold-buffers-negative check-lef \
-	check-lef-negative check-liberty check-liberty-negative liberty-arc-search liberty-arc-search-negative
+	check-lef-negative check-liberty check-liberty-negative liberty-arc-search liberty-arc-search-negative \
+	check-short-edges check-short-edges-negative
 
 .PHONY: signoff-command-grade
 

@@ -63,12 +63,12 @@ WIDE_VIEWS = $(WIDE_FLOW) SCAN_NETLIST=$(WIDE_RESULTS)/6_final.v SCAN_CHAINS=$(W
 	HANDOFF_DIR=build/handoff_wide HANDOFF_RESULTS=$(WIDE_RESULTS) \
 	HOLD_ODB=$(WIDE_RESULTS)/6_final.odb HOLD_BUFFER_LIMIT=$(WIDE_HOLD_BUFFER_LIMIT) \
 	HOLD_CLASS_LIMITS="$(WIDE_HOLD_CLASS_LIMITS)" OVERFLOW_LOGS=$(WIDE_LOGS)/5_1_grt.log \
-	LIBERTY_DERATE_PCT=5 LIBERTY_TOLERANCE_PS=5
+	LIBERTY_DERATE_PCT=5 LIBERTY_TOLERANCE_PS=5 SUPPLY_GDS=$(WIDE_RESULTS)/6_final.gds
 WIDE_SIGNOFF_CHECKS = handoff-wide check-handoff-sdc check-handoff-sdc-negative signoff-command-wide check-scan \
 	check-xreset check-vt clock-report check-floorplan check-floorplan-bands check-floorplan-bands-negative check-pins \
 	check-pins-negative check-overflow check-hold-buffers check-hold-classes-negative check-lef check-lef-negative \
 	check-liberty check-liberty-negative liberty-arc-search liberty-arc-search-negative wide-ir-macros wide-power \
-	wide-spares-dry-run wide-banks-equivalence wide-banks-equivalence-negative
+	wide-spares-dry-run wide-banks-equivalence wide-banks-equivalence-negative check-short-edges check-short-edges-negative
 
 .PHONY: handoff-wide handoff-wide-views signoff-command-wide signoff-wide
 

@@ -441,3 +441,29 @@ check-floorplan-bands-negative: $(filter-out $(FINAL_DEF) $(ECO_FINAL_DEF),$(FLO
 	@if grep -q '^FAIL band_density *east strip' $(CHECKS_DIR)/floorplan_strip_filled.txt; then \
 		echo "PASS band_density_negative: $$(sed -n 's/^FAIL band_density *//p' $(CHECKS_DIR)/floorplan_strip_filled.txt)"; \
 	else echo "FAIL band_density_negative: no east strip failure, see $(CHECKS_DIR)/floorplan_strip_filled.log"; exit 1; fi
+
+# M8 and M9 of the final GDS over the whole die: every edge at least 40 nm long, and every gap at
+# least the kit's spacing for its edges, measured corner to corner too (flow/checks/short_edges.py)
+SUPPLY_GDS ?= $(FLOW_RESULTS)/6_final.gds
+SHORT_EDGES = $(or $(PYTHON_EXE),python3) flow/checks/short_edges.py
+
+.PHONY: check-short-edges check-short-edges-negative
+
+check-short-edges:
+	@mkdir -p $(CHECKS_DIR)
+	@$(SHORT_EDGES) $(SUPPLY_GDS) tellin_cpe $(CHECKS_DIR)/short_edges.txt
+
+# the GDS with an M9 pad 29 nm past a strap's end and an M8 square 30 nm off a corner in x and y
+# must fail both the length and the gap
+check-short-edges-negative:
+	@mkdir -p $(CHECKS_DIR)
+	@$(or $(PYTHON_EXE),python3) tests/cases/short_edges_faults.py $(SUPPLY_GDS) tellin_cpe \
+		$(CHECKS_DIR)/short_edges_faults.gds > $(CHECKS_DIR)/short_edges_faults.log 2>&1 \
+		|| { echo "FAIL short_edges_negative: the faults were not drawn, see $(CHECKS_DIR)/short_edges_faults.log"; exit 1; }
+	@if $(SHORT_EDGES) $(CHECKS_DIR)/short_edges_faults.gds tellin_cpe $(CHECKS_DIR)/short_edges_faults.txt \
+		>> $(CHECKS_DIR)/short_edges_faults.log 2>&1; then \
+		echo "FAIL short_edges_negative: the drawn faults passed"; exit 1; fi
+	@if grep -q '^FAIL M9_length: 2 edges' $(CHECKS_DIR)/short_edges_faults.txt \
+		&& grep -q '^FAIL M8_short_edge_gaps: .* 42 nm' $(CHECKS_DIR)/short_edges_faults.txt; then \
+		echo "PASS short_edges_negative: $$(grep -h '^FAIL' $(CHECKS_DIR)/short_edges_faults.txt | tr '\n' ' ')"; \
+	else echo "FAIL short_edges_negative: not both faults found, see $(CHECKS_DIR)/short_edges_faults.log"; exit 1; fi
