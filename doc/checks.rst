@@ -572,6 +572,28 @@ moves one input of another off its tie net, and must fail on both kinds.
 ``make compact-spares-dry-run`` and ``make wide-spares-dry-run`` run both
 on the two derivatives.
 
+Supply metal: short edges
+-------------------------
+
+The sign-off command runs the kit's KLayout deck on sampled windows of a
+large die, and the deck measures gaps by projection only, so it misses gaps
+between the ends of edges. ``flow/checks/short_edges.py`` measures M8 and
+M9, the layers that only the supply grid uses, over the whole final GDS, on
+the drawn datatype that the deck reads, with the metal merged. Every edge
+must be at least 40 nm long (M8.L.1, M9.L.1), and every gap, measured in
+every direction and so corner to corner too, at least 40 nm, 43 nm where one
+of its two edges is shorter than 80 nm and 46 nm where both are (M8 and M9
+S.1 to S.3). It writes one ``PASS`` or ``FAIL`` line for each layer and rule
+to ``short_edges.txt`` and fails on a GDS that it cannot read, a missing
+cell or layer, or an empty layer. ``make check-short-edges`` reads the
+level's final GDS (``SUPPLY_GDS``). ``make check-short-edges-negative``
+draws into a copy of it a 40 nm M9 pad whose lower 29 nm stand past the end
+of the first M9 strap, and a 60 nm M8 square 30 nm off the corner of a free
+M8 rectangle in x and y (``tests/cases/short_edges_faults.py``), and passes
+only when the check finds two short M9 edges and the 42 nm M8 gap. The
+check does not measure M1 to M7, which the router draws to the technology
+LEF's rules.
+
 Whole sign-off
 --------------
 
@@ -601,6 +623,8 @@ an earlier step has failed:
      - Final database
    * - Floorplan and scan targets
      - Final DEF with the reserved M7 tracks, and the same chain list
+   * - Supply metal short edges and its negative case
+     - Final GDS
    * - Instance count and its negative case
      - Both final netlists, changed DEF
    * - Hand-off views, constraint read-back and its negative case,

@@ -1348,3 +1348,16 @@ cause, or stands open with the run that shows it.
        by one flip-flop for each pair of entries.
      - ``make metal-sim-one-set`` at 16 and 24 entries
        (``runs/one_set.rst``).
+   * - 93
+     - The final GDS of every level of release 1.7 breaks the kit's minimum M9 feature length
+       (M9.L.1, 40 nm) over the register files on the core's south edge,
+       where the lowest row of V8 cuts that joins the M8 strap over a pin
+       strip to an M9 strap leaves its M9 pads 29 nm past the strap's lower
+       end. The sign-off command's sampled windows do not include
+       them.
+     - serious
+     - A row of V8 cuts is placed only where its M9 pads lie within the M9
+       strap; each M8 strap keeps its other rows.
+     - ``make check-short-edges`` on every level's final GDS over the whole
+       die, and its negative case, and the sign-off command's DRC on the
+       windows that include the first places (run 107).

@@ -2061,7 +2061,11 @@ narrower than two M9 strap pitches, so one strap of a net crosses them and a
 thin strip fed at one point would drop about 18 mV along its own length.
 Each of their pin strips carries an M8 strap of its net right above it, tied
 down every 0.96 um by single-cut V4 to V7 stacks on free M7 tracks and joined
-to the M9 straps it crosses. The M8 mesh is cut back around these six macros.
+to the M9 straps it crosses by rows of V8 cuts, each row with its M9 pads
+inside the M9 strap's ends. The M8 mesh is cut back around these six macros.
+Every M8 and M9 edge is at least the kit's 40 nm feature length, and every
+M8 and M9 gap, corner to corner too, at least the kit's spacing for the
+lengths of its two edges.
 The kit's single-cut vias have an M7 pad one track wide, so no power shape
 reaches a reserved track. One M7 track in three is kept
 free over the whole outline for the chip's packet bus, by M7 routing
