@@ -15,7 +15,7 @@ TYPICAL_LIBS = $(call corner_libs,TT)
 CHECKS_DIR ?= build/checks
 export KIT_LEFS
 
-.PHONY: flow-gates flow-gates-negative place cts grt route final clock-report picture pictures-final check-floorplan check-floorplan-negative floorplan-size
+.PHONY: flow-gates flow-gates-negative place cts grt route final clock-report picture pictures-final supply-picture check-floorplan check-floorplan-negative floorplan-size
 
 # the stock flow is told to take these two as old, so a new copy restarts it by hand
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
@@ -119,6 +119,12 @@ pictures-final:
 	python3 flow/scripts/layout_maps.py congestion $(FLOW_REPORTS)/congestion.rpt $(FINAL_DEF) $(MAPS_DIR)/congestion.png
 	python3 flow/scripts/layout_maps.py ir build/signoff/tellin_cpe/ir/VDD.voltage.csv 0.7 $(FINAL_DEF) $(MAPS_DIR)/ir_vdd.png
 	python3 flow/scripts/layout_maps.py ir build/signoff/tellin_cpe/ir/VSS.voltage.csv 0 $(FINAL_DEF) $(MAPS_DIR)/ir_vss.png
+
+# M8, V8 and M9 of the frozen block's final GDS where the first M9 strap over the park
+# descriptors' register file ends on the core's south edge
+supply-picture:
+	$(or $(PYTHON_EXE),python3) flow/scripts/supply_picture.py $(FLOW_RESULTS)/6_final.gds tellin_cpe \
+		63.2 1.95 65.2 2.75 doc/images/supply_south_edge.png
 
 FLOORPLAN_DEF ?= $(PLACED_DEF)
 FLOORPLAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
