@@ -1360,4 +1360,5 @@ cause, or stands open with the run that shows it.
        strap; each M8 strap keeps its other rows.
      - ``make check-short-edges`` on every level's final GDS over the whole
        die, and its negative case, and the sign-off command's DRC on the
-       windows that include the first places (run 107).
+       windows that include the first places (``runs/release.rst``, section
+       Release 1.8, run 108).

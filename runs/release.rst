@@ -650,3 +650,111 @@ CI on a clean clone of commit 877041f passed in 31 minutes 46 seconds, with
 run 106 beside it.
 CI on a clean clone of commit f3c3ab6, alone, passed in 26 minutes 53
 seconds; the commit after it adds this line only.
+
+Release 1.8, run 108
+--------------------
+
+Release 1.8 mends the supply grid of every level: over the two register
+files on the core's south edge, the lowest row of V8 cuts under each M8
+strap stood 9 nm past the lower end of the M9 straps (y = 2.151 um), and
+each pad left two 29 nm M9 edges against the kit's minimum feature length
+of 40 nm (M9.L.1; design review row 93). A row of cuts now stands only where
+its M9 pads lie within the M9 strap: the four levels in release 1.0's
+outline lose 55 cuts each, the compact 42 and the wide 34, all at y = 2.142
+um, and each M8 strap keeps its other rows.
+
+Run 107 laid every level out again in the working build from commit
+39abbd5 at 8 threads, and release 1.7's layouts were built again beside it
+from commit d93ff18, their final DEFs byte for byte those of run 106. Every
+cell stands where it stood in release 1.7. The frozen block, the metal
+revision and the wide differ in the removed cuts alone; the compact also in
+the routing of 2 signal nets, the grade in 7, and the changed block in
+1,617 of its 70,913 nets, which the late change's detailed route on the
+frozen layout, changed only in the cuts, lays differently. The hand-off
+abstracts lose the overhanging M9 pads, and the changed block's timing
+models move by up to 2.0 ps at SS (1.6 at TT, 1.4 at FF); the other models
+are unchanged (commit a4498dd). Run 107's own sign-off was stopped after
+two levels' first groups, in favour of the release run.
+
+Run 108 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit e66ef16, with an empty ``build/``, at 8 threads. Every final DEF came
+out byte for byte that of run 107:
+
+.. list-table:: Final DEFs of runs 107 and 108
+   :header-rows: 1
+
+   * - Level
+     - Final DEF (SHA-256)
+   * - ``tellin_cpe``
+     - 23d3899f1765da1f...
+   * - ``tellin_cpe_eco``
+     - dfaab0a1b9e9ec69...
+   * - ``tellin_cpe_metal``
+     - 27a589fe37aed679...
+   * - ``tellin_cpe_1ghz``
+     - 88daab5e6f301837...
+   * - ``tellin_cpe_compact``
+     - dc0e0d04377550d6...
+   * - ``tellin_cpe_wide``
+     - 97b9a92d2219bde2...
+
+The run took 154 minutes. The command passed on every level at the
+release bars, with its figures within the record:
+
+.. code-block:: text
+
+   SIGNOFF PASS tellin_cpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tellin_cpe_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_metal: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_1ghz: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS tellin_cpe_wide: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record item passed with 21 of 21 items on the frozen block and 22 of 22
+on each other level.
+
+``make check-short-edges`` passed on every level's final GDS, with no M8 or
+M9 edge under 40 nm and no M8 or M9 gap under 46 nm over the whole die, and
+its negative case failed both drawn faults on each. Run on the M8 and M9
+shapes of release 1.7's frozen floorplan, the check gives the 108 short M9
+edges. The project's checks passed on every level but the five that
+``signoff/pending`` lists, as in run 106: the compact's overflow (1, 1, 3
+and 1 tracks), and the wide's overflow (1, 1, 2 and 0), hold buffers (the
+port class at 1,628 of 1,500), floorplan and band checks (the north strip
+at 60.1% of 60%).
+
+Every figure that the command records is unchanged from release 1.7 but
+the changed block's timing, from its new late-change routing:
+
+.. list-table:: The changed block, run 108 against release 1.7's recorded figures
+   :header-rows: 1
+
+   * - Figure
+     - Run 108
+     - Release 1.7
+   * - Setup slack, func SS / TT / FF
+     - +71.8 / +196.7 / +264.8 ps
+     - +73.3 / +200.7 / +265.3 ps
+   * - Hold slack, func SS / TT / FF
+     - +23.9 / +13.1 / +2.6 ps
+     - +24.5 / +11.7 / +1.4 ps
+   * - Port register skew
+     - 27.8 ps
+     - 27.6 ps
+
+Its power (115.1 mW), wire length (1,123,337 um), clock slew (48.3 ps at
+TT) and register skew in the clock report (194.2 ps at SS) are those of
+release 1.7. Its timing figures were then recorded with ``signoff run
+signoff/tellin_cpe_eco.toml --only timing --record`` in the working build,
+whose final DEF is run 108's: setup slack 0.071845 ns and hold slack
+0.002638 ns in ``runs/signoff.csv``, its other five timing figures as before.
+
+The sign-off command's DRC was also run again in the working build, whose
+final DEFs are run 108's, with ``--only drc --seed 1`` on the four levels
+in release 1.0's outline and ``--seed 22`` on the compact and the wide,
+each with its own ``--out``. These seeds' windows cover the first places of
+release 1.7's fault, at (63.352, 2.136) um on the four and at (30.678,
+2.136) and (37.240, 2.136) um on the compact and the wide: the deck's
+markers of the rules that stock blocks break lie within 2 um of each. All
+six runs passed, with 120 of 600 windows read on each of the four and 100
+of 500 on each derivative, and no marker outside those rules.

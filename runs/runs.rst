@@ -638,3 +638,29 @@ Figures that rest on the macros' typical-only views are estimates.
      - 0 router violations on signal nets, 0 DRC
      - see ``signoff.csv``
      - ``one_set.rst``, ``release.rst``
+   * - 107
+     - release 1.7's RTL at every level; supply grid mended (39abbd5)
+     - every level laid out again in the working build at 8 threads, with
+       the V8 cut rows under the narrow macros' M8 straps kept inside the M9
+       straps; release 1.7's layouts built again from d93ff18 beside it (final
+       DEFs those of run 106); its own sign-off stopped for the release run
+     - those of run 108, whose final DEFs are the same
+     - those of run 108
+     - those of run 108
+     - those of run 108
+     - no M8 or M9 edge under 40 nm (``make check-short-edges`` on each
+       final GDS)
+     - those of run 108
+     - ``release.rst``
+   * - 108
+     - release 1.8 (e66ef16)
+     - release run from a clean checkout at 8 threads; final DEFs those of
+       run 107; SIGNOFF PASS on every level at the release bars, and ``make
+       check-short-edges`` passing on every level
+     - see ``signoff.csv``
+     - see ``signoff.csv``
+     - see ``signoff.csv``
+     - 1, 1, 3, 1 (compact); 1, 1, 2, 0 (wide); 123 after repair (grade)
+     - 0 router violations on signal nets, 0 DRC
+     - see ``signoff.csv``
+     - ``release.rst``

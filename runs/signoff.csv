@@ -70,11 +70,11 @@ tellin_cpe_eco,core_area_um2,54777
 tellin_cpe_eco,die_area_um2,56900.6
 tellin_cpe_eco,excepted_endpoints,4300
 tellin_cpe_eco,exceptions,9
-tellin_cpe_eco,hold_slack_ns,0.001356
+tellin_cpe_eco,hold_slack_ns,0.002638
 tellin_cpe_eco,max_delays_ns,13.333
 tellin_cpe_eco,period_ns,1.111
 tellin_cpe_eco,power_mw,115.146
-tellin_cpe_eco,setup_slack_ns,0.07334
+tellin_cpe_eco,setup_slack_ns,0.071845
 tellin_cpe_eco,synth_cells,51344
 tellin_cpe_eco,timed_endpoints,65208
 tellin_cpe_eco,wire_length_um,1.12337e+06
