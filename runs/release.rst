@@ -758,3 +758,8 @@ release 1.7's fault, at (63.352, 2.136) um on the four and at (30.678,
 markers of the rules that stock blocks break lie within 2 um of each. All
 six runs passed, with 120 of 600 windows read on each of the four and 100
 of 500 on each derivative, and no marker outside those rules.
+
+CI on a clean clone of commit 3a7fddb passed in 32 minutes 11 seconds, with
+run 108 beside it. CI on a clean clone of commit b8d9837, alone, passed in
+15 minutes 58 seconds; the commit after it adds this paragraph and its line
+in the README only.
